@@ -1,0 +1,142 @@
+Units and internal interfaces
+=============================
+
+The top module ``awa`` only connects units. Every signal named here is a port of the unit that drives it, and every
+timing statement is counted in ``clk`` edges. "Registered" means driven straight from a flip-flop.
+
+Lane pipeline timing
+--------------------
+
+A batch is up to ``LANES`` consecutive granules of one group, issued by a port in one cycle. Edges are counted from
+the edge ``L`` at which the batch enters the port's lane registers.
+
+=====  ==========================  ================================================================================
+Edge   Unit                        Event
+=====  ==========================  ================================================================================
+L      ``awa_port``                lane registers: ``lane_valid``, ``lane_bank``, ``lane_row``, ``lane_tag``,
+                                   ``lane_group``, ``lane_stamp``
+L+1    ``awa_bank``                the crossbar's ``req_hit`` selects requests; the bank arbiter takes one; the
+                                   SRAM latches the read row; the bank request register holds port, lane, row, tag
+                                   and group
+L+2    ``awa_bank``                bank result register: ``res_valid``, ``res_port``, ``res_lane``,
+                                   ``res_status`` (OK, LOCK, CAPACITY or PENDING); a successful lookup enters the
+                                   pending-write buffer
+L+3    ``awa_port``                lane result registers, from ``lane_status`` (the crossbar adds LOST for a lane
+                                   whose bank served another request)
+L+4    ``awa_port``                decision registers: ``dec_commit`` per lane
+L+5    ``awa_bank``                the bank picks the decision of the (port, lane) that it served at L+1; a commit
+                                   is written to the SRAM; the pending entry is dropped either way; a GRANT that
+                                   this batch completes is in the grant register
+=====  ==========================  ================================================================================
+
+The pipeline has no stall. A bank sees at most one lookup a cycle, so at most one decision a cycle, always three
+edges after its result.
+
+Crossbar (``awa_xbar``)
+-----------------------
+
+- ``req_hit_a[b][l]`` = ``lane_valid_a[l]`` and ``lane_bank_a[l] == b``; port B alike. Combinational.
+- ``prio_b`` (combinational, from the lane registers): port B wins contested banks when its batch's ``lane_stamp`` is
+  older than port A's, by the sign of the 16-bit difference, or when port A has no valid lane.
+- ``stamp_now``: a free-running 16-bit cycle counter, reset by ``reset``. A port stamps each accepted OPEN with it.
+- Result crossing: the crossbar keeps two registered copies of each lane's valid bit and bank (edges L+1, L+2).
+  ``lane_status_x[l]`` is ``res_status`` of that bank when ``res_valid``, ``res_port`` and ``res_lane`` match the
+  lane, LOST when the lane was valid and the bank served another request, and OK for an invalid lane.
+- Release routing: ``bank_rel_valid_x[b]``, ``bank_rel_row_x[b]`` and ``bank_rel_drain_x[b]`` come from the one lane
+  of port x whose ``rel_bank`` is b (a release batch never has two lanes in one bank). Combinational.
+
+Bank (``awa_bank``)
+-------------------
+
+- Arbiter: among ``req_hit_a`` and ``req_hit_b``, the lowest lane of each port; between ports, port B when
+  ``prio_b``, else port A. The chosen lane's row, tag and the port's ``lane_group`` form the request.
+- Read: the SRAM (``awa_regfile_128x64``) latches the row at L+1 and gives the word during the next cycle, in which
+  both ways are compared and the result is registered at L+2.
+- Lookup result for port p: LOCK if either way is locked with the same tag; else CAPACITY if way p is locked; else
+  PENDING if a valid pending entry has the same row and either has the same tag or is in way p; else OK. The SRAM word
+  is first merged with the write that the SRAM took on the same edge as the read (bypass), so a read never sees
+  stale data.
+- Pending-write buffer: three entries, one allocated at each edge that registers an OK result (ages 0, 1 and 2). At
+  age 2 the entry takes ``dec_commit_p[lane]``: on 1 it is written to the SRAM (way p, state locked, tag, owner p,
+  group) with a masked write of that way. It leaves the buffer on that edge either way.
+- Releases: a two-entry FIFO per port takes ``rel_valid_x``. In a cycle without a committed lock write, the SRAM
+  writes the oldest release (ports alternate when both wait): way x of the row, all 32 bits zero. On the edge after the
+  write the bank pulses ``rel_done_x`` with the release's ``rel_drain_x`` on ``rel_done_drain_x``, and pulses
+  ``rel_event``. A port may have at most two releases outstanding at a bank; it counts them itself.
+- Initialization: while ``init_we`` is high the bank writes row ``init_row`` to zero, both ways.
+
+Port (``awa_port``)
+-------------------
+
+Parameter ``PORT`` is 0 for A and 1 for B. The port contains the command front end, the slot table (state of the
+256 slots in registers, plus a "silent" bit that suppresses COMPLETE), the group table (``awa_ram_256x128``), the
+acquisition queue for groups larger than ``LANES`` granules, the pool of lane-fitting groups, the lane issue unit
+with the current group's lock cursor, the lane registers, the decide stage, the replay state, the release queue and
+release issue, the grant link, and the recovery walker (``awa_recovery``).
+
+Lane issue each cycle, in priority order:
+
+1. The oldest ready entry of the lane-fitting pool, as one batch that locks all of its granules or none. An entry is
+   not ready while it is in flight, while its retry is pending, while its range overlaps the current group's range,
+   or while the current group waits on an index that the entry needs (equal ``g[10:0]``). A lane-fitting OPEN may be
+   issued from the command register in the cycle after its acceptance, so that an uncontended group is granted within
+   8 cycles.
+2. The current group's next batch from the lock cursor: at most ``LANES`` granules, never past the group's end.
+   Batches of the current group issue every cycle until the group is fully issued or waits.
+
+Decide (edge L+4):
+
+- Current group: lanes commit in order up to the first lane that is not OK. That lane, every younger lane of the
+  batch, and every younger batch of the current group in flight are squashed (their decisions are 0), and the
+  cursor is rewound to the failed granule. A LOST or squash-only failure is issued again at once. A PENDING failure
+  is retried after 4 cycles. A LOCK or CAPACITY failure waits for ``rel_event`` of that bank, counting events from
+  edge L+2 onward, or for the retry interval. The group is granted when its last granule commits.
+- Pool group: all lanes OK commits the whole batch and grants the group; any other outcome drops the whole batch and
+  leaves the entry in the pool (LOST again at once, PENDING after 4 cycles, LOCK or CAPACITY as above). A pool batch
+  never squashes a current-group batch, nor the reverse.
+- A group's granules are counted into ``ev_locked`` when they commit.
+
+Release:
+
+- The release queue takes groups from the back-end sender (``relq_push``, committed groups), from ABORT, and from the
+  recovery walker, each with its first granule, count and whether COMPLETE is owed.
+- Release issue sends up to ``LANES`` consecutive granules of the head group each cycle, as a prefix whose banks all
+  have a free release credit (two per bank). Up to ``DRAINS`` groups may have releases outstanding, each with a
+  drain index carried on ``rel_drain`` and returned on ``rel_done_drain``. A group whose last release is done frees
+  its slot and, unless silent, queues COMPLETE.
+
+Back-end sender and log (``awa_log``)
+-------------------------------------
+
+- ``log_req_x`` with ``log_tag_x`` appends the record (port, tag) in the cycle of the request; port A's first when
+  both ask. ``log_room`` is registered and high while at least four records are free.
+- The log is four ``awa_ram_256x64`` banks, record ``k`` in bank ``k mod 4`` at row ``k / 4``. Writes take their banks
+  first; the sender's read of the head waits for a cycle in which its bank is not written.
+- The sender reads the head record, asks the record's port for the group-table word (``gt_req``, ``gt_tag``; the
+  port answers ``gt_ack`` in the cycle that it reads, and ``gt_data`` holds the word on the next cycle), and offers the
+  96-bit record on the back-end link. On the transfer it pushes the group into the port's release queue
+  (``relq_push`` and the range) when ``relq_ready``, and advances the head.
+
+Control (``awa_ahb``, ``awa_csr``)
+----------------------------------
+
+The AHB half keeps the access (``xwrite``, ``xaddr`` = ``haddr[7:2]``, ``xwdata``) stable and raises ``xreq``; the
+core half synchronizes it, performs the access, and raises ``xack`` with ``xrdata`` and ``xerr`` stable; the AHB half
+synchronizes ``xack``, ends the AHB transfer and drops ``xreq``; the core half then drops ``xack``. Each half is held
+in reset by its own reset and by the other domain's reset, synchronized. The AHB half answers ERROR at once while the
+core is in reset or initializing (``core_reset`` or ``core_busy``, synchronized into ``hclk``).
+
+Wrappers
+--------
+
+=====================  ============================================================================
+Module                 Function
+=====================  ============================================================================
+``awa_reset_sync``     reset synchronizer: two stages on both edges, then ``quiet`` (stage 2) and
+                       ``reset`` (stage 3); in ``test_mode`` both follow the pin
+``awa_sync``           two-stage synchronizer for one level signal
+``awa_clock_gate``     ``ICGx1_ASAP7_75t_R``, enabled by ``enable`` or ``test_enable``
+``awa_regfile_128x64`` ``fakeregfile_128x64``, both clocks on ``clk``
+``awa_ram_256x128``    ``fakeram_256x128``
+``awa_ram_256x64``     ``fakeram_256x64``
+=====================  ============================================================================

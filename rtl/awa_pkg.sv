@@ -65,7 +65,7 @@ package awa_pkg;
   // grant-link message
   typedef struct packed {
     logic [16:0] zero2;
-    logic [14:0] sequence;
+    logic [14:0] sequence_number;
     logic [7:0] zero1;
     logic [7:0] code;
     logic [7:0] tag;
@@ -80,15 +80,16 @@ package awa_pkg;
     logic [7:0] last_offset;
     logic [7:0] tag;
     logic port;
-    logic [14:0] sequence;
+    logic [14:0] sequence_number;
   } record_t;
 
   // group-table word
   typedef struct packed {
-    logic [31:0] zero1;
+    logic [15:0] zero1;
+    logic [15:0] stamp;
     logic [31:0] buffer;
     logic [8:0] zero0;
-    logic [14:0] sequence;
+    logic [14:0] sequence_number;
     logic [7:0] last_offset;
     logic [31:0] first;
   } group_entry_t;

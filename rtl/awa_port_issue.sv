@@ -1,0 +1,618 @@
+module awa_port_issue
+  import awa_pkg::*;
+#(
+  parameter int POOL = 8
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic clear,
+  input  logic issue_enable,
+  input  logic [15:0] retry_interval,
+
+  // new lane-fitting group from decode
+  input  logic new_valid,
+  input  logic [7:0] new_tag,
+  input  logic [31:0] new_first,
+  input  logic [31:0] new_last,
+  input  logic [LANE_BITS-1:0] new_span,
+  input  logic [14:0] new_seq,
+  input  logic [15:0] new_stamp,
+  output logic pool_full,
+
+  // head of the acquisition queue
+  input  logic head_valid,
+  input  logic [7:0] head_tag,
+  input  logic [31:0] head_first,
+  input  logic [31:0] head_last,
+  input  logic [7:0] head_last_offset,
+  input  logic [14:0] head_seq,
+  input  logic [15:0] head_stamp,
+  output logic head_pop,
+
+  // lanes
+  output logic [LANES-1:0] lane_valid,
+  output logic [LANES-1:0][3:0] lane_bank,
+  output logic [LANES-1:0][6:0] lane_row,
+  output logic [LANES-1:0][20:0] lane_tag,
+  output logic [7:0] lane_group,
+  output logic [15:0] lane_stamp,
+  input  logic [LANES-1:0][2:0] lane_status,
+  output logic [LANES-1:0] dec_commit,
+  input  logic [BANKS-1:0] rel_event,
+
+  // group fully locked
+  output logic grant_valid,
+  output logic [7:0] grant_tag,
+  output logic [14:0] grant_seq,
+
+  // current group
+  output logic current_valid,
+  output logic [7:0] current_tag,
+  output logic [10:0] current_index,
+  output logic [8:0] current_locked,
+
+  // events
+  output logic [LANE_BITS:0] ev_locked,
+  output logic ev_conflict,
+  output logic ev_capacity,
+  output logic ev_replay
+);
+
+  localparam int POOL_BITS = $clog2(POOL);
+  localparam int STAGES = 4;
+  localparam int LAST = STAGES - 1;
+  localparam logic [1:0] WAIT_NONE = 2'd0;
+  localparam logic [1:0] WAIT_TIMER = 2'd1;
+  localparam logic [1:0] WAIT_EVENT = 2'd2;
+  localparam logic [15:0] PENDING_LOAD = 16'd2;
+
+  // retry delays
+  logic [15:0] retry_load;
+
+  assign retry_load = (retry_interval < 16'd4) ? 16'd2 : retry_interval - 16'd2;
+
+  // pool of lane-fitting groups
+  logic [POOL-1:0] pool_valid;
+  logic [POOL-1:0][7:0] pool_tag;
+  logic [POOL-1:0][31:0] pool_first;
+  logic [POOL-1:0][31:0] pool_last;
+  logic [POOL-1:0][LANE_BITS-1:0] pool_span;
+  logic [POOL-1:0][LANES-1:0] pool_mask;
+  logic [POOL-1:0][14:0] pool_seq;
+  logic [POOL-1:0][15:0] pool_stamp;
+  logic [POOL-1:0] pool_flight;
+  logic [POOL-1:0][1:0] pool_wait;
+  logic [POOL-1:0][3:0] pool_wait_bank;
+  logic [POOL-1:0][15:0] pool_timer;
+  logic [POOL-1:0] pool_failed;
+  logic [POOL-1:0] pool_overlap;
+  logic [POOL-1:0] pool_index_hit;
+  logic [POOL-1:0][POOL-1:0] pool_older;
+
+  // current group
+  logic [7:0] cur_tag;
+  logic [31:0] cur_first;
+  logic [31:0] cur_last;
+  logic [7:0] cur_last_offset;
+  logic [14:0] cur_seq;
+  logic [15:0] cur_stamp;
+  logic [8:0] cur_offset;
+  logic [8:0] cur_remaining;
+  logic [31:0] cur_next;
+  logic cur_epoch;
+  logic [1:0] cur_wait;
+  logic [3:0] cur_wait_bank;
+  logic [10:0] cur_wait_index;
+  logic [15:0] cur_timer;
+  logic cur_failed;
+  logic cur_fresh;
+  logic wait_fresh;
+
+  // batches in flight, stage 0 at the lane registers
+  logic [STAGES-1:0] rec_valid;
+  logic [STAGES-1:0] rec_pool;
+  logic [STAGES-1:0][POOL_BITS-1:0] rec_entry;
+  logic [STAGES-1:0] rec_epoch;
+  logic [STAGES-1:0] rec_last;
+  logic [STAGES-1:0][LANES-1:0] rec_mask;
+  logic [STAGES-1:0][8:0] rec_offset;
+  logic [STAGES-1:0][10:0] rec_index;
+  logic [BANKS-1:0] seen_events_2;
+  logic [BANKS-1:0] seen_events_3;
+  logic [LANES-1:0][2:0] status;
+
+  assign current_tag = cur_tag;
+  assign current_index = cur_first[10:0];
+  assign current_locked = cur_offset;
+
+  // new group against the current one
+  logic [32:0] new_distance;
+  logic new_reaches;
+  logic new_past;
+  logic new_overlap;
+  logic [10:0] new_wait_distance;
+  logic new_index_hit;
+  logic [LANES-1:0] new_mask;
+
+  assign new_distance = {1'b0, cur_first} - {1'b0, new_first};
+  assign new_reaches = new_distance[32] || (new_distance[31:LANE_BITS] == '0 && new_distance[LANE_BITS-1:0] <= new_span);
+  assign new_past = new_first > cur_last;
+  assign new_overlap = current_valid && new_reaches && !new_past;
+  assign new_wait_distance = cur_wait_index - new_first[10:0];
+  assign new_index_hit = cur_wait != WAIT_NONE && new_wait_distance <= 11'(new_span);
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      new_mask[k] = LANE_BITS'(k) <= new_span;
+    end
+  end
+
+  // pool readiness and age order
+  logic [POOL-1:0] pool_ready;
+  logic [POOL-1:0] pool_pick;
+  logic pool_any;
+  logic [POOL_BITS-1:0] pick_entry;
+  logic [POOL_BITS-1:0] free_entry;
+
+  always_comb begin
+    for (int i = 0; i < POOL; i++) begin
+      pool_ready[i] = pool_valid[i] && !pool_flight[i] && pool_wait[i] == WAIT_NONE && !pool_overlap[i] && !pool_index_hit[i] && !cur_fresh && !wait_fresh;
+    end
+    for (int i = 0; i < POOL; i++) begin
+      pool_pick[i] = pool_ready[i] && !(|(pool_ready & pool_older[i]));
+    end
+  end
+
+  assign pool_any = |pool_ready;
+  assign pool_full = &pool_valid;
+
+  always_comb begin
+    pick_entry = '0;
+    free_entry = '0;
+    for (int i = 0; i < POOL; i++) begin
+      if (pool_pick[i]) begin
+        pick_entry = pick_entry | POOL_BITS'(i);
+      end
+    end
+    for (int i = POOL - 1; i >= 0; i--) begin
+      if (!pool_valid[i]) begin
+        free_entry = POOL_BITS'(i);
+      end
+    end
+  end
+
+  // source choice
+  logic new_ready;
+  logic cur_ready;
+  logic current_fail;
+  logic issue_pool;
+  logic issue_new;
+  logic issue_cur;
+  logic issue;
+
+  assign new_ready = new_valid && !new_overlap && !new_index_hit;
+  assign cur_ready = current_valid && cur_wait == WAIT_NONE && cur_remaining != '0 && !current_fail;
+  assign issue_pool = issue_enable && pool_any;
+  assign issue_new = issue_enable && !pool_any && new_ready;
+  assign issue_cur = issue_enable && !pool_any && !new_ready && cur_ready;
+  assign issue = issue_pool || issue_new || issue_cur;
+  assign head_pop = issue_enable && !current_valid && head_valid;
+
+  logic [31:0] pool_base;
+  logic [LANES-1:0] pool_lanes;
+  logic [7:0] pool_group;
+  logic [15:0] pool_group_stamp;
+  logic pool_replay;
+
+  always_comb begin
+    pool_base = '0;
+    pool_lanes = '0;
+    pool_group = '0;
+    pool_group_stamp = '0;
+    pool_replay = 1'b0;
+    for (int i = 0; i < POOL; i++) begin
+      if (pool_pick[i]) begin
+        pool_base = pool_base | pool_first[i];
+        pool_lanes = pool_lanes | pool_mask[i];
+        pool_group = pool_group | pool_tag[i];
+        pool_group_stamp = pool_group_stamp | pool_stamp[i];
+        pool_replay = pool_replay | pool_failed[i];
+      end
+    end
+  end
+
+  logic [31:0] base;
+  logic [LANES-1:0] mask;
+  logic [7:0] group;
+  logic [15:0] stamp;
+  logic [LANES-1:0] cur_mask;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      cur_mask[k] = 9'(k) < cur_remaining;
+    end
+  end
+
+  always_comb begin
+    if (issue_pool) begin
+      base = pool_base;
+      mask = pool_lanes;
+      group = pool_group;
+      stamp = pool_group_stamp;
+    end else if (issue_new) begin
+      base = new_first;
+      mask = new_mask;
+      group = new_tag;
+      stamp = new_stamp;
+    end else begin
+      base = cur_next;
+      mask = cur_mask;
+      group = cur_tag;
+      stamp = cur_stamp;
+    end
+  end
+
+  // granules of the batch
+  logic [20:0] base_tag_next;
+  logic [LANES-1:0][11:0] lane_low;
+  logic [LANES-1:0][3:0] next_bank;
+  logic [LANES-1:0][6:0] next_row;
+  logic [LANES-1:0][20:0] next_tag;
+
+  assign base_tag_next = base[31:11] + 21'd1;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      lane_low[k] = {1'b0, base[10:0]} + 12'(k);
+      next_bank[k] = bank_of(lane_low[k][10:0]);
+      next_row[k] = row_of(lane_low[k][10:0]);
+      next_tag[k] = lane_low[k][11] ? base_tag_next : base[31:11];
+    end
+  end
+
+  // lane registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_valid <= '0;
+      lane_bank <= '0;
+      lane_row <= '0;
+      lane_tag <= '0;
+      lane_group <= '0;
+      lane_stamp <= '0;
+    end else begin
+      lane_valid <= issue ? mask : '0;
+      if (issue) begin
+        lane_bank <= next_bank;
+        lane_row <= next_row;
+        lane_tag <= next_tag;
+        lane_group <= group;
+        lane_stamp <= stamp;
+      end
+    end
+  end
+
+  // batch records
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      rec_valid <= '0;
+    end else begin
+      rec_valid <= {rec_valid[STAGES-2:0], issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rec_pool <= {rec_pool[STAGES-2:0], issue_pool || issue_new};
+    rec_epoch <= {rec_epoch[STAGES-2:0], cur_epoch};
+    rec_last <= {rec_last[STAGES-2:0], cur_remaining <= 9'(LANES)};
+    for (int s = 1; s < STAGES; s++) begin
+      rec_entry[s] <= rec_entry[s-1];
+      rec_mask[s] <= rec_mask[s-1];
+      rec_offset[s] <= rec_offset[s-1];
+      rec_index[s] <= rec_index[s-1];
+    end
+    rec_entry[0] <= issue_pool ? pick_entry : free_entry;
+    rec_mask[0] <= mask;
+    rec_offset[0] <= cur_offset;
+    rec_index[0] <= base[10:0];
+  end
+
+  // release events from edge L+2 on
+  always_ff @(posedge clk) begin
+    seen_events_2 <= rel_event;
+    seen_events_3 <= seen_events_2 | rel_event;
+    status <= lane_status;
+  end
+
+  // decide
+  logic live_current;
+  logic live_pool;
+  logic [LANES-1:0] lane_ok;
+  logic [LANES-1:0] prefix_ok;
+  logic all_ok;
+  logic [LANE_BITS-1:0] fail_lane;
+  logic [2:0] fail_status;
+  logic [LANE_BITS-1:0] hold_lane;
+  logic hold_any;
+  logic pending_any;
+
+  assign live_current = rec_valid[LAST] && !rec_pool[LAST] && current_valid && rec_epoch[LAST] == cur_epoch;
+  assign live_pool = rec_valid[LAST] && rec_pool[LAST];
+
+  always_comb begin
+    logic running_ok;
+    running_ok = 1'b1;
+    for (int k = 0; k < LANES; k++) begin
+      lane_ok[k] = !rec_mask[LAST][k] || status[k] == LOOK_OK;
+      running_ok = running_ok && lane_ok[k];
+      prefix_ok[k] = running_ok;
+    end
+  end
+
+  assign all_ok = prefix_ok[LANES-1];
+
+  always_comb begin
+    fail_lane = '0;
+    hold_lane = '0;
+    hold_any = 1'b0;
+    pending_any = 1'b0;
+    for (int k = LANES - 1; k >= 0; k--) begin
+      if (!lane_ok[k]) begin
+        fail_lane = LANE_BITS'(k);
+      end
+      if (rec_mask[LAST][k] && (status[k] == LOOK_LOCK || status[k] == LOOK_CAPACITY)) begin
+        hold_lane = LANE_BITS'(k);
+        hold_any = 1'b1;
+      end
+      if (rec_mask[LAST][k] && status[k] == LOOK_PENDING) begin
+        pending_any = 1'b1;
+      end
+    end
+  end
+
+  assign fail_status = status[fail_lane];
+
+  // current group failure
+  logic [8:0] fail_offset;
+  logic [10:0] fail_index;
+  logic [3:0] fail_bank;
+  logic fail_seen;
+  logic [1:0] fail_wait;
+  logic [15:0] fail_timer;
+
+  assign current_fail = live_current && !all_ok;
+  assign fail_offset = rec_offset[LAST] + 9'(fail_lane);
+  assign fail_index = rec_index[LAST] + 11'(fail_lane);
+  assign fail_bank = bank_of(fail_index);
+  assign fail_seen = seen_events_3[fail_bank] || rel_event[fail_bank];
+
+  always_comb begin
+    fail_wait = WAIT_NONE;
+    fail_timer = retry_load;
+    if (fail_status == LOOK_PENDING) begin
+      fail_wait = WAIT_TIMER;
+      fail_timer = PENDING_LOAD;
+    end else if ((fail_status == LOOK_LOCK || fail_status == LOOK_CAPACITY) && !fail_seen) begin
+      fail_wait = WAIT_EVENT;
+    end
+  end
+
+  // pool group failure
+  logic [10:0] hold_index;
+  logic [3:0] hold_bank;
+  logic hold_seen;
+  logic [1:0] pool_fail_wait;
+
+  assign hold_index = rec_index[LAST] + 11'(hold_lane);
+  assign hold_bank = bank_of(hold_index);
+  assign hold_seen = seen_events_3[hold_bank] || rel_event[hold_bank];
+
+  always_comb begin
+    pool_fail_wait = WAIT_NONE;
+    if (hold_any && !hold_seen) begin
+      pool_fail_wait = WAIT_EVENT;
+    end else if (!hold_any && pending_any) begin
+      pool_fail_wait = WAIT_TIMER;
+    end
+  end
+
+  // grants and decisions
+  logic current_grant;
+  logic pool_grant;
+  logic [LANES-1:0] commit_next;
+  logic [LANE_BITS:0] commit_count;
+
+  assign current_grant = live_current && all_ok && rec_last[LAST];
+  assign pool_grant = live_pool && all_ok;
+  assign grant_valid = current_grant || pool_grant;
+  assign grant_tag = rec_pool[LAST] ? pool_tag[rec_entry[LAST]] : cur_tag;
+  assign grant_seq = rec_pool[LAST] ? pool_seq[rec_entry[LAST]] : cur_seq;
+
+  always_comb begin
+    commit_count = '0;
+    for (int k = 0; k < LANES; k++) begin
+      commit_next[k] = rec_mask[LAST][k] && ((live_current && prefix_ok[k]) || (live_pool && all_ok));
+      commit_count = commit_count + (LANE_BITS + 1)'(commit_next[k]);
+    end
+  end
+
+  // decision registers and events
+  logic [LANES-1:0] conflict_lanes;
+  logic [LANES-1:0] capacity_lanes;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      conflict_lanes[k] = rec_valid[LAST] && rec_mask[LAST][k] && status[k] == LOOK_LOCK;
+      capacity_lanes[k] = rec_valid[LAST] && rec_mask[LAST][k] && status[k] == LOOK_CAPACITY;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dec_commit <= '0;
+      ev_locked <= '0;
+      ev_conflict <= 1'b0;
+      ev_capacity <= 1'b0;
+      ev_replay <= 1'b0;
+    end else begin
+      dec_commit <= commit_next;
+      ev_locked <= commit_count;
+      ev_conflict <= |conflict_lanes;
+      ev_capacity <= |capacity_lanes;
+      ev_replay <= (issue_pool && pool_replay) || (issue_cur && cur_failed);
+    end
+  end
+
+  // current group and lock cursor
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      current_valid <= 1'b0;
+      cur_epoch <= 1'b0;
+      cur_wait <= WAIT_NONE;
+      cur_fresh <= 1'b0;
+      wait_fresh <= 1'b0;
+      cur_failed <= 1'b0;
+      cur_offset <= '0;
+      cur_timer <= '0;
+    end else begin
+      cur_fresh <= head_pop;
+      wait_fresh <= current_fail && fail_wait != WAIT_NONE;
+
+      if (head_pop) begin
+        current_valid <= 1'b1;
+        cur_offset <= '0;
+        cur_wait <= WAIT_NONE;
+        cur_failed <= 1'b0;
+      end else if (current_grant) begin
+        current_valid <= 1'b0;
+      end else if (current_fail) begin
+        cur_epoch <= !cur_epoch;
+        cur_offset <= fail_offset;
+        cur_wait <= fail_wait;
+        cur_timer <= fail_timer;
+        cur_failed <= 1'b1;
+      end else begin
+        if (cur_timer != '0) begin
+          cur_timer <= cur_timer - 16'd1;
+        end
+        if (issue_cur) begin
+          cur_offset <= cur_offset + 9'(LANES);
+          cur_failed <= 1'b0;
+        end
+        if (cur_wait == WAIT_EVENT && rel_event[cur_wait_bank]) begin
+          cur_wait <= WAIT_NONE;
+        end else if (cur_wait != WAIT_NONE && cur_timer == '0) begin
+          cur_wait <= WAIT_NONE;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_pop) begin
+      cur_tag <= head_tag;
+      cur_first <= head_first;
+      cur_last <= head_last;
+      cur_last_offset <= head_last_offset;
+      cur_seq <= head_seq;
+      cur_stamp <= head_stamp;
+      cur_remaining <= 9'(head_last_offset) + 9'd1;
+      cur_next <= head_first;
+    end else if (current_fail) begin
+      cur_remaining <= 9'(cur_last_offset) + 9'd1 - fail_offset;
+      cur_next <= cur_first + 32'(fail_offset);
+      cur_wait_bank <= fail_bank;
+      cur_wait_index <= fail_index;
+    end else begin
+      if (issue_cur) begin
+        cur_remaining <= (cur_remaining > 9'(LANES)) ? cur_remaining - 9'(LANES) : '0;
+        cur_next <= cur_next + 32'(LANES);
+      end
+    end
+  end
+
+  // pool entries
+  for (genvar i = 0; i < POOL; i++) begin : g_pool
+    logic insert;
+    logic decided;
+    logic [10:0] wait_distance;
+
+    assign insert = new_valid && free_entry == POOL_BITS'(i);
+    assign decided = live_pool && rec_entry[LAST] == POOL_BITS'(i);
+    assign wait_distance = cur_wait_index - pool_first[i][10:0];
+
+    always_ff @(posedge clk) begin
+      if (reset || clear) begin
+        pool_valid[i] <= 1'b0;
+        pool_flight[i] <= 1'b0;
+        pool_wait[i] <= WAIT_NONE;
+        pool_failed[i] <= 1'b0;
+        pool_overlap[i] <= 1'b0;
+        pool_index_hit[i] <= 1'b0;
+        pool_timer[i] <= '0;
+      end else if (insert) begin
+        pool_valid[i] <= 1'b1;
+        pool_flight[i] <= issue_new;
+        pool_wait[i] <= WAIT_NONE;
+        pool_failed[i] <= 1'b0;
+        pool_overlap[i] <= new_overlap;
+        pool_index_hit[i] <= new_index_hit;
+      end else begin
+        pool_overlap[i] <= current_valid && pool_first[i] <= cur_last && cur_first <= pool_last[i];
+        pool_index_hit[i] <= cur_wait != WAIT_NONE && wait_distance <= 11'(pool_span[i]);
+
+        if (decided && all_ok) begin
+          pool_valid[i] <= 1'b0;
+        end
+
+        if (issue_pool && pool_pick[i]) begin
+          pool_flight[i] <= 1'b1;
+          pool_failed[i] <= 1'b0;
+        end else if (decided) begin
+          pool_flight[i] <= 1'b0;
+          pool_failed[i] <= !all_ok;
+        end
+
+        if (decided && !all_ok) begin
+          pool_timer[i] <= hold_any ? retry_load : PENDING_LOAD;
+        end else if (pool_timer[i] != '0) begin
+          pool_timer[i] <= pool_timer[i] - 16'd1;
+        end
+
+        if (decided && !all_ok) begin
+          pool_wait[i] <= pool_fail_wait;
+        end else if (pool_wait[i] == WAIT_EVENT && rel_event[pool_wait_bank[i]]) begin
+          pool_wait[i] <= WAIT_NONE;
+        end else if (pool_wait[i] != WAIT_NONE && pool_timer[i] == '0) begin
+          pool_wait[i] <= WAIT_NONE;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (insert) begin
+        pool_tag[i] <= new_tag;
+        pool_first[i] <= new_first;
+        pool_last[i] <= new_last;
+        pool_span[i] <= new_span;
+        pool_mask[i] <= new_mask;
+        pool_seq[i] <= new_seq;
+        pool_stamp[i] <= new_stamp;
+      end
+      if (decided && !all_ok) begin
+        pool_wait_bank[i] <= hold_bank;
+      end
+    end
+
+    // a new entry is younger than every other
+    always_ff @(posedge clk) begin
+      for (int j = 0; j < POOL; j++) begin
+        if (insert) begin
+          pool_older[i][j] <= j != i;
+        end else if (new_valid && free_entry == POOL_BITS'(j)) begin
+          pool_older[i][j] <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule

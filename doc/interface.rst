@@ -220,16 +220,20 @@ register resets synchronously. A reset pin must stay low for at least four cycle
 Reset           Minimum low time                                   Effect
 ==============  =================================================  =======================================================
 ``rst_n``       4 ``clk`` and 4 ``hclk`` cycles (10 ns)            Every ``clk`` register, both halves of the register
-                                                                   crossing. Both ports drop ready and valid one cycle
-                                                                   before the registers reset. After release the
+                                                                   crossing. Both ports and the back-end link drop
+                                                                   ready and valid one cycle before the registers
+                                                                   reset. An AHB access in progress ends with an
+                                                                   ERROR response. After release the
                                                                    lock table is written free (128 cycles); until then
                                                                    both ports hold ready low and the AHB slave answers
                                                                    ERROR.
 ``rst_pa_n``    4 ``clk`` cycles                                    Port A's command front end and grant link, then port
 ``rst_pb_n``                                                       A's recovery. The other port keeps running.
 ``hresetn``     4 ``hclk`` and 4 ``clk`` cycles (10 ns)             The AHB slave and both halves of the register
-                                                                   crossing. A pending register access is dropped. The
-                                                                   core keeps running.
+                                                                   crossing. A pending register access is dropped: a
+                                                                   write that had reached the core half takes effect
+                                                                   once or not at all, never twice. The core keeps
+                                                                   running.
 link reset bit  one register write                                 As the port's reset pin.
 ==============  =================================================  =======================================================
 

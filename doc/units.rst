@@ -80,7 +80,8 @@ Lane issue each cycle, in priority order:
    not ready while it is in flight, while its retry is pending, while its range overlaps the current group's range,
    or while the current group waits on an index that the entry needs (equal ``g[10:0]``). A lane-fitting OPEN may be
    issued from the command register in the cycle after its acceptance, so that an uncontended group is granted within
-   8 cycles.
+   8 cycles. Entries that have not been tried yet go ahead of entries that wait for a retry, so that retries never
+   delay a new uncontended group. A lane-fitting group that finds the pool full joins the acquisition queue.
 2. The current group's next batch from the lock cursor: at most ``LANES`` granules, never past the group's end.
    Batches of the current group issue every cycle until the group is fully issued or waits.
 
@@ -122,9 +123,10 @@ Control (``awa_ahb``, ``awa_csr``)
 
 The AHB half keeps the access (``xwrite``, ``xaddr`` = ``haddr[7:2]``, ``xwdata``) stable and raises ``xreq``; the
 core half synchronizes it, performs the access, and raises ``xack`` with ``xrdata`` and ``xerr`` stable; the AHB half
-synchronizes ``xack``, ends the AHB transfer and drops ``xreq``; the core half then drops ``xack``. Each half is held
-in reset by its own reset and by the other domain's reset, synchronized. The AHB half answers ERROR at once while the
-core is in reset or initializing (``core_reset`` or ``core_busy``, synchronized into ``hclk``).
+synchronizes ``xack``, ends the AHB transfer and drops ``xreq``; the core half then drops ``xack``. The crossing
+registers of each half are held in reset by their own domain's reset and by the other domain's reset, synchronized.
+The AHB response logic is reset by ``hresetn`` alone, and answers ERROR at once while the core is in reset or
+initializing (``core_reset`` or ``core_busy``, synchronized into ``hclk``), which also ends an access in flight.
 
 Wrappers
 --------

@@ -1,0 +1,148 @@
+Design review
+=============
+
+Findings DR-1 to DR-13 come from the first review of the plan and R2-1 to R2-6 from the second. Each gives the
+failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A
+``test=NAME`` entry is a run of the testbench, and the pipeline model is the protocol model ``awa_pipeline``. Runs
+marked as still to come need a database that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With 8 lanes, port A opens granules 0 to 39 while port B holds granule 0, so up to 40 failed granules meet an
+       8-entry replay queue while later granules go on locking, and a second group of port B deadlocks with port A.
+     - serious
+     - No granule queue. The group's lock cursor is rewound to the failed granule, younger batches are squashed, and
+       no later granule issues while an earlier one waits.
+     - ``test=replay``, pipeline model
+   * - DR-2
+     - Disjoint ranges 2,048 granules apart share banks, and with a priority that flips every cycle both ports lose a
+       batch, wait the 64-cycle retry interval and collide again, at about 0.12 granules per port per cycle.
+     - serious
+     - A lost arbitration and a lane squashed only behind an older failure issue again in the next lane cycle. Only
+       lock and capacity conflicts wait, and the older group's port wins at every bank.
+     - ``test=workload`` (``lock_rate_both``), ``test=replay``, pipeline model
+   * - DR-3
+     - With the fold ``r[3:0] XOR r[6:4]``, granules 124 to 131 map to banks 11, 10, 9, 8, 8, 9, 10, 11, so lane 4
+       loses to lane 3 and the grant comes near cycle 70.
+     - serious
+     - Bank bit 3 is ``g[3]`` and the low bits are XORed with the Gray code of ``r[2:0]``, so any ten or fewer
+       consecutive granules fall in different banks, also from row 127 to row 0.
+     - ``test=hash``, ``test=bypass``
+   * - DR-4
+     - One port locking 128 KiB groups that are committed at grant shares its lanes between locks and releases and
+       settles at 4 granules a cycle.
+     - serious
+     - A release is a masked write of the port's way without a read, in a bank write cycle free of lock writes, so
+       lanes and read ports carry locks only. The sustained rate is bounded and derived in the specification.
+     - ``test=workload`` (``lock_rate``, ``sustained_rate``)
+   * - DR-5
+     - With OPEN and COMMIT alternating on 8-granule groups, GRANT, a COMMIT acknowledgement and COMPLETE need 1.5
+       grant-link transfers a cycle, and three group-table accesses per group exceed its one port.
+     - serious
+     - COMMIT and ABORT are acknowledged by their handshake, GRANT goes first on the grant link, and the group table
+       sees one write and one read per group.
+     - ``test=bypass``
+   * - DR-6
+     - A 1-granule OPEN on free banks, accepted behind a 1 MiB OPEN of the same port, is granted 37 cycles after
+       acceptance when groups are acquired in order.
+     - serious
+     - Groups that fit the lanes issue ahead of the current group as batches that lock all of their granules or none,
+       so they are never partly locked.
+     - ``test=bypass``, pipeline model
+   * - DR-7
+     - A port reset falling 200 ps before an edge at which a command and a grant both transfer lets the host count
+       both transfers while the port's registers clear on that edge.
+     - serious
+     - Ready and valid fall from a register one cycle before the registers reset, also for the link reset bit, and a
+       port reset aborts every group whose COMMIT was not accepted.
+     - ``test=port_reset``
+   * - DR-8
+     - A toggle crossing reset by ``rst_n`` alone after an odd number of accesses repeats the last access,
+       ``hresetn`` alone invents one with reset values, and ``hreadyout`` stays low through the core reset.
+     - serious
+     - Four-phase request and acknowledge, each half held in reset by both domains' resets, and an ERROR response
+       while the core is in reset or initializing.
+     - ``test=ahb``
+   * - DR-9
+     - Eighteen of the thirty xp33 types exist in no other size, and swapping the rest grows their area, so a few
+       thousand swaps can use up the ECO's 4% of cell area.
+     - serious
+     - Single-size types are remapped by resynthesizing their cones, proved by equivalence. The ECO's ``[frozen]``
+       table keeps pins, outline and macro placement but not logic, and the floorplan keeps room. Keeping xp33 cells
+       out of the frozen design is not done, because the ban comes after freeze and the frozen design is closed on the
+       kit as it stands.
+     - ECO trial on the first routed database (still to come)
+   * - DR-10
+     - With ``be_ready`` low and ten committed groups of port A, a port reset ends recovery with those slots busy, and
+       the host later gets COMPLETE for groups that it did not open after the reset.
+     - minor
+     - Recovery ends when every slot is free, and groups logged before the reset send no COMPLETE.
+     - ``test=port_reset``
+   * - DR-11
+     - A lock of granule G that reads its row 1 to 4 cycles after a release of G was read sees the pending release,
+       waits for a release event that has already passed, and sits out the retry interval.
+     - minor
+     - A conflict found only in the pending-write buffer is retried after four cycles.
+     - ``test=replay``, pipeline model
+   * - DR-12
+     - A clock budget of 130 + 100 + 130 = 360 ps at SS reaches 378 ps with the 5% late derate and about 384 ps with
+       the kit update's wire capacitance, over the 380 ps bound.
+     - minor
+     - The tree is budgeted at 340 ps at SS before derate, which leaves at most 374 ps after both.
+     - clock latency script (still to come, with the clock tree)
+   * - DR-13
+     - ``fakeram_256x128`` (16.72 x 84 um, pins on a long side) is taller than the 69 um north half and, flush with
+       the west edge, blocks 84 of its 138 um for port A's 196 pins.
+     - minor
+     - Each group table stands upright against the north edge, inset from its port's edge, with its pins facing the
+       centre.
+     - floorplan check
+   * - R2-1
+     - A reset synchronizer whose output asserts asynchronously reaches the synchronously reset registers and the
+       link outputs at any point in a cycle, so part of a unit resets on an edge and part does not, and ready or valid
+       can fall just before an edge at which a transfer is counted.
+     - serious
+     - Reset synchronizers act synchronously on both edges of the pin. Stage 2 drops ready and valid from a register,
+       and stage 3 resets the registers one cycle later.
+     - ``test=port_reset``, ``test=core_reset``
+   * - R2-2
+     - A COMMIT accepted in the cycle before a port reset is cleared from the front end before it is logged, so the
+       host counts a commit that never reaches the back end.
+     - serious
+     - Commands accepted before the reset finish before the port reset clears the front end, so the COMMIT is
+       logged.
+     - ``test=port_reset``
+   * - R2-3
+     - A partly locked current group that waits on an index held by a granted group of its own port loses the entry
+       to a lane-fitting group each time it is released, and starves while its locked prefix blocks the other port.
+     - serious
+     - A lane-fitting group is held back while it needs the index on which the current group waits.
+     - ``test=replay``
+   * - R2-4
+     - Recovery frees an aborted group's slot as soon as it queues the releases, so a group opened on that tag after
+       recovery is disturbed by the old group's late releases.
+     - serious
+     - Aborted slots stay releasing until their last release, and recovery ends when every slot is free.
+     - ``test=port_reset``
+   * - R2-5
+     - With one bypass position, a lane-fitting group that arrives behind more than one group, one of them a failing
+       lane-fitting group, is granted later than 8 cycles after acceptance.
+     - serious
+     - Lane-fitting groups form a pool that issues with priority in every lane cycle, and an entry that fails does
+       not block those behind it.
+     - ``test=bypass``
+   * - R2-6
+     - A failed retry of the current group squashes every younger batch of its port in flight, including the batch of
+       an unrelated lane-fitting group, which then misses the 8-cycle grant bound.
+     - serious
+     - A pool batch is decided on its own lanes only. It never squashes a batch of the current group, and is never
+       squashed by one.
+     - ``test=replay``

@@ -1,0 +1,541 @@
+Specification
+=============
+
+The atomic-write arbiter (``awa``) sits in the SSD controller between the two host-port front ends and the
+write-buffer back end. It serializes atomic write groups of the two host ports wherever their byte ranges overlap.
+A host opens a group with an OPEN command, receives a GRANT once all 4 KiB granules of the range are locked for its
+port, and then commits or aborts the group. Committed groups are logged and sent to the back end in commit order, and
+their locks are released once the back end has taken them. Control and status are reached over a 32-bit AHB-Lite
+slave.
+
+The block is flat, built in ASAP7 for a core clock of 1.05 GHz (952 ps), with about 80,000 cells and 22 SRAM macros.
+The external behaviour (commands, messages, registers, reset lengths and figures) is specified in Interface, and the
+timing between units in Units and internal interfaces. Neither is repeated here.
+
+Units and data flow
+-------------------
+
+=====================  =========  =====================================================================
+Module                 Instances  Function
+=====================  =========  =====================================================================
+``awa_port``           2          command front end and group table, holding the units below
+``awa_port_slots``     2          command decode, slot states, group-table reads for releases
+``awa_port_issue``     2          pool, acquisition queue, lock cursor, lane issue, decide, replay
+``awa_port_release``   2          release queue and release issue
+``awa_port_link``      2          grant-link message queues and output register
+``awa_recovery``       2          port recovery walker
+``awa_xbar``           1          request, result and release crossings between 2 x ``LANES`` lanes and
+                                  16 banks, stamp counter, port priority
+``awa_bank``           16         bank arbiter, lock-table SRAM, way compare, pending-write buffer,
+                                  release FIFOs
+``awa_log``            1          commit log ring and back-end sender
+``awa_init``           1          lock-table initializer
+``awa_ahb``            1          AHB-Lite slave and the ``hclk`` half of the register crossing
+``awa_csr``            1          register file and the ``clk`` half of the register crossing
+wrappers                          SRAMs, clock gate, synchronizers, reset synchronizers
+=====================  =========  =====================================================================
+
+A command enters a port's command register. An OPEN is checked, given a slot and a sequence number, and written to
+the port's group table. Its granules then travel on the port's lookup lanes through the crossbar to the banks, where
+each granule is looked up and, if free, locked. When the last granule of the group is locked, the port sends GRANT.
+A COMMIT appends a record to the commit log. The back-end sender reads the log head, fetches the group's range,
+sequence and buffer pointer from the port's group table, and offers the 96-bit record on the back-end link. After
+the transfer the group enters the port's release queue, its granules are released bank by bank, and the port sends
+COMPLETE when the last release is written.
+
+The number of lookup lanes per port is ``LANES`` in ``awa_pkg`` (planned 8, accepted range 3 to 10). The crossbar and
+the banks grow with it, and it is set after the first synthesis to bring the block nearest to 80,000 cells. Above 8,
+the two ports together ask for more lookups than the 16 banks can serve, and a port reaches ``LANES`` granules a
+cycle only while the other port does not contend.
+
+Lane pipeline
+-------------
+
+A batch is up to ``LANES`` consecutive granules of one group, issued by a port in one cycle. Cycles are counted from
+the cycle in which the OPEN is accepted.
+
+=====  ================  =========================================================  ==============================
+Cycle  Stage             Work                                                       Register at the end
+=====  ================  =========================================================  ==============================
+0      accept            command handshake                                          command register
+1      split             decode, slot check, granule numbers, bank, row and tag     lane registers
+                         of each lane
+2      request crossing  lane-to-bank crossbar, bank arbiter                        SRAM read address, bank
+                                                                                    request register
+3      read              SRAM read, compare of both ways and of pending writes      bank result register
+4      result crossing   bank-to-lane crossbar, LOST for a lane that lost its bank  lane result registers
+5      decide            lane order, squash, rewind, replay, grant                  decision registers
+6      commit crossing   decisions to the banks, SRAM lock write                    grant register
+=====  ================  =========================================================  ==============================
+
+The pipeline has no stall. Each crossbar crossing, and the bank read with its compare, takes one cycle. A group that
+fits the lanes and meets no contention has its GRANT in the grant register at the end of cycle 6. GRANT is then on the
+link at the seventh edge after acceptance, one cycle inside the bound of 8.
+
+A bank holds each successful lookup in its pending-write buffer (three entries) from its result register until the
+decision arrives three cycles later. A lookup whose row matches a pending entry of the same tag, or of the same way,
+sees PENDING and treats it as locked. The SRAM word is merged with the write taken on the same edge as the read, to
+avoid returning stale data.
+
+Each bank's arbiter takes one request a cycle. Within a port the lowest lane wins. Between ports, the port whose
+batch carries the older acceptance stamp wins at all banks alike. The stamp is a 16-bit cycle count taken when the
+OPEN is accepted and compared by the sign of the difference. That order is correct while no group waits more than
+32,767 cycles. Beyond that the priority can invert, which delays a group but blocks neither port.
+
+Lane issue
+~~~~~~~~~~
+
+Groups that fit the lanes (at most ``LANES`` granules) enter a pool of the port, and larger groups enter the
+acquisition queue in acceptance order. The head of the acquisition queue is the current group, whose lock cursor
+names its next granule. Each cycle the lane issue unit sends one batch:
+
+1. the oldest ready pool entry, as one batch that locks all of its granules or none, or else
+2. the current group's next batch from its lock cursor, up to the group's last granule.
+
+A pool entry is not ready while a batch of it is in flight, while its retry is pending, while its range overlaps the
+current group's range, or while the current group waits on an index that the entry needs. A lane-fitting OPEN can
+issue from the command register in the cycle after acceptance, which the grant bound requires. A pool entry that
+fails stays in the pool and does not block the entries behind it. A lane cycle is left unused only when no
+entry and no batch of the current group is ready.
+
+Lock table and hash
+-------------------
+
+The lock table has 2,048 entries, one per index ``x = g[10:0]`` of the granule number ``g``, spread over 16 banks of
+128 rows. Each row holds one 32-bit way per port. The entry layout and the mapping of an index to bank and row are
+given in Interface, section "Granules and the lock table". The bank is ``{x[3], x[2:0] XOR gray(r[2:0])}`` with row
+``r = x[10:4]``.
+
+Any ten or fewer consecutive granules fall in different banks, including a run that crosses from row 127 to row 0.
+Within one row, ``x[3:0]`` takes 16 distinct values and the bank is that value with its low three bits XORed with a
+constant, which is a one-to-one map. A run of ``k`` consecutive granules with ``k`` at most 10 covers at most two
+rows, a tail ``x[3:0] = s..15`` of row ``r`` and a head ``x[3:0] = 0..e`` of row ``r + 1`` (modulo 128). Bank bit 3
+is ``x[3]``, and the two parts can only meet where both contain values with the same ``x[3]``:
+
+- Both contain ``x[3] = 0`` values only when the tail is at least 9 long. The head is then at most one granule
+  (index 0), and with one the tail starts at ``x[3:0] = 7``. The only pair is 7 in row ``r`` against 0 in row
+  ``r + 1``.
+- Both contain ``x[3] = 1`` values only when the head is at least 9 long. The tail is then at most one granule (15),
+  and with one the head ends at ``x[3:0] = 8``. The only pair is 15 against 8.
+
+In either case the two granules share a bank only if ``gray(r[2:0]) XOR gray((r + 1)[2:0])`` is 7. They
+differ in one bit, because successive Gray code values do, and ``gray(7) = 4`` and ``gray(0) = 0`` also differ in one
+bit. A batch of ``LANES`` granules therefore meets no bank conflict of its own for any ``LANES`` in the accepted
+range. Granules 2,048 apart share an index and compete for one entry, which is a capacity conflict if both belong to
+one port.
+
+A release of port ``p`` is a masked write of way ``p`` to zero without a read, because only port ``p`` writes way
+``p`` and a locked granule is the only entry that port ``p`` can hold in its row. Releases reach the banks over the
+crossbar's release routing and use a bank's write port in cycles without a committed lock write. They take no lookup
+lane and no read port.
+
+Ordering and replay
+-------------------
+
+Granules of a large group lock in ascending address order. At decide, the current group's lanes commit in order up
+to the first lane that is not OK. That lane, the younger lanes of the batch and the younger batches of the current
+group in flight are squashed, their pending writes are dropped, and the lock cursor is rewound to the failed
+granule. No later granule of the group issues while an earlier one waits.
+
+A pool batch is decided on its own lanes only. It commits when all its lanes are OK, and is dropped as a whole
+otherwise. A pool batch does not squash a batch of the current group, nor is it squashed by one.
+
+=================================  ===================================================================
+Outcome of the failing lane        Issued again
+=================================  ===================================================================
+LOST (bank served another lane)    in the next lane cycle
+squashed behind an older failure   in the next lane cycle
+PENDING (pending-write buffer)     after 4 cycles
+LOCK or CAPACITY (from the SRAM)   at the next release event of its bank, counted from the cycle of
+                                   the read, or when the retry interval runs out (``RETRY``)
+=================================  ===================================================================
+
+While the current group waits on an index, a pool entry that needs the same index (equal ``g[10:0]``) is held back.
+When the granted group that holds the entry releases it, the current group takes it before any lane-fitting group of
+its port can.
+
+Commit, back end and release
+----------------------------
+
+A COMMIT on a granted slot appends a record to the commit log. The record holds the port and the tag only. The log is
+four 256 x 64 banks holding 1,024 records in a ring, record ``k`` in bank ``k mod 4``, so two commits in one cycle
+(port A first) go to different banks. The sender reads the head in a cycle in which its bank is not written, then
+reads the group's first granule, granule count, sequence and buffer pointer from the port's group table. The sequence
+number is 15 bits, because the 96-bit back-end record has no room for more. Each port holds at most 256 committed
+groups. The log therefore holds at most 512 records, and the rule that stops commands while fewer than four records
+are free is a safeguard.
+
+Each group uses its group table twice: one write at OPEN and one read by the sender, or by ABORT and the recovery
+walker. GRANT, ERROR and COMPLETE share the grant link in that order of priority, and COMMIT and ABORT are
+acknowledged by their handshake alone.
+
+After the back end takes a record, the group enters its port's release queue. Release issue sends up to ``LANES``
+consecutive granules of the head group a cycle, as far as each bank has a free release credit (two per bank for each
+port), and up to four groups may have releases outstanding. When the last release of a group is written, its slot is
+freed and COMPLETE is queued unless the group was silenced by a port reset.
+
+ABORT of a granted group releases its locks in the same way without logging. ABORT of an acquiring group lets it
+finish acquiring, then releases it instead of sending GRANT. An aborted slot stays releasing until its last release is
+written. A new group on the same tag is thus not disturbed by releases of the old one.
+
+Memories
+--------
+
+=================================  ========================  =====  ===========  ========================
+Instance                           Macro                     Count  Size (um)    Wrapper
+=================================  ========================  =====  ===========  ========================
+``u_bank[0..15].u_ram``            ``fakeregfile_128x64``    16     8.36 x 33.6  ``awa_regfile_128x64``
+``u_port_a.u_group_ram``,          ``fakeram_256x128``       2      16.72 x 84   ``awa_ram_256x128``
+``u_port_b.u_group_ram``
+``u_log.u_ram[0..3]``              ``fakeram_256x64``        4      16.72 x 42   ``awa_ram_256x64``
+=================================  ========================  =====  ===========  ========================
+
+The macros take 10,112 um2. The lock-table banks read one row and write one masked row a cycle, with both of the
+macro's clocks tied to ``clk``. The group tables and the log use single-port macros. The wrappers carry models of the
+project's own, because the kit's models do not match the macros' pins. The macros have a typical view only. Their
+timing carries a 10% derate, and the figures that rest on them are estimates.
+
+Clocks and modes
+----------------
+
+``clk`` (952 ps) clocks the core. ``hclk`` (2.5 ns) clocks the AHB-Lite slave and is asynchronous to ``clk``. The
+register crossing between them is a four-phase request and acknowledge, each through a two-stage synchronizer, with
+address and data held stable until the acknowledge returns. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind
+``awa_clock_gate``.
+
+=======  ===========  ===========  =============  ============
+Mode     ``clk``      ``hclk``     ``test_mode``  ``scan_en``
+=======  ===========  ===========  =============  ============
+func     952 ps       2.5 ns       0              0
+shift    10 ns        10 ns        1              1
+=======  ===========  ===========  =============  ============
+
+Floorplan
+---------
+
+The outline is 2:1, wide, and sized at 62% utilization at the first synthesis, counting the synthesized cells and
+the macros over the core area. It is then frozen. With cell area ``A`` the core area is ``(A + 10,112) / 0.62`` um2
+and the core is ``sqrt(2 x area)`` wide. For ``A`` = 13,000 um2 (an estimate for 80,000 cells) the core is about
+273 x 137 um, and the cells alone fill 48% of the area left beside the macros.
+
+==================  =======================  ==============================================================
+Region              Place (example size)     Contents
+==================  =======================  ==============================================================
+port A              west fifth, x 0 to 55    pins, command and lane registers, port A logic, group table A
+banks               middle three fifths      16 banks in two rows of eight, four facing pairs per row
+crossbar channel    between the bank rows    crossbar, stamp counter, release routing
+commit log          north edge centre        four log macros, back-end sender, back-end pins
+control             strip along the south    AHB slave, register file, reset synchronizers, scan ports
+                    edge, centre
+port B              east fifth               mirror image of port A
+==================  =======================  ==============================================================
+
+The signal pins of all three macros are on the west long side in R0, on M4, and the macros obstruct M1 to M4.
+The macros are oriented so that their pins face their logic:
+
+- Banks stand upright in facing pairs, MY on the left and R0 on the right, around a column of bank logic that holds
+  the arbiter, the compare, the pending-write buffer and the bank's registers.
+- Group table A stands upright against the north edge, inset from the west edge, in MY with its pins facing east.
+  Group table B mirrors it in R0 with its pins facing west. The whole west and east edges stay free for the port
+  pins, and port logic lies below and beside each table.
+- The four log macros stand upright against the north edge in two facing pairs (MY and R0) around the log logic, with
+  the sender between the pairs. The north bank row lies below them.
+
+The bank pairs stand at a pitch of one quarter of the middle three fifths, back to back, which leaves no row between
+pairs too short for a tap. With the example size the vertical stack from the north edge is the log (42 um), a gap of
+about 1 um, the north bank row (33.6 um), a crossbar channel of about 12 um, the south bank row (33.6 um), and a
+strip of 14 um along the south edge for the control logic. Each bank pair is then about 41 um wide, with a logic
+column of about 24 um. The log pairs each enclose a column of about 16 um. Macros keep a halo of about 1 um, and a
+soft keep-out of 3 um on the pin side is left for hold buffers, because the macros' inputs need about 50 ps of hold
+at each corner (about five buffers an input).
+
+Crossings run over the macros on M5 to M7. The longest lane-to-bank route, from a port's lane registers to the
+far end of the bank rows, is under 200 um at the example size, and the timing plan allows 250 um.
+
+==================  ======  ==============================================  =====
+Side                Layers  Signals                                         Count
+==================  ======  ==============================================  =====
+west                M4, M6  ``pa_*``                                        196
+east                M4, M6  ``pb_*``                                        196
+north               M5, M7  ``be_*``, over the middle two fifths            98
+south               M5, M7  AHB-Lite, ``hclk``, resets, ``test_mode``,      152
+                            ``scan_en``, ``scan_in``, ``scan_out``, over
+                            the middle half
+south-west corner   M7      ``clk``, 2 um from the corner                   1
+==================  ======  ==============================================  =====
+
+Pins follow the bit order of each bus along their side, alternating between the side's two layers. The pin order file
+written by the flow records it. Signals route on M1 to M7. M8 and M9 carry power only.
+
+Area margin
+~~~~~~~~~~~
+
+The cell area grows after synthesis. The estimate below, for the example size, is what the 62% start leaves room for.
+
+===================================  ============  ==================================================
+Addition                             um2           Basis
+===================================  ============  ==================================================
+scan flops in place of plain flops   about 1,200   0.073 um2 more for each of about 16,000 flops
+hold buffers at the macro inputs     about 1,100   five ``BUFx2`` an input, about 2,900 inputs
+clock tree, taps and timing repair   about 1,600   12% of the cell area
+kit-update ECO                       at most 520   4% of the frozen cell area
+===================================  ============  ==================================================
+
+The cells then fill about 64% of the area beside the macros, or about 70% of what the halos leave, and the core
+reaches about 74% utilization. The 62% start is a requirement, so routability is judged at placement, before the
+outline is frozen. These figures are estimates until placement reports them.
+
+Clock plan
+----------
+
+The ``clk`` pin is at the south-west corner, next to the controller's clock generator. A trunk of strong buffers
+runs on M6 and M7 to a centre tap near the die centre, placed in the crossbar channel (about 210 um of route). A
+three-level H-tree on M6 and M7 distributes from there to 16 regional taps, one per region of a 4 x 4 grid (regions
+of about 68 x 34 um):
+
+1. The centre tap feeds two taps at the centres of the west and east halves (68 um each way).
+2. Each of these feeds, as an H, the four quadrant centres of its half (68 um of route).
+3. Each quadrant tap feeds two regional taps above and below it (17 um).
+
+The tree builder makes the leaves below each regional tap, including the clock gates and the SRAM clock pins. The
+SRAMs hang on the register tree, not on a tree of their own. ``hclk`` has a small tree in the control region.
+
+===================================================  ===========
+Latency at SS, before derate                         ps
+===================================================  ===========
+trunk to the centre tap                              120
+H-tree to the regional taps                          100
+leaves and clock gates                               120
+total                                                340
+with the 5% late derate                              357
+with the kit update's wire capacitance, derated      at most 374
+bound from the corner pin                            380
+===================================================  ===========
+
+The kit update raises wire capacitance 8% on M4 to M7 and 12% on M1 to M3. At most half of each stage delay is
+taken to scale with wire capacitance, which gives at most 9 ps in the trunk and H-tree and 7 ps in the leaves, 17 ps
+once derated. Skew over all register and macro clock pins of ``clk`` is held to 60 ps at each corner. The latency
+script reports the routed tree's latency at SS with the derate and with the updated capacitance, and fails above
+380 ps.
+
+Power plan
+----------
+
+=====  ==========  ===========  ============  ==========================================
+Layer  Direction   Width (um)   Pitch (um)    Use
+=====  ==========  ===========  ============  ==========================================
+M1     horizontal  0.018        0.54          cell rails
+M2     horizontal  0.018        0.54          followpins over the rails
+M5     vertical    0.12         5.4           straps, also the macro grid over M4 pins
+M6     horizontal  0.288        5.4           straps
+M7     vertical    0.544        10.8          straps joining M6 to M8
+M8     horizontal  1.6          21.6          straps
+M9     vertical    1.6          21.6          straps, the block's supply pins
+=====  ==========  ===========  ============  ==========================================
+
+Via arrays between M6 and M7 and between M8 and M9 are spaced to meet the kit's cut spacing. Static IR drop is held
+to 3% of the 0.7 V supply (21 mV) on each rail at the workload's power, with 3 mW for each ``fakeregfile_128x64`` and
+``fakeram_256x64`` and 5 mW for each ``fakeram_256x128`` (70 mW in all). The logic's power comes from the workload
+run. Taking it as 40 mW until then, the block draws about 160 mA per rail.
+
+========================  ==========  ==========================================================
+Part of the grid          Drop (mV)   Basis
+========================  ==========  ==========================================================
+M1 and M2 rails           0.2         5.4 um between M5 straps
+M5 straps                 0.3         5.4 um between M6 straps
+M6 straps                 0.9         10.8 um between M7 straps
+M7 straps                 3.9         21.6 um between M8 straps
+M8 straps                 2.2         21.6 um between M9 pins
+vias                      about 2
+total                     about 10    1.4% of the supply
+========================  ==========  ==========================================================
+
+The figures take twice the average current density as a local peak and are estimates, since the macros' power is
+given rather than modelled. Sign-off feeds each net at its M9 pins and measures the drop below them.
+
+Test
+----
+
+Every functional register is a scan flop (``SDFH*``). The first stage of each synchronizer and the stages of the
+reset synchronizers are left out of the chains. Sixteen chains of about 1,000 flops each are stitched by location
+after the first global placement. The ``hclk`` flops form a chain of their own, and no chain ends on the first stage
+of a synchronizer. ``SDFH*`` has only an inverting output, and a chain may invert between flops.
+
+``test_mode`` is held at 1 in every test mode. It replaces each synchronized reset by its pin, which gives the tester
+direct control of the resets, and it lets ``scan_en`` enable all clock gates. ``scan_en`` selects shift. ``scan_out``
+is 0 until the chains are stitched.
+
+Timing plan
+-----------
+
+Setup is met at SS (0.63 V, 100 C) with 5% OCV and 30 ps of uncertainty, and hold at SS and FF with 10 ps. The SRAM
+figures below rest on typical-only models and are estimates.
+
+==================================================  ======  ======
+Read stage (cycle 3)                                ps      ps
+==================================================  ======  ======
+SRAM clock to data, 218 ps with 10% derate            240
+wire to the bank logic column                          20
+bypass merge, way and pending compare, encode         150
+setup of the result register                           50
+uncertainty and skew                                   90
+total                                                         550
+margin in 952 ps                                              402
+==================================================  ======  ======
+
+==================================================  ======  ======
+Crossing stage (cycles 2, 4 and 6)                  ps      ps
+==================================================  ======  ======
+clock to output of the launching register              50
+buffered wire, up to 250 um                           250
+arbitration and multiplexing                          150
+SRAM address setup, 50 ps with 10% derate              55
+uncertainty and skew                                   90
+total                                                         595
+margin in 952 ps                                              357
+==================================================  ======  ======
+
+Port budgets count from the mean clock arrival at the registers, and the insertion delay does not consume them. The
+link registers lie next to their pins.
+
+=====================  ============  ================================================
+Interface              Delay (ps)    Left inside the block, after 30 ps uncertainty
+=====================  ============  ================================================
+host ports             380           542
+back end               475           447
+AHB-Lite (``hclk``)    1,250         1,220
+=====================  ============  ================================================
+
+The register crossing is bounded to one core period with ``set_max_delay -ignore_clock_latency`` and has no hold
+check. This is safe because the bus is held stable from the request until the acknowledge has passed two
+synchronizer stages, which takes longer than one core period. The reset pins are bounded in the same way. At most 35%
+of the cells are SLVT, and flops and clock buffers are LVT.
+
+Kit update and ECO
+------------------
+
+After freeze the kit bans every xp33 cell in all three Vt flavours and the SLVT scan flops, and raises unit wire
+capacitance 12% on M1 to M3 and 8% on M4 to M7. The ECO's setup script derives those views from the installed kit at
+build time. The frozen design is closed on the kit as it stands, and its RTL and scripts stay unchanged so that the
+frozen database can be rebuilt.
+
+The ECO runs on the frozen routed database under the same limits:
+
+- all banned instances are replaced, and twelve of the thirty xp33 types have another size of the same function
+- the eighteen xp33 types with no other size are remapped by resynthesizing their cones, which equivalence then
+  proves
+- SLVT scan flops are swapped for the LVT scan flop of the same drive
+- timing is repaired with the new wire capacitance
+- no macro, pin or outline moves, and the cell area added is at most 4% of the frozen design's
+
+The ECO's sign-off configuration keeps pins, outline and macro placement in its ``[frozen]`` table, and not logic. A
+trial of the ECO on the first routed database counts the banned instances by type and measures the area they add,
+and the floorplan keeps room for it.
+
+Resets
+------
+
+Each reset pin is synchronized by ``awa_reset_sync`` in each clock domain that it resets. Its two stages act on both
+the falling and the rising edge of the pin. Stage 2 drives ``quiet``, which drops the link's ready and valid outputs
+from a register, and stage 3 drives ``reset``, which resets the registers synchronously one cycle later. No
+transfer completes on the edge at which a unit resets. Every register resets synchronously, because the scan flops
+have no asynchronous reset.
+
+=================  ===========================================================================================
+Reset alone        Effect
+=================  ===========================================================================================
+``rst_n``          Resets all ``clk`` registers and the ``clk`` half of the register crossing, and holds the
+                   ``hclk`` half in reset through its synchronized copy. Both host ports drop ready and valid,
+                   and the back-end link drops valid, without a transfer. Pending grant-link messages and unsent
+                   log records are lost. After release the initializer writes all lock-table rows free (128
+                   cycles). Until then both ports hold ready low, and the AHB slave answers ERROR, which also ends
+                   an access that was pending when the reset came. The group tables and the log are not cleared,
+                   because all slots are free after the reset and no word is read before it is written again.
+``rst_pa_n``,      Resets that port's command front end and grant link, then runs its recovery. The other port,
+``rst_pb_n``       the banks, the log and the back-end link keep running. The other port sees only the release of
+                   the reset port's locks.
+link reset bit     As the port's reset pin. The bit drops ready and valid one cycle before it resets the front end,
+                   and reads 1 until recovery ends.
+``hresetn``        Resets the AHB slave and holds both halves of the register crossing in reset. A pending access
+                   is dropped. A write whose request had reached the core half may have taken effect once, but
+                   never twice. Registers and counters keep their values, and the core keeps running.
+=================  ===========================================================================================
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Interface, section "Resets", gives each reset's minimum low time: four cycles of each clock that the reset reaches. A
+pin low for four cycles of a clock is sampled low at three or more successive edges of that clock, even when the first
+and last samples are lost to metastability. The synchronizer delays both edges of the pin alike. ``quiet`` and then
+``reset`` are therefore each high for at least three cycles. One edge of ``reset`` clears the domain's registers,
+because they all reset in the same cycle and the pipeline has no stall. The other cycles cover the quiet cycle and the
+crossing.
+
+Each half of the register crossing is held in reset by its own reset and by the other domain's reset, synchronized.
+Both halves are therefore in reset together for at least one edge of each clock, and both leave reset with request
+and acknowledge low. No access is then repeated or invented. ``rst_n`` and ``hresetn`` reach both clocks, and four
+``hclk`` cycles (10 ns) also cover four ``clk`` cycles. A port reset reaches only ``clk``. The drain and the walk that
+follow it run by themselves, whatever the pin's length beyond the minimum.
+
+Port reset and recovery
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A port reset runs in the order given in Interface, section "Resets". The design carries it out as follows:
+
+1. The port stops accepting commands. Its ready and valid outputs fall at ``quiet``.
+2. Commands already accepted finish. A COMMIT accepted before the reset is logged and reaches the back end, and an
+   OPEN is written to its slot.
+3. The lane pipeline drains.
+4. The command front end and the grant link are cleared, and waiting grant-link messages are dropped.
+5. The recovery walker visits the 256 slots, one a cycle. A committed group is marked silent and left to the sender.
+   Every other open group is aborted. Its locked granules enter the release queue and its slot stays releasing until
+   the last of them is released. An acquiring group is stopped at its lock cursor.
+6. The port leaves recovery when the reset is gone and every slot is free. The first command afterwards sees all
+   slots free and sequence numbers from 0.
+
+Recovery waits for the port's committed groups to reach the back end, and it lasts as long as the back end holds
+``be_ready`` low. With a ready back end the walk alone takes 256 cycles, and the releases of 256 groups of 256
+granules take at least 65,536 / ``LANES`` cycles.
+
+Deadlock freedom and progress
+-----------------------------
+
+The lock table cannot deadlock, for these reasons:
+
+- At most two groups are partly locked, one per port. A lane-fitting group locks all of its granules or none, and
+  only a port's current group can hold locks while it is not fully granted.
+- Both current groups lock in ascending address order, and waits between them on lock conflicts form no cycle. The
+  bank arbiter favours the older of the two, which therefore makes progress.
+- Every other wait is on a granted group. The host must commit or abort each granted group without waiting for
+  another grant, and each granted group is therefore released in the end. Interface states this rule for the host.
+- A lane-fitting group is held back while it needs the index on which the current group waits. An entry that a
+  granted group releases cannot be taken again ahead of the current group, and lane-fitting groups cannot starve it.
+- Aborted groups keep their slot until released. A tag that the host reuses is not disturbed by releases of the
+  group that held it before.
+
+The current group issues in each lane cycle that the pool does not use. Each lane-fitting group needs a command cycle
+for its OPEN and another for its COMMIT or ABORT, and a port has 256 slots. The pool therefore cannot take all lane
+cycles for long. A waiting group retries at the latest when the retry interval runs out.
+
+Figures
+-------
+
+The workload run of the testbench prints the figures defined in Interface, section "Figures": ``lanes``,
+``lock_rate``, ``grant_latency``, ``lock_rate_both`` and ``sustained_rate``. The goals are a ``lock_rate`` of at least
+``LANES`` granules per port per cycle and a ``grant_latency`` of at most 8 cycles. ``lock_rate_both`` and
+``sustained_rate`` are for information.
+
+One port alone, receiving an OPEN every cycle for ``LANES`` granules on free banks, issues one pool batch a cycle,
+and the hash puts each batch in distinct banks. Lock writes take a bank's write port ahead of releases, so releases of
+earlier groups do not slow the locks. ``lock_rate`` therefore equals ``LANES``.
+
+The sustained rate, with each granule locked and later released, is bounded as follows:
+
+- Each bank writes once a cycle, and a granule that is locked and released costs two writes. The 16 banks sustain at
+  most 8 granules a cycle, 4 per port with both ports active.
+- An OPEN and its COMMIT take two command cycles. A port opens at most one group in two cycles, or
+  ``LANES`` / 2 granules a cycle.
+- The back end takes one record a cycle for both ports, which also gives ``LANES`` / 2 granules per port per cycle.
+
+With ``LANES`` = 8 each bound gives at most 4 granules per port per cycle, and ``sustained_rate`` is expected at or
+just below 4.

@@ -3,3 +3,11 @@ synthesis-01,2026-12-24,bbb2cd1,synthesis,-669.7,,,,,20956.4,84772,eight lanes; 
 synthesis-02,2026-12-24,bbb2cd1,synthesis,29.5,0.0,,,,20890.9,82145,eight lanes after the slot search was registered; slack without wires; RTL of the working tree
 synthesis-02-lanes6,2026-12-24,bbb2cd1,synthesis,,,,,,20418.6,77072,six lanes from a copy of the package; timing not reported
 synthesis-02-lanes7,2026-12-24,bbb2cd1,synthesis,,,,,,20692.6,80368,seven lanes from a copy of the package; timing not reported
+floorplan-01,2026-12-24,bbb2cd1,floorplan,,,,,,21161.9,84772,synthesis 01; macro step stopped on a 6.36 um crossbar channel; south strip cut to 5.4 um; area from the LEF sizes
+place-01,2026-12-24,bbb2cd1,place,-794.1,-796228.9,-11.5,129,,23574.7,99708,synthesis 01; slot search of port A (RTL); repair made flops SLVT; ideal clocks; cells and area without taps
+place-01b,2026-12-24,bbb2cd1,place,-829.0,-995817.4,-11.5,100,,23593.1,99610,synthesis 01 with only LVT flops usable
+floorplan-02,2026-12-24,bbb2cd1,floorplan,,,,,,21110.4,81816,interim netlist; group table inset derived (17.78 um) so no rows are dropped beside the tables
+place-02,2026-12-24,bbb2cd1,place,-328.1,-45334.7,-10.2,163,,23457.4,95571,interim netlist; delay cell used as a buffer on the worst path
+place-02b,2026-12-24,bbb2cd1,place,-62.8,-582.6,-11.7,353,,23279.5,94169,synthesis 02 with delay cells usable in placement (comparison)
+place-02c,2026-12-24,bbb2cd1,place,-33.3,-419.1,-11.8,465,,23271.6,94005,synthesis 02 with delay cells barred in placement
+place-03,2026-12-24,bc872e7,place,-39.6,-109.3,-11.7,453,,23325.9,94701,synthesis 02; south strip 8.1 um; floorplan check passes; early run fails sdc on scan port budgets

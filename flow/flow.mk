@@ -1,0 +1,53 @@
+FLOW_DIR := build/flow
+FLOW_NETLIST ?= build/synth/awa.v
+FLOW_SDC ?= constraints/func.sdc
+FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl
+OPENROAD ?= openroad
+
+.PHONY: floorplan place picture check-floorplan check-floorplan-selftest clean-flow
+floorplan: $(FLOW_DIR)/2_6_scan.odb
+place: $(FLOW_DIR)/3_place.odb
+picture: $(FLOW_DIR)/place.png
+
+# one database a stage, each stage restarting from the one before
+# $(1) database, $(2) script, $(3) inputs
+define flow_stage
+$(FLOW_DIR)/$(1).odb: flow/$(2).tcl $(3) $(FLOW_COMMON)
+	mkdir -p $(FLOW_DIR)
+	$(FLOW_ENV) $(PNR_RUN) flow/$(2).tcl > $(FLOW_DIR)/$(2).log 2>&1 || (tail -20 $(FLOW_DIR)/$(2).log; exit 1)
+endef
+
+$(eval $(call flow_stage,2_1_floorplan,floorplan,$(FLOW_NETLIST)))
+$(eval $(call flow_stage,2_2_macros,macros,$(FLOW_DIR)/2_1_floorplan.odb))
+$(eval $(call flow_stage,2_3_pins,pins,$(FLOW_DIR)/2_2_macros.odb))
+$(eval $(call flow_stage,2_4_taps,taps,$(FLOW_DIR)/2_3_pins.odb))
+$(eval $(call flow_stage,2_5_pdn,pdn,$(FLOW_DIR)/2_4_taps.odb))
+$(eval $(call flow_stage,2_6_scan,scan_swap,$(FLOW_DIR)/2_5_pdn.odb))
+$(eval $(call flow_stage,3_1_stitch,scan_stitch,$(FLOW_DIR)/2_6_scan.odb))
+$(eval $(call flow_stage,3_place,place,$(FLOW_DIR)/3_1_stitch.odb $(FLOW_SDC) $(wildcard constraints/*.sdc)))
+
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/3_place.odb flow/picture.tcl
+	FLOW_BUILD=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	FLOW_BUILD=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/3_place.def $(PNR_RUN) flow/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL)' $(FLOW_DIR)/check_floorplan.log || tail -5 $(FLOW_DIR)/check_floorplan.log; exit $$status
+
+# The check must fail on a copy with one bank turned and on one with a port A pin moved east.
+CHECK_CASES := turned_macro:macro_orientation moved_pin:pins
+check-floorplan-selftest: $(FLOW_DIR)/3_place.odb
+	mkdir -p $(FLOW_DIR)/selftest
+	@for entry in $(CHECK_CASES); do \
+	  case=$${entry%%:*}; expected=$${entry##*:}; \
+	  FLOW_BUILD=$(FLOW_DIR) CHECK_CASE=$$case $(PNR_RUN) flow/check_floorplan_mutate.tcl > $(FLOW_DIR)/selftest/$$case.mutate.log 2>&1 || { echo "selftest $$case: copy not written"; exit 1; }; \
+	  if FLOW_BUILD=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/selftest/$$case.def $(PNR_RUN) flow/check_floorplan.tcl > $(FLOW_DIR)/selftest/$$case.log 2>&1; then \
+	    echo "selftest $$case: the check passed a bad floorplan"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$expected:" $(FLOW_DIR)/selftest/$$case.log || { echo "selftest $$case: no FAIL $$expected"; tail -5 $(FLOW_DIR)/selftest/$$case.log; exit 1; }; \
+	  echo "selftest $$case: failed as expected"; grep '^FAIL' $(FLOW_DIR)/selftest/$$case.log; \
+	done
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/selftest

@@ -1,0 +1,57 @@
+source [file dirname [info script]]/setup.tcl
+load_stage 3_1_stitch
+
+# global placement, timed with ideal clocks
+set_dont_use $place_dont_use
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# electrical repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+estimate_parasitics -placement
+
+# timing at SS
+set report_file $build_dir/place_timing.txt
+report_checks -path_delay max -group_path_count 10 -format summary > $report_file
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report_file
+report_checks -path_delay min -group_path_count 5 -format summary >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+set hold_wns [expr {[sta::worst_slack_cmd min] * 1e12}]
+
+# congestion after a global route
+set congestion_file $build_dir/place_congestion.rpt
+global_route -allow_congestion -congestion_report_file $congestion_file
+set overflow 0
+set congestion [open $congestion_file]
+foreach {match excess} [regexp -all -inline {congestion:(\d+)} [read $congestion]] {
+  incr overflow $excess
+}
+close $congestion
+
+set cells 0
+set cell_area 0.0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+set summary [open $build_dir/place_summary.txt w]
+puts $summary [format "wns_ps %.1f" $setup_wns]
+puts $summary [format "tns_ps %.1f" $setup_tns]
+puts $summary [format "hold_ps %.1f" $hold_wns]
+puts $summary "overflow $overflow"
+puts $summary "cells $cells"
+puts $summary [format "cell_area_um2 %.1f" $cell_area]
+close $summary
+puts [exec cat $build_dir/place_summary.txt]
+
+save_stage 3_place

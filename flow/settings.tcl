@@ -1,0 +1,68 @@
+# design
+set design awa
+set site asap7sc7p5t
+set corner_slow SS
+set vt_flavors {LVT RVT SLVT}
+set macro_masters {fakeregfile_128x64 fakeram_256x64 fakeram_256x128}
+
+# floorplan
+set core_utilization 0.62
+set core_aspect 2.0
+set core_margin 1.08
+
+# The outline is frozen by writing the core size here once the netlist is final.
+# Left empty, it is derived from the netlist's instance area at core_utilization.
+set core_size {}
+
+# routing layers
+set signal_bottom_layer M2
+set signal_top_layer M7
+set clock_bottom_layer M4
+set supply_top_layer M9
+set routing_adjustment 0.25
+
+# macros
+set macro_halo 1.08
+set macro_pin_keepout 3.0
+set bank_row_gap 1.08
+set crossbar_channel_min 10.0
+set south_strip 8.1
+
+# pins
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+set clock_pin_corner 2.0
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_reach 30.0
+set row_min_width 14.0
+
+# power grid
+set supply_volts 0.7
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 1.0 pitch 21.6 offset 2.528}
+set strap_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 2.0}
+set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 2.0}
+set macro_strap_m5 {width 0.12 spacing 0.072 pitch 4.32 offset 1.0}
+
+# scan
+set scan_chains 16
+set scan_clocks {clk hclk}
+set scan_enable scan_en
+
+# Reset synchronizers are left out whole, other synchronizers lose only their first stage.
+set scan_excluded {*u_rst_*.stage* *u_sync_*.stage1*}
+
+# placement
+# Flops stay LVT when repair resizes them, and a flop without a scan twin is never chosen.
+set dont_use {SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DFFHQx4_* DFFLQx4_*}
+set place_density 0.70
+
+# Delay cells are left to hold repair after the clock tree, because setup repair here took them for buffers.
+set place_dont_use {HB*_ASAP7_75t_*}
+set place_seed 1
+set place_utilization_max 0.75

@@ -233,7 +233,9 @@ Reset           Minimum low time                                   Effect
                                                                    crossing. A pending register access is dropped: a
                                                                    write that had reached the core half takes effect
                                                                    once or not at all, never twice. The core keeps
-                                                                   running.
+                                                                   running. An access that starts in the three
+                                                                   ``hclk`` cycles after ``hresetn`` rises is held
+                                                                   with wait states until the slave has left reset.
 link reset bit  one register write                                 As the port's reset pin.
 ==============  =================================================  =======================================================
 

@@ -115,14 +115,27 @@ module awa_ahb (
   assign error_first = ~hreadyout & hresp;
   assign open_phase = hreadyout & address_phase;
 
-  // an access seen while this half is still in reset gets an error, to avoid losing it behind an OKAY
+  // an access that starts while this half is still leaving reset waits for the release
+  logic tail_wait;
+
+  always_ff @(posedge hclk) begin
+    if (open_phase) begin
+      tail_wait <= ahb_reset;
+    end else if (!ahb_reset) begin
+      tail_wait <= 1'b0;
+    end
+  end
+
   always_ff @(posedge hclk) begin
     if (error_first) begin
       hreadyout <= 1'b1;
       hresp <= 1'b1;
     end else if (open_phase) begin
       hreadyout <= 1'b0;
-      hresp <= refused | ahb_reset;
+      hresp <= refused;
+    end else if (waiting && ahb_reset && tail_wait) begin
+      hreadyout <= 1'b0;
+      hresp <= 1'b0;
     end else if (waiting && !ahb_reset) begin
       hresp <= core_reset_sync | (xreq & acknowledge & xerr);
       hreadyout <= ~core_reset_sync & xreq & acknowledge & ~xerr;

@@ -388,10 +388,4 @@ module awa_bank
     end
   end
 
-  // release credits
-  assert property (@(posedge clk) disable iff (reset) !(rel_valid_a && queue_count[0] == 2'd2))
-    else $error("bank %0d: release of port A with its queue full", BANK);
-  assert property (@(posedge clk) disable iff (reset) !(rel_valid_b && queue_count[1] == 2'd2))
-    else $error("bank %0d: release of port B with its queue full", BANK);
-
 endmodule

@@ -119,8 +119,10 @@ module awa_log
   end
 
   // occupancy lasts until the back end takes the record
-  // every outcome is prepared from the count, so the late appends and be_ready only select one
+  // every outcome is prepared from the count, so the late appends only select one
+  // the transfer is counted a cycle late, because be_ready arrives late in the cycle
   logic transfer;
+  logic transfer_seen;
   logic [10:0] count_minus1;
   logic [10:0] count_plus1;
   logic [10:0] count_plus2;
@@ -131,10 +133,18 @@ module awa_log
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      transfer_seen <= 1'b0;
+    end else begin
+      transfer_seen <= transfer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
       log_count <= '0;
       log_room <= 1'b1;
     end else begin
-      case ({appends, transfer})
+      case ({appends, transfer_seen})
         3'b001: begin
           log_count <= count_minus1;
           log_room <= log_count <= 11'(LOG_RECORDS - 3);

@@ -253,15 +253,30 @@ module awa_port_release
   end
 
   // completion of each drain
+  // the acknowledgements come from every bank, so they are registered before they are counted
+  logic [BANKS-1:0] done_seen;
+  logic [BANKS-1:0][1:0] done_seen_drain;
   logic [DRAINS-1:0][LANE_BITS:0] returned;
   logic [DRAINS-1:0] drain_done;
   logic [DRAIN_BITS-1:0] done_drain;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      done_seen <= '0;
+    end else begin
+      done_seen <= rel_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_seen_drain <= rel_done_drain;
+  end
 
   always_comb begin
     for (int d = 0; d < DRAINS; d++) begin
       returned[d] = '0;
       for (int b = 0; b < BANKS; b++) begin
-        if (rel_done[b] && rel_done_drain[b] == 2'(d)) begin
+        if (done_seen[b] && done_seen_drain[b] == 2'(d)) begin
           returned[d] = returned[d] + (LANE_BITS + 1)'(1);
         end
       end

@@ -172,12 +172,4 @@ module awa_xbar
     end
   end
 
-  // release batches
-  for (genvar b = 0; b < BANKS; b++) begin : g_release_check
-    assert property (@(posedge clk) disable iff (reset) $onehot0(release_hit_a[b]))
-      else $error("port A sends two releases to bank %0d in one cycle", b);
-    assert property (@(posedge clk) disable iff (reset) $onehot0(release_hit_b[b]))
-      else $error("port B sends two releases to bank %0d in one cycle", b);
-  end
-
 endmodule

@@ -17,3 +17,7 @@ $(SYNTH_DIR)/awa.v: $(RTL) $(CONSTRAINTS) tools/synth.tcl
 $(SYNTH_DIR)/paths.txt: $(SYNTH_DIR)/awa.v tools/synth_paths.tcl
 	SYNTH_DIR=$(SYNTH_DIR) $(PNR_RUN) tools/synth_paths.tcl > $(SYNTH_DIR)/paths.log 2>&1 || (tail -20 $(SYNTH_DIR)/paths.log; exit 1)
 	sed -n '4,20p' $@
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -11,6 +11,11 @@
     "rtl/awa_init.sv",
     "rtl/awa_bank.sv",
     "rtl/awa_xbar.sv",
+    "rtl/awa_port_fifo.sv",
+    "rtl/awa_port_slots.sv",
+    "rtl/awa_port_issue.sv",
+    "rtl/awa_port_release.sv",
+    "rtl/awa_port_link.sv",
     "rtl/awa_recovery.sv",
     "rtl/awa_port.sv",
     "rtl/awa_log.sv",
@@ -20,20 +25,49 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.952, "target_ns": 0.952},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_pa_n", "active": "low", "sync": false},
-    {"port": "rst_pb_n", "active": "low", "sync": false},
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "rst_pa_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_pb_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "awa_tb",
-    "files": ["tb/awa_ref.sv", "tb/awa_tb.sv"],
+    "files": [
+      "tb/awa_ref.sv",
+      "tb/awa_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -53,9 +87,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/awa_ref.sv",
-  "macros": ["fakeregfile_128x64", "fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_grant_latency", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_grant_latency",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

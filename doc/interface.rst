@@ -113,7 +113,7 @@ for it. The host must commit or abort every granted group without waiting for an
 rests on this rule.
 
 The port holds ``px_cmd_ready`` low while the port or the core is in reset, initializing or recovering, while its
-enable bit in ``CTRL`` is 0, while the commit log has fewer than four free records, and while its queue of error
+enable bit in ``CTRL`` is 0, while the commit log has fewer than six free records, and while its queue of error
 messages is full. Otherwise it accepts one command each cycle. The command front end never waits for a lock.
 
 Grant link

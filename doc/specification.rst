@@ -162,7 +162,7 @@ four 256 x 64 banks holding 1,024 records in a ring, record ``k`` in bank ``k mo
 (port A first) go to different banks. The sender reads the head in a cycle in which its bank is not written, then
 reads the group's first granule, granule count, sequence and buffer pointer from the port's group table. The sequence
 number is 15 bits, because the 96-bit back-end record has no room for more. Each port holds at most 256 committed
-groups. The log therefore holds at most 512 records, and the rule that stops commands while fewer than four records
+groups. The log therefore holds at most 512 records, and the rule that stops commands while fewer than six records
 are free is a safeguard.
 
 Each group uses its group table twice: one write at OPEN and one read by the sender, or by ABORT and the recovery

@@ -110,7 +110,7 @@ Back-end sender and log (``awa_log``)
 -------------------------------------
 
 - ``log_req_x`` with ``log_tag_x`` appends the record (port, tag) in the cycle of the request; port A's first when
-  both ask. ``log_room`` is registered and high while at least four records are free.
+  both ask. ``log_room`` is registered and high while at least six records are free, counting appends a cycle late.
 - The log is four ``awa_ram_256x64`` banks, record ``k`` in bank ``k mod 4`` at row ``k / 4``. Writes take their banks
   first; the sender's read of the head waits for a cycle in which its bank is not written.
 - The sender reads the head record, asks the record's port for the group-table word (``gt_req``, ``gt_tag``; the

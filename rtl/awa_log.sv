@@ -119,8 +119,8 @@ module awa_log
   end
 
   // occupancy lasts until the back end takes the record
-  // every outcome is prepared from the count, so the late appends only select one
-  // the transfer is counted a cycle late, because be_ready arrives late in the cycle
+  // appends and transfers are counted a cycle late, because both arrive late in the cycle
+  // room therefore leaves two more records for the appends not yet counted
   logic transfer;
   logic transfer_seen;
   logic [10:0] count_minus1;
@@ -144,23 +144,23 @@ module awa_log
       log_count <= '0;
       log_room <= 1'b1;
     end else begin
-      case ({appends, transfer_seen})
+      case ({ev_commit, transfer_seen})
         3'b001: begin
           log_count <= count_minus1;
-          log_room <= log_count <= 11'(LOG_RECORDS - 3);
+          log_room <= log_count <= 11'(LOG_RECORDS - 5);
         end
         3'b010,
         3'b101: begin
           log_count <= count_plus1;
-          log_room <= log_count <= 11'(LOG_RECORDS - 5);
+          log_room <= log_count <= 11'(LOG_RECORDS - 7);
         end
         3'b100: begin
           log_count <= count_plus2;
-          log_room <= log_count <= 11'(LOG_RECORDS - 6);
+          log_room <= log_count <= 11'(LOG_RECORDS - 8);
         end
         default: begin
           log_count <= log_count;
-          log_room <= log_count <= 11'(LOG_RECORDS - 4);
+          log_room <= log_count <= 11'(LOG_RECORDS - 6);
         end
       endcase
     end

@@ -1,7 +1,7 @@
 package awa_pkg;
 
   // sizing
-  localparam int LANES = 8;
+  localparam int LANES = 7;
   localparam int LANE_BITS = 4;
   localparam int BANKS = 16;
   localparam int ROWS = 128;

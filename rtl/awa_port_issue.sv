@@ -221,7 +221,6 @@ module awa_port_issue
     end
   end
 
-  logic [31:0] base;
   logic [LANES-1:0] mask;
   logic [7:0] group;
   logic [15:0] stamp;
@@ -235,38 +234,61 @@ module awa_port_issue
 
   always_comb begin
     if (issue_pool) begin
-      base = pool_base;
       mask = pool_lanes;
       group = pool_group;
       stamp = pool_group_stamp;
     end else if (issue_new) begin
-      base = new_first;
       mask = new_mask;
       group = new_tag;
       stamp = new_stamp;
     end else begin
-      base = cur_next;
       mask = cur_mask;
       group = cur_tag;
       stamp = cur_stamp;
     end
   end
 
-  // granules of the batch
-  logic [20:0] base_tag_next;
-  logic [LANES-1:0][11:0] lane_low;
+  // granules of each source's batch
+  // each source computes its lanes before the choice, so the adders run beside the source decision
+  logic [2:0][31:0] source_base;
+  logic [2:0][20:0] source_tag_next;
+  logic [2:0][LANES-1:0][11:0] source_low;
+  logic [2:0][LANES-1:0][3:0] source_bank;
+  logic [2:0][LANES-1:0][6:0] source_row;
+  logic [2:0][LANES-1:0][20:0] source_tag;
   logic [LANES-1:0][3:0] next_bank;
   logic [LANES-1:0][6:0] next_row;
   logic [LANES-1:0][20:0] next_tag;
 
-  assign base_tag_next = base[31:11] + 21'd1;
+  assign source_base[0] = pool_base;
+  assign source_base[1] = new_first;
+  assign source_base[2] = cur_next;
 
   always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      lane_low[k] = {1'b0, base[10:0]} + 12'(k);
-      next_bank[k] = bank_of(lane_low[k][10:0]);
-      next_row[k] = row_of(lane_low[k][10:0]);
-      next_tag[k] = lane_low[k][11] ? base_tag_next : base[31:11];
+    for (int src = 0; src < 3; src++) begin
+      source_tag_next[src] = source_base[src][31:11] + 21'd1;
+      for (int k = 0; k < LANES; k++) begin
+        source_low[src][k] = {1'b0, source_base[src][10:0]} + 12'(k);
+        source_bank[src][k] = bank_of(source_low[src][k][10:0]);
+        source_row[src][k] = row_of(source_low[src][k][10:0]);
+        source_tag[src][k] = source_low[src][k][11] ? source_tag_next[src] : source_base[src][31:11];
+      end
+    end
+  end
+
+  always_comb begin
+    if (issue_pool) begin
+      next_bank = source_bank[0];
+      next_row = source_row[0];
+      next_tag = source_tag[0];
+    end else if (issue_new) begin
+      next_bank = source_bank[1];
+      next_row = source_row[1];
+      next_tag = source_tag[1];
+    end else begin
+      next_bank = source_bank[2];
+      next_row = source_row[2];
+      next_tag = source_tag[2];
     end
   end
 
@@ -313,7 +335,7 @@ module awa_port_issue
     rec_entry[0] <= issue_pool ? pick_entry : free_entry;
     rec_mask[0] <= mask;
     rec_offset[0] <= cur_offset;
-    rec_index[0] <= base[10:0];
+    rec_index[0] <= issue_pool ? pool_base[10:0] : (issue_new ? new_first[10:0] : cur_next[10:0]);
   end
 
   // release events from edge L+2 on

@@ -301,9 +301,23 @@ module awa_port_release
     logic finished;
     logic [8:0] added;
 
+    logic finished_seen;
+    logic [8:0] added_seen;
+
     assign started = load && free_drain == DRAIN_BITS'(d);
     assign finished = active && active_drain == DRAIN_BITS'(d) && 9'(issued) == active_left;
     assign added = (active && active_drain == DRAIN_BITS'(d)) ? 9'(issued) : '0;
+
+    // the issued count ends a long credit path, so it reaches the drain a cycle later
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        finished_seen <= 1'b0;
+        added_seen <= '0;
+      end else begin
+        finished_seen <= finished;
+        added_seen <= added;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -317,10 +331,10 @@ module awa_port_release
         end else if (done_valid && done_drain == DRAIN_BITS'(d)) begin
           drain_busy[d] <= 1'b0;
         end
-        if (finished) begin
+        if (finished_seen) begin
           drain_issued[d] <= 1'b1;
         end
-        drain_count[d] <= drain_count[d] + added - 9'(returned[d]);
+        drain_count[d] <= drain_count[d] + added_seen - 9'(returned[d]);
       end
     end
 

@@ -51,3 +51,7 @@ check-floorplan-selftest: $(FLOW_DIR)/3_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/selftest
+
+# the README's picture, scaled down from the placement picture
+doc/images/place.png: $(FLOW_DIR)/place.png
+	convert $< -resize 800x -colors 64 $@

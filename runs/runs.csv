@@ -11,3 +11,9 @@ place-02,2026-12-24,bbb2cd1,place,-328.1,-45334.7,-10.2,163,,23457.4,95571,inter
 place-02b,2026-12-24,bbb2cd1,place,-62.8,-582.6,-11.7,353,,23279.5,94169,synthesis 02 with delay cells usable in placement (comparison)
 place-02c,2026-12-24,bbb2cd1,place,-33.3,-419.1,-11.8,465,,23271.6,94005,synthesis 02 with delay cells barred in placement
 place-03,2026-12-24,bc872e7,place,-39.6,-109.3,-11.7,453,,23325.9,94701,synthesis 02; south strip 8.1 um; floorplan check passes; early run fails sdc on scan port budgets
+bench-01,2026-12-24,6e9ce2a,bench,,,,,,,,seven lanes; twelve runs pass in the sign-off bench check; lock_rate 7 grant_latency 7
+mutants-01,2026-12-24,29208e9,mutants,,,,,,,,eight lanes; 24 of 30 caught (80%; bar 85%); control bar met
+synthesis-03,2026-12-24,6e9ce2a,synthesis,187.9,0.0,,,,20730.5,80414,seven lanes; log appends counted from their register; slack without wires
+place-04,2026-12-24,6e9ce2a,place,-128.8,-14430.6,-11.4,469,,23210.5,93369,seven lanes; command register to lane tags through the source choice
+synthesis-04,2026-12-24,4eb1ca9,synthesis,,,,,,20912.7,82161,per-source lane adders; issued releases counted a cycle later
+place-05,2026-12-24,4eb1ca9,place,-44.5,-998.7,-11.6,182,,23407.6,95783,within 5% of the period; floorplan check and early sign-off pass

@@ -21,3 +21,18 @@ $(SYNTH_DIR)/paths.txt: $(SYNTH_DIR)/awa.v tools/synth_paths.tcl
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# four-state runs of the testbench in the team's simulator
+SIM_DIR := build/sim
+SIM_TESTS ?= hash errors core_reset
+DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: sim
+sim:
+	mkdir -p $(SIM_DIR)
+	@for test in $(SIM_TESTS); do \
+	  $(SIM_RUN) $(DESIGN_FILES) tb/models/*.sv $(CELL_MODELS) tb/awa_ref.sv tb/awa_tb.sv --top awa_tb +test=$$test +period_ns=0.952 > $(SIM_DIR)/$$test.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM_DIR)/$$test.log)" = "BENCH PASS" ]; then echo "pass $$test"; else echo "FAIL $$test"; tail -5 $(SIM_DIR)/$$test.log; exit 1; fi; \
+	done

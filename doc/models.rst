@@ -62,15 +62,16 @@ large groups                [0..2] and [2..4], two batches each
 pool groups                 [0], [4] and [3,4]
 pending writes per bank     3 (ages 0 to 2)
 release FIFO                2 per port per bank
-retry interval              4 cycles (the smallest value of ``RETRY``)
+retry interval              4 cycles (the smallest value of ``RETRY``), current group only
 host OPENs                  2 per port per round, a new round once the pipeline and banks are empty
 ==========================  ========================================================================
 
-The model contains the split into batches, the request crossing with the per-bank arbiter (lowest lane within a
-port, the older group between ports), the read with the compare of both ways and the pending writes, the result
-crossing with LOST, the decide stage with squash of younger batches and rewind of the lock cursor, the replay
-kinds, the pool with its hold rules, the commit write and the release write on one write port per bank, and the
-release event one edge after each release write. It checks:
+Ports and slots are symmetric types. The model contains the split into batches, the request crossing with the
+per-bank arbiter (lowest lane within a port, the older group between ports), the read with the compare of both
+ways and the pending writes, the result crossing with LOST, the decide stage with squash of younger batches and
+rewind of the lock cursor, the replay kinds with the one-granule retry after a conflict, the pool with its hold
+rules, the commit write and the release write on one write port per bank, and the release event one edge after
+each release write. It checks:
 
 - ownership: no granule is held by both ports, no lock is written over a held way, and a group is granted only
   when every granule of its range is held by it
@@ -78,8 +79,8 @@ release event one edge after each release write. It checks:
   the table or is the committed pending write of the next edge
 - order: a large group commits its granules in ascending order, holds only a prefix of its range, and never
   issues a batch while a granule below it is neither held nor in flight
-- progress: while some group is acquiring and no granted group waits for its host, a lock must be taken at least
-  every 24 edges
+- progress: while some group is acquiring and no granted group waits for its host, a lock must be taken within 12
+  decided batches that commit nothing, and a batch must be decided at least every 16 edges
 
 Results
 -------
@@ -88,16 +89,11 @@ Results
 Model              States       Rules fired  Time     Result
 =================  ===========  ===========  =======  =====================================================
 ``awa_messages``   4,555,736    19,312,854   166 s    no error
-``awa_pipeline``   7,016,916    9,812,034    87 s     livelock found (progress check), search stopped
+``awa_pipeline``   22,028,208   33,027,206   335 s    no error
 =================  ===========  ===========  =======  =====================================================
 
-Times are on four threads, including the liveness proof of the message model. The pipeline model stops at its
-first error, so its ownership, data and order checks hold only over the states explored up to that point, and
-that count changes from run to run with the order in which the threads meet the error.
-
-The pipeline model was also run once with the retry interval at 5 and at 12. At 5 the progress check fails on a
-similar trace, which has not been analysed further and may be a long but finite wait. At 12 no error was found
-in 22,880,000 states within five minutes, and the search did not finish.
+Times are on four threads, including the liveness proof of the message model. The pipeline model takes longer
+than the five minutes set for it. The runs that led to its replay rules are listed under Findings.
 
 Decisions
 ---------
@@ -112,7 +108,9 @@ The following points are not settled by the specification and were decided in th
   an offered message.
 - A host that aborts a group can still receive its GRANT, before the COMPLETE. The check that every granule is
   held when GRANT is taken applies only to groups that the host has not aborted.
-- A pool batch that fails waits according to its lowest failing lane, as a large group does.
+- A pool batch that fails waits for a release event when any of its lanes met LOCK or CAPACITY, on the bank of the
+  lowest such lane. Otherwise it waits 4 cycles when a lane met PENDING, and is issued again at once when it only
+  lost arbitration.
 - A release wait counts release events from edge L+2. An event from a release written at edge L+1 is seen both
   by the read (through the write bypass) and by the wait, which only wakes the group early.
 - The recovery walker leaves a releasing group alone and ends with every slot free, as in the Resets section.
@@ -139,10 +137,40 @@ Two further traces of the same kind were found while trying changes to the repla
   meet the other's squashed entry, 4 cycles apart, forever
 
 Neither changes to the retry timing alone nor an age order on PENDING results removed all three, because each
-needs only a squashed lookup that recurs in step with the other port's retry. The replay rules must break that
-step, for example by letting a group that resumes after a wait issue only its failed batch until it is decided,
-and by letting a pool batch with a lock or capacity conflict wait for a release event only. Until the
-specification takes such a rule, ``make model`` fails on the pipeline model.
+needs only a squashed lookup that recurs in step with the other port's retry. The replay rules now break that step
+in two ways, and the specification and the port follow them:
+
+- A current group that fails on LOCK, CAPACITY or PENDING issues the failed granule alone, as a one-lane batch,
+  until that granule commits. Full batches resume on the next edge.
+- A pool batch with a LOCK or CAPACITY result waits for a release event of that bank, without the retry interval.
+
+A first form of the rule retried the whole failed batch alone, and the model found the same livelock inside that
+batch. The younger group's retry of granules 2 and 3 met the older group's lock on granule 2, its lookup of
+granule 3 succeeded and was dropped, and the older group's PENDING retry of granule 3 met that entry every 8
+cycles. Retrying the failed granule alone removes it. The model then stopped on a finite wait of 29 edges without a
+lock, in which the older group's retry of its last granule met PENDING three times, on writes of the younger port's
+pool batch and of later batches that its current group had issued before its own conflict. The progress limit
+was raised for that wait.
+
+The progress check then counted edges, and a limit of 32 edges found no error in 21,619,943 states, but took 348 s.
+It now counts failed decisions instead, with a separate bound on edges between decisions, so that the length of a
+wait does not multiply the states. With that check the model was run once more with the retry interval kept for
+pool batches, and found a livelock of period 8. Port A's current group held granules 0 and 1 and waited for
+granule 2, which port B's current group held. Port A's pool group [3,4] met a capacity conflict on granule 4,
+whose entry port A's own current group held, and on every retry at the interval its lookup of granule 3 left a
+pending write. Port B's PENDING retry of granule 3 met that write each time. The pool rule above removes it.
+
+=============================================  ============  ============  ======  ==============================
+Replay rules                                   States        Rules fired   Time    Result
+=============================================  ============  ============  ======  ==============================
+as in the first run                            7,016,916     9,812,034     87 s    livelock (24 edges)
+failed batch alone                             8,445,059     11,459,772    114 s   livelock (24 edges)
+failed granule alone                           27,079,205    37,866,317    360 s   finite wait of 29 edges
+failed granule alone, pool with interval       8,813,855     11,977,077    117 s   livelock (12 failures)
+failed granule alone, pool on events only      22,028,208    33,027,206    342 s   no error
+=============================================  ============  ============  ======  ==============================
+
+The first three runs had neither symmetric ports nor the pool rule of the Decisions section.
 
 What the models leave out
 -------------------------
@@ -156,5 +184,6 @@ where the port needs four.
 The pipeline model has no ABORT, no port reset, no commit log or back end (a granted group is committed by its
 host at any edge and goes straight to the release queue), no initialization, no grant link and no counters. Its
 release crossing takes no cycle, and a slot is freed on the edge of its last release write instead of the edge
-after. Its retry interval is fixed at 4, the progress check allows 24 edges without a lock, and the pool holds
-one group. Groups of more than one batch have three granules, so at most two batches of a group are in flight.
+after. Its retry interval is fixed at 4, and the pool holds one group. A LOST batch is issued again on the edge of its
+decision, one cycle before the port issues it. Groups of more than one batch have three granules, so at most two
+batches of a group are in flight.

@@ -140,6 +140,11 @@ granule. No later granule of the group issues while an earlier one waits.
 A pool batch is decided on its own lanes only. It commits when all its lanes are OK, and is dropped as a whole
 otherwise. A pool batch does not squash a batch of the current group, nor is it squashed by one.
 
+A current group that has failed on LOCK, CAPACITY or PENDING issues the failed granule alone until that granule
+commits, and a pool batch with a LOCK or CAPACITY result is issued again only at a release event of that bank. Retries
+of either kind would otherwise send lookups whose pending writes are squashed, and a PENDING retry of the other port
+could meet such a write on every attempt.
+
 =================================  ===================================================================
 Outcome of the failing lane        Issued again
 =================================  ===================================================================
@@ -147,7 +152,8 @@ LOST (bank served another lane)    in the next lane cycle
 squashed behind an older failure   in the next lane cycle
 PENDING (pending-write buffer)     after 4 cycles
 LOCK or CAPACITY (from the SRAM)   at the next release event of its bank, counted from the cycle of
-                                   the read, or when the retry interval runs out (``RETRY``)
+                                   the read, or for the current group when the retry interval runs
+                                   out (``RETRY``)
 =================================  ===================================================================
 
 While the current group waits on an index, a pool entry that needs the same index (equal ``g[10:0]``) is held back.
@@ -515,7 +521,8 @@ The lock table cannot deadlock, for these reasons:
 
 The current group issues in each lane cycle that the pool does not use. Each lane-fitting group needs a command cycle
 for its OPEN and another for its COMMIT or ABORT, and a port has 256 slots. The pool therefore cannot take all lane
-cycles for long. A waiting group retries at the latest when the retry interval runs out.
+cycles for long. A waiting current group retries at the latest when the retry interval runs out, and a pool
+entry with a conflict waits for a release in that bank, which the group holding the entry makes in the end.
 
 Figures
 -------

@@ -92,9 +92,13 @@ Decide (edge L+4):
   cursor is rewound to the failed granule. A LOST or squash-only failure is issued again at once. A PENDING failure
   is retried after 4 cycles. A LOCK or CAPACITY failure waits for ``rel_event`` of that bank, counting events from
   edge L+2 onward, or for the retry interval. The group is granted when its last granule commits.
+- After a LOCK, CAPACITY or PENDING failure the current group issues the failed granule alone, as a one-lane batch
+  with nothing behind it, until that granule commits. Full batches resume in the cycle after that decision.
 - Pool group: all lanes OK commits the whole batch and grants the group; any other outcome drops the whole batch and
-  leaves the entry in the pool (LOST again at once, PENDING after 4 cycles, LOCK or CAPACITY as above). A pool batch
-  never squashes a current-group batch, nor the reverse.
+  leaves the entry in the pool. A LOCK or CAPACITY result on any lane makes the entry wait for ``rel_event`` of the
+  lowest such lane's bank, counted as above but with no retry interval. Otherwise a PENDING result retries it after 4
+  cycles, and a batch that was only LOST is issued again at once. A pool batch never squashes a current-group batch,
+  nor the reverse.
 - A group's granules are counted into ``ev_locked`` when they commit.
 
 Release:

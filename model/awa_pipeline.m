@@ -3,10 +3,11 @@ const
   opens: 2;
   retry_delay: 4;
   retry_interval: 4;
-  stall_limit: 24;
+  failure_limit: 12;
+  silent_limit: 16;
 
 type
-  port_t: 0..1;
+  port_t: scalarset(2);
   lane_t: 0..1;
   bank_t: 0..1;
   row_t: 0..1;
@@ -22,7 +23,7 @@ type
 
   status_t: enum { look_ok, look_lock, look_capacity, look_pending, look_lost };
   role_t: enum { idle, current, pooled, granted, releasing };
-  wait_t: enum { wait_none, wait_flight, wait_delay, wait_release };
+  wait_t: enum { wait_none, wait_flight, wait_delay, wait_release, wait_event };
 
   way_t: record
     locked: boolean;
@@ -97,12 +98,14 @@ type
     wait: wait_t;
     delay: delay_t;
     bank: bank_t;
+    granule: granule_t;
   end;
 
   port_state_t: record
     slot: array[slot_t] of slot_state_t;
     pipe: array[stage_t] of batch_t;
     cursor: count_t;
+    single: boolean;
     current_replay: replay_t;
     pool_replay: replay_t;
     release_count: 0..2;
@@ -119,7 +122,8 @@ var
   bank: array[bank_t] of bank_state_t;
   port: array[port_t] of port_state_t;
   holder: array[port_t] of array[granule_t] of holder_t;
-  stall: 0..stall_limit;
+  failures: 0..failure_limit;
+  silent: 0..silent_limit;
 
 -- granule g has index g mod 4, so granules 0 and 4 share an entry
 function bank_of(g: granule_t): bank_t;
@@ -149,7 +153,12 @@ end;
 
 function other(p: port_t): port_t;
 begin
-  return 1 - p;
+  for q: port_t do
+    if q != p then
+      return q;
+    end;
+  end;
+  error "a single port";
 end;
 
 procedure clear_batch(var batch: batch_t);
@@ -250,8 +259,21 @@ begin
   return port[p].slot[port[p].pipe[0].owner].rank;
 end;
 
--- replay after a failed lane
-procedure wait_for(var replay: replay_t; status: status_t; woken: boolean; b: bank_t);
+function conflict(status: status_t): boolean;
+begin
+  return status = look_lock | status = look_capacity;
+end;
+
+function woken_at(batch: batch_t; l: lane_t): boolean;
+begin
+  if conflict(batch.status[l]) then
+    return batch.woken[l];
+  end;
+  return false;
+end;
+
+-- replay after a failed lane, pool batches wait for the release event alone
+procedure wait_for(var replay: replay_t; status: status_t; woken: boolean; b: bank_t; timed: boolean);
 begin
   undefine replay;
   switch status
@@ -263,10 +285,13 @@ begin
   else
     if woken then
       replay.wait := wait_none;
-    else
+    elsif timed then
       replay.wait := wait_release;
       replay.bank := b;
       replay.delay := retry_interval;
+    else
+      replay.wait := wait_event;
+      replay.bank := b;
     end;
   endswitch;
 end;
@@ -283,7 +308,32 @@ begin
     if bank[replay.bank].released | replay.delay = 0 then
       clear_replay(replay);
     end;
+  elsif replay.wait = wait_event then
+    if bank[replay.bank].released then
+      clear_replay(replay);
+    end;
   end;
+end;
+
+-- the lane whose outcome sets a failed pool batch's wait, conflicts first
+function pool_reason(batch: batch_t): lane_t;
+begin
+  for l: lane_t do
+    if l < batch.count & conflict(batch.status[l]) then
+      return l;
+    end;
+  end;
+  for l: lane_t do
+    if l < batch.count & batch.status[l] = look_pending then
+      return l;
+    end;
+  end;
+  for l: lane_t do
+    if l < batch.count & batch.status[l] != look_ok then
+      return l;
+    end;
+  end;
+  error "no failed lane";
 end;
 
 function overlaps(p: port_t; a: slot_t; b: slot_t): boolean;
@@ -292,8 +342,10 @@ begin
          & port[p].slot[b].first < port[p].slot[a].first + port[p].slot[a].count;
 end;
 
+ruleset first_turn: port_t do
 startstate begin
-  stall := 0;
+  failures := 0;
+  silent := 0;
   for b: bank_t do
     for r: row_t do
       for p: port_t do
@@ -313,7 +365,7 @@ startstate begin
       undefine bank[b].release[p];
       bank[b].release[p].count := 0;
     end;
-    bank[b].turn := 0;
+    bank[b].turn := first_turn;
     bank[b].released := false;
   end;
 
@@ -325,6 +377,7 @@ startstate begin
       clear_batch(port[p].pipe[k]);
     end;
     undefine port[p].cursor;
+    port[p].single := false;
     clear_replay(port[p].current_replay);
     clear_replay(port[p].pool_replay);
     port[p].release_count := 0;
@@ -335,6 +388,7 @@ startstate begin
       holder[p][g].held := false;
     end;
   end;
+end;
 end;
 
 ruleset p: port_t; s: slot_t do
@@ -352,6 +406,7 @@ ruleset p: port_t; s: slot_t do
       port[p].opened := port[p].opened + 1;
       port[p].slot[s].locked := 0;
       port[p].cursor := 0;
+      port[p].single := false;
       clear_replay(port[p].current_replay);
     end;
   end;
@@ -405,6 +460,7 @@ var
   failed: 0..lanes;
   failure: 0..lanes;
   progress: boolean;
+  decided: boolean;
   current_slot: slot_t;
   pool_slot: slot_t;
   has_current: boolean;
@@ -417,6 +473,7 @@ begin
   next_port := port;
   next_holder := holder;
   progress := false;
+  decided := false;
 
   -- bank write port, committed lock first
   for b: bank_t do
@@ -435,7 +492,7 @@ begin
       end;
     end;
 
-    if !wrote & (bank[b].release[0].count > 0 | bank[b].release[1].count > 0) then
+    if !wrote & exists q: port_t do bank[b].release[q].count > 0 end then
       served := bank[b].turn;
       if bank[b].release[served].count = 0 then
         served := other(served);
@@ -499,19 +556,13 @@ begin
   for b: bank_t do
     undefine next_bank[b].request;
     next_bank[b].request.valid := false;
-    if wants_bank(0, b) | wants_bank(1, b) then
-      if !wants_bank(0, b) then
-        served := 1;
-      elsif !wants_bank(1, b) then
-        served := 0;
-      elsif batch_rank(1) < batch_rank(0) then
-        served := 1;
-      else
-        served := 0;
+    for q: port_t do
+      if wants_bank(q, b)
+         & forall r: port_t do r = q | !wants_bank(r, b) | batch_rank(q) < batch_rank(r) end then
+        next_bank[b].request.valid := true;
+        next_bank[b].request.port := q;
+        next_bank[b].request.lane := lane_for(q, b);
       end;
-      next_bank[b].request.valid := true;
-      next_bank[b].request.port := served;
-      next_bank[b].request.lane := lane_for(served, b);
     end;
   end;
 
@@ -530,7 +581,13 @@ begin
               batch.status[l] := look_lost;
             end;
           end;
-          batch.woken[l] := batch.woken[l] | bank[bank_of(g)].released;
+
+          -- only a conflict waits for a release event
+          if conflict(batch.status[l]) then
+            batch.woken[l] := batch.woken[l] | bank[bank_of(g)].released;
+          else
+            undefine batch.woken[l];
+          end;
         end;
       end;
     end;
@@ -556,7 +613,9 @@ begin
       failed := batch.count;
       for l: lane_t do
         if l < batch.count then
-          batch.woken[l] := batch.woken[l] | bank[bank_of(batch.first + l)].released;
+          if conflict(batch.status[l]) then
+            batch.woken[l] := batch.woken[l] | bank[bank_of(batch.first + l)].released;
+          end;
           if failed = batch.count & batch.status[l] != look_ok then
             failed := l;
           end;
@@ -575,12 +634,15 @@ begin
       if failed > 0 then
         progress := true;
       end;
+      if !batch.squashed then
+        decided := true;
+      end;
 
       alias slot: next_port[p].slot[batch.owner] do
         for l: lane_t do
           if l < failed then
             g := batch.first + l;
-            assert !next_holder[0][g].held & !next_holder[1][g].held "granule locked twice";
+            assert forall q: port_t do !next_holder[q][g].held end "granule locked twice";
             assert g = slot.first + slot.locked "granules locked out of order";
             next_holder[p][g].held := true;
             next_holder[p][g].owner := batch.owner;
@@ -591,11 +653,16 @@ begin
         if !batch.squashed then
           if failure < batch.count then
             if batch.pooled then
-              wait_for(next_port[p].pool_replay, batch.status[failure], batch.woken[failure],
-                       bank_of(batch.first + failure));
+              lane := pool_reason(batch);
+              wait_for(next_port[p].pool_replay, batch.status[lane], woken_at(batch, lane),
+                       bank_of(batch.first + lane), false);
             else
-              wait_for(next_port[p].current_replay, batch.status[failed], batch.woken[failed],
-                       bank_of(batch.first + failed));
+              wait_for(next_port[p].current_replay, batch.status[failed], woken_at(batch, failed),
+                       bank_of(batch.first + failed), true);
+              next_port[p].current_replay.granule := batch.first + failed;
+              if batch.status[failed] != look_lost then
+                next_port[p].single := true;
+              end;
               next_port[p].cursor := batch.first + failed - slot.first;
               for k: 1..3 do
                 if next_port[p].pipe[k].valid & !next_port[p].pipe[k].pooled then
@@ -603,6 +670,13 @@ begin
                 end;
               end;
             end;
+          end;
+
+          -- a probe that commits ends the single mode, full batches from the next edge
+          if failure = batch.count & !batch.pooled & port[p].single then
+            next_port[p].single := false;
+            next_port[p].current_replay.wait := wait_delay;
+            next_port[p].current_replay.delay := 1;
           end;
 
           if failure = batch.count & slot.locked = slot.count then
@@ -621,6 +695,15 @@ begin
           end;
         end;
       end;
+    end;
+
+    -- the write stage needs the owner and the decisions only
+    if batch.valid then
+      undefine batch.pooled;
+      undefine batch.first;
+      undefine batch.squashed;
+      undefine batch.woken;
+      undefine batch.status;
     end;
     next_port[p].pipe[4] := batch;
 
@@ -646,7 +729,7 @@ begin
           ready := false;
         end;
         if next_port[p].current_replay.wait != wait_none then
-          g := next_port[p].slot[current_slot].first + next_port[p].cursor;
+          g := next_port[p].current_replay.granule;
           for h: granule_t do
             if h >= next_port[p].slot[pool_slot].first
                & h < next_port[p].slot[pool_slot].first + next_port[p].slot[pool_slot].count
@@ -670,7 +753,9 @@ begin
     if !batch.valid & has_current then
       if next_port[p].current_replay.wait = wait_none
          & next_port[p].cursor < next_port[p].slot[current_slot].count then
-        if next_port[p].slot[current_slot].count - next_port[p].cursor > lanes then
+        if next_port[p].single then
+          size := 1;
+        elsif next_port[p].slot[current_slot].count - next_port[p].cursor > lanes then
           size := lanes;
         else
           size := next_port[p].slot[current_slot].count - next_port[p].cursor;
@@ -681,12 +766,16 @@ begin
         batch.first := next_port[p].slot[current_slot].first + next_port[p].cursor;
         batch.count := size;
         batch.squashed := false;
+        if next_port[p].single then
+          next_port[p].current_replay.wait := wait_flight;
+          next_port[p].current_replay.granule := batch.first;
+        end;
 
         -- every earlier granule is locked or in flight
         for h: granule_t do
           if h >= next_port[p].slot[current_slot].first & h < batch.first then
             assert (next_holder[p][h].held & next_holder[p][h].owner = current_slot)
-                   | exists k: 1..4 do
+                   | exists k: 1..3 do
                        next_port[p].pipe[k].valid & !next_port[p].pipe[k].pooled
                        & !next_port[p].pipe[k].squashed
                        & next_port[p].pipe[k].owner = current_slot
@@ -741,19 +830,25 @@ begin
   holder := next_holder;
 
   -- progress watchdog, stopped while a host owes a commit
+  -- failed decisions are counted rather than edges, so that a long wait does not multiply the states
   if progress | !exists q: port_t do exists t: slot_t do
        port[q].slot[t].role = current | port[q].slot[t].role = pooled end end
      | exists q: port_t do exists t: slot_t do port[q].slot[t].role = granted end end then
-    stall := 0;
+    failures := 0;
+    silent := 0;
+  elsif decided then
+    assert failures < failure_limit "no lock taken for too long";
+    failures := failures + 1;
+    silent := 0;
   else
-    assert stall < stall_limit "no lock taken for too long";
-    stall := stall + 1;
+    assert silent < silent_limit "no decision for too long";
+    silent := silent + 1;
   end;
 end;
 
 -- a new round of groups once everything is quiet
 rule "quiet"
-  stall = 0 & (port[0].opened > 0 | port[1].opened > 0)
+  failures = 0 & silent = 0 & exists p: port_t do port[p].opened > 0 end
   & forall p: port_t do
       port[p].release_count = 0
       & (forall s: slot_t do port[p].slot[s].role = idle end)
@@ -773,7 +868,9 @@ end;
 
 -- ownership
 invariant "granule held by both ports"
-  forall g: granule_t do !(holder[0][g].held & holder[1][g].held) end;
+  forall g: granule_t do forall p: port_t do forall q: port_t do
+    p != q -> !(holder[p][g].held & holder[q][g].held)
+  end end end;
 
 -- data: every held way is a lock the model knows of, and every known lock is written or about to be
 invariant "table differs from the holders"

@@ -64,6 +64,7 @@ module awa_port_issue
   localparam logic [1:0] WAIT_NONE = 2'd0;
   localparam logic [1:0] WAIT_TIMER = 2'd1;
   localparam logic [1:0] WAIT_EVENT = 2'd2;
+  localparam logic [1:0] WAIT_FLIGHT = 2'd3;
   localparam logic [15:0] PENDING_LOAD = 16'd2;
 
   // retry delays
@@ -105,6 +106,7 @@ module awa_port_issue
   logic [10:0] cur_wait_index;
   logic [15:0] cur_timer;
   logic cur_failed;
+  logic cur_single;
   logic cur_fresh;
   logic wait_fresh;
 
@@ -225,10 +227,14 @@ module awa_port_issue
   logic [7:0] group;
   logic [15:0] stamp;
   logic [LANES-1:0] cur_mask;
+  logic [8:0] cur_step;
 
+  assign cur_step = cur_single ? 9'd1 : 9'(LANES);
+
+  // after a conflict the failed granule goes alone
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      cur_mask[k] = 9'(k) < cur_remaining;
+      cur_mask[k] = 9'(k) < cur_remaining && (k == 0 || !cur_single);
     end
   end
 
@@ -325,7 +331,7 @@ module awa_port_issue
   always_ff @(posedge clk) begin
     rec_pool <= {rec_pool[STAGES-2:0], issue_pool || issue_new};
     rec_epoch <= {rec_epoch[STAGES-2:0], cur_epoch};
-    rec_last <= {rec_last[STAGES-2:0], cur_remaining <= 9'(LANES)};
+    rec_last <= {rec_last[STAGES-2:0], cur_remaining <= cur_step};
     for (int s = 1; s < STAGES; s++) begin
       rec_entry[s] <= rec_entry[s-1];
       rec_mask[s] <= rec_mask[s-1];
@@ -493,36 +499,48 @@ module awa_port_issue
       cur_fresh <= 1'b0;
       wait_fresh <= 1'b0;
       cur_failed <= 1'b0;
+      cur_single <= 1'b0;
       cur_offset <= '0;
       cur_timer <= '0;
     end else begin
       cur_fresh <= head_pop;
-      wait_fresh <= current_fail && fail_wait != WAIT_NONE;
+      wait_fresh <= (current_fail && fail_wait != WAIT_NONE) || (issue_cur && cur_single);
 
       if (head_pop) begin
         current_valid <= 1'b1;
         cur_offset <= '0;
         cur_wait <= WAIT_NONE;
         cur_failed <= 1'b0;
+        cur_single <= 1'b0;
       end else if (current_grant) begin
         current_valid <= 1'b0;
+        cur_wait <= WAIT_NONE;
+        cur_single <= 1'b0;
       end else if (current_fail) begin
         cur_epoch <= !cur_epoch;
         cur_offset <= fail_offset;
         cur_wait <= fail_wait;
         cur_timer <= fail_timer;
         cur_failed <= 1'b1;
+        cur_single <= cur_single || fail_status != LOOK_LOST;
       end else begin
         if (cur_timer != '0) begin
           cur_timer <= cur_timer - 16'd1;
         end
         if (issue_cur) begin
-          cur_offset <= cur_offset + 9'(LANES);
+          cur_offset <= cur_offset + cur_step;
           cur_failed <= 1'b0;
         end
-        if (cur_wait == WAIT_EVENT && rel_event[cur_wait_bank]) begin
+
+        // probe committed, full batches again from the next cycle
+        if (live_current && cur_wait == WAIT_FLIGHT) begin
           cur_wait <= WAIT_NONE;
-        end else if (cur_wait != WAIT_NONE && cur_timer == '0) begin
+          cur_single <= 1'b0;
+        end else if (issue_cur && cur_single) begin
+          cur_wait <= WAIT_FLIGHT;
+        end else if (cur_wait == WAIT_EVENT && rel_event[cur_wait_bank]) begin
+          cur_wait <= WAIT_NONE;
+        end else if ((cur_wait == WAIT_TIMER || cur_wait == WAIT_EVENT) && cur_timer == '0) begin
           cur_wait <= WAIT_NONE;
         end
       end
@@ -546,8 +564,8 @@ module awa_port_issue
       cur_wait_index <= fail_index;
     end else begin
       if (issue_cur) begin
-        cur_remaining <= (cur_remaining > 9'(LANES)) ? cur_remaining - 9'(LANES) : '0;
-        cur_next <= cur_next + 32'(LANES);
+        cur_remaining <= (cur_remaining > cur_step) ? cur_remaining - cur_step : '0;
+        cur_next <= cur_next + 32'(cur_step);
       end
     end
   end
@@ -595,7 +613,7 @@ module awa_port_issue
         end
 
         if (decided && !all_ok) begin
-          pool_timer[i] <= hold_any ? retry_load : PENDING_LOAD;
+          pool_timer[i] <= PENDING_LOAD;
         end else if (pool_timer[i] != '0) begin
           pool_timer[i] <= pool_timer[i] - 16'd1;
         end
@@ -604,7 +622,7 @@ module awa_port_issue
           pool_wait[i] <= pool_fail_wait;
         end else if (pool_wait[i] == WAIT_EVENT && rel_event[pool_wait_bank[i]]) begin
           pool_wait[i] <= WAIT_NONE;
-        end else if (pool_wait[i] != WAIT_NONE && pool_timer[i] == '0) begin
+        end else if (pool_wait[i] == WAIT_TIMER && pool_timer[i] == '0) begin
           pool_wait[i] <= WAIT_NONE;
         end
       end

@@ -24,6 +24,20 @@ package awa_ref;
     longint cycle;
   } grant_event_t;
 
+  // model state at one end of a register access
+  typedef struct {
+    longint cycle;
+    longint locks [2];
+    longint locks_open [2];
+    longint locks_unsure [2];
+    longint commits;
+    longint records;
+    int log_size;
+    bit [1:0] enables_stable;
+    bit [1:0] port_quiet;
+    bit [1:0] error_stable;
+  } register_view_t;
+
   class group;
     int port;
     int tag;
@@ -31,6 +45,7 @@ package awa_ref;
     bit silent;
     bit sent;
     bit granted;
+    bit abort_blocked;
     bit [31:0] first;
     int count;
     bit [31:0] buffer;
@@ -48,6 +63,7 @@ package awa_ref;
       silent = 0;
       sent = 0;
       granted = 0;
+      abort_blocked = 0;
       first = 0;
       count = 0;
       buffer = 0;
@@ -116,6 +132,8 @@ package awa_ref;
     longint locks_unsure[2];
     longint commits;
     bit first_error_known[2];
+    longint last_error_cycle[2];
+    longint counter_floor [bit [7:0]];
     bit first_error_valid[2];
     int first_error_tag[2];
     int first_error_code[2];
@@ -133,6 +151,8 @@ package awa_ref;
     int message_kinds[2][$];
     longint max_complete_delay[2];
     longint grant_cycle[2][SLOTS];
+    longint complete_cycle[2][SLOTS];
+    longint release_cycle[2][SLOTS];
 
     function new();
       failures = 0;
@@ -157,8 +177,11 @@ package awa_ref;
         locks[p] = 0;
         locks_unsure[p] = 0;
         max_complete_delay[p] = 0;
-        for (int t = 0; t < SLOTS; t++)
+        for (int t = 0; t < SLOTS; t++) begin
           grant_cycle[p][t] = -1;
+          complete_cycle[p][t] = -1;
+          release_cycle[p][t] = -1;
+        end
         message_kinds[p].delete();
         grant_events[p].delete();
         first_error_known[p] = 1;
@@ -214,6 +237,7 @@ package awa_ref;
       entry.code = code;
       entry.cycle = cycle;
       errors[port].push_back(entry);
+      last_error_cycle[port] = cycle;
       if (first_error_known[port] && !first_error_valid[port]) begin
         first_error_valid[port] = 1;
         first_error_tag[port] = tag;
@@ -288,10 +312,12 @@ package awa_ref;
           if (g.state == HOST_ACQUIRING) begin
             g.state = HOST_ABORTING;
             g.released = cycle;
+            g.abort_blocked = blocked(g);
           end
           else if (g.state == HOST_GRANTED) begin
             g.state = HOST_RELEASING;
             g.released = cycle;
+            release_cycle[port][tag] = cycle;
           end
           else if (g.state == HOST_ABORTING)
             fail($sformatf("stimulus: second ABORT on port %0d tag %0d", port, tag));
@@ -382,6 +408,9 @@ package awa_ref;
             fail($sformatf("port %0d GRANT for tag %0d in state %s", port, message.tag, g.state.name()));
             return;
           end
+          // a group still blocked when its ABORT was taken had no GRANT yet and must complete without one
+          if (g.abort_blocked)
+            fail($sformatf("port %0d GRANT for tag %0d after its ABORT was taken while it was blocked", port, message.tag));
           if (data[46:32] != g.sequence_number)
             fail($sformatf("port %0d GRANT tag %0d sequence %0d, expected %0d", port, message.tag, data[46:32], g.sequence_number));
           check_grant_owner(g);
@@ -404,6 +433,7 @@ package awa_ref;
             locks[port] += g.count;
           if (cycle - g.released > max_complete_delay[port])
             max_complete_delay[port] = cycle - g.released;
+          complete_cycle[port][message.tag] = cycle;
           slots[port][message.tag] = new(port, message.tag);
         end
         GNT_ERROR: begin
@@ -442,8 +472,105 @@ package awa_ref;
                        data, g.port, g.tag, g.sequence_number, g.first, g.count - 1, g.buffer));
       g.sent = 1;
       g.released = cycle;
-      if (!g.silent)
+      if (!g.silent) begin
         g.state = HOST_RELEASING;
+        release_cycle[g.port][g.tag] = cycle;
+      end
+    endfunction
+
+    // registers
+    function register_view_t view(bit [1:0] enables_stable, bit [1:0] port_quiet);
+      register_view_t result;
+      result.cycle = cycle;
+      result.commits = commits;
+      result.records = records;
+      result.log_size = log.size();
+      result.enables_stable = enables_stable;
+      result.port_quiet = port_quiet;
+      for (int p = 0; p < 2; p++) begin
+        result.locks[p] = locks[p];
+        result.locks_unsure[p] = locks_unsure[p];
+        result.locks_open[p] = 0;
+        for (int t = 0; t < SLOTS; t++)
+          if ((slots[p][t].state == HOST_ACQUIRING || slots[p][t].state == HOST_ABORTING) && !slots[p][t].granted)
+            result.locks_open[p] += slots[p][t].count;
+        result.error_stable[p] = first_error_known[p] && errors[p].size() == 0 && cycle > last_error_cycle[p] + 30;
+      end
+      return result;
+    endfunction
+
+    function void compare_read(bit [7:0] address, bit [31:0] data, register_view_t at_start, register_view_t at_end,
+                               bit retry_known, bit [15:0] retry_value, bit [1:0] enables);
+      bit [31:0] expected = data;
+      bit [31:0] mask = '0;
+      case (address)
+        8'h00: begin
+          for (int p = 0; p < 2; p++) begin
+            if (at_start.enables_stable[p] && at_end.enables_stable[p]) begin
+              expected[p] = enables[p];
+              mask[p] = 1'b1;
+            end
+            if (at_start.port_quiet[p] && at_end.port_quiet[p]) begin
+              expected[4 + p] = 1'b0;
+              mask[4 + p] = 1'b1;
+            end
+          end
+        end
+        8'h04: begin
+          if (retry_known) begin
+            expected[15:0] = retry_value;
+            mask[15:0] = 16'hffff;
+          end
+        end
+        8'h08: begin
+          longint occupancy = data[26:16];
+          longint low = at_start.log_size - (at_end.records - at_start.records) - 4;
+          longint high = at_start.log_size + (at_end.commits - at_start.commits);
+          expected[0] = 1'b1;
+          mask[0] = 1'b1;
+          for (int p = 0; p < 2; p++)
+            if (at_start.port_quiet[p] && at_end.port_quiet[p]) begin
+              expected[1 + p] = 1'b0;
+              mask[1 + p] = 1'b1;
+            end
+          if (occupancy < low || occupancy > high)
+            fail($sformatf("STATUS %h: log occupancy outside %0d to %0d", data, low, high));
+        end
+        8'h0c, 8'h10: begin
+          int p = address == 8'h0c ? 0 : 1;
+          if (at_start.error_stable[p] && at_end.error_stable[p]) begin
+            expected = first_error_valid[p] ? {1'b1, 15'd0, 8'(first_error_tag[p]), 8'(first_error_code[p])} : 32'h0;
+            mask = 32'hffff_ffff;
+          end
+          else if (data[31] && (data[7:0] == 0 || data[7:0] > 4))
+            fail($sformatf("ERROR register %02h reads %h, an unknown code", address, data));
+        end
+        8'h14: begin
+          expected = {8'd0, 8'(SCAN_CHAINS), 8'(BANKS), 8'(LANES)};
+          mask = 32'hffff_ffff;
+        end
+        8'h20, 8'h24: begin
+          int p = address == 8'h20 ? 0 : 1;
+          longint low = at_start.locks[p];
+          longint high = at_end.locks[p] + at_end.locks_open[p] + at_end.locks_unsure[p];
+          if (data < low || data > high)
+            fail($sformatf("LOCKS of port %0d reads %0d, expected %0d to %0d", p, data, low, high));
+        end
+        8'h40: begin
+          if (data + 4 < at_start.commits || data > at_end.commits)
+            fail($sformatf("COMMITS reads %0d, expected %0d to %0d", data, at_start.commits, at_end.commits));
+        end
+        default: ;
+      endcase
+      if ((data & mask) !== (expected & mask))
+        fail($sformatf("register %02h reads %h, expected %h (mask %h)", address, data, expected, mask));
+
+      // counters only rise
+      if (address >= 8'h20 && address <= 8'h40) begin
+        if (counter_floor.exists(address) && data < counter_floor[address])
+          fail($sformatf("counter %02h fell from %0d to %0d", address, counter_floor[address], data));
+        counter_floor[address] = data;
+      end
     endfunction
 
     // queries for stimulus

@@ -437,6 +437,13 @@ module awa_tb;
   longint last_transfer [2] = '{0, 0};
   bit [1:0] other_port_watch = 2'b00;
 
+  // known register contents
+  bit [15:0] retry_value = 16'h40;
+  bit retry_known = 1'b1;
+  bit [1:0] enables = 2'b11;
+  bit ahb_active = 1'b0;
+  bit [1:0] port_quiet = 2'b00;
+
   always @(posedge clk) begin
     cycle++;
     sb.cycle = cycle;
@@ -445,10 +452,16 @@ module awa_tb;
       port_low[p] = rst_port_n[p] ? 0 : port_low[p] + 1;
     if (checking)
       monitor_edge();
+    for (int p = 0; p < 2; p++)
+      port_quiet[p] = !recovering[p] && !link_reset_active[p] && port_low[p] == 0 && core_low == 0 && cycle > recovery_end[p] + 10;
     if (core_low == 4) begin
       checking = 1'b1;
       sb.core_reset();
       init_guard = 128;
+      retry_value = 16'h40;
+      retry_known = !ahb_active;
+      enables = 2'b11;
+      sb.counter_floor.delete();
       for (int p = 0; p < 2; p++) begin
         port_up[p] = 1'b0;
         recovering[p] = 1'b0;
@@ -628,13 +641,50 @@ module awa_tb;
   endtask
 
   // ahb-lite master
-  bit ahb_active = 1'b0;
   int ahb_accesses = 0;
 
   int last_access_cycles = 0;
 
+  // every access goes through one master process, which keeps the simulator from copying the transfer into each caller
+  typedef struct {
+    bit write;
+    bit [7:0] address;
+    bit [31:0] wdata;
+    bit [2:0] size;
+    bit immediate;
+  } ahb_request_t;
+
+  ahb_request_t ahb_request;
+  int ahb_posted = 0;
+  int ahb_served = 0;
+  bit [31:0] ahb_rdata;
+  int ahb_response;
+
   task automatic ahb_access(bit write, bit [7:0] address, bit [31:0] wdata, bit [2:0] size,
                             output bit [31:0] rdata, output int response, input bit immediate = 1'b0);
+    int ticket = ahb_posted;
+    ahb_request.write = write;
+    ahb_request.address = address;
+    ahb_request.wdata = wdata;
+    ahb_request.size = size;
+    ahb_request.immediate = immediate;
+    ahb_posted++;
+    wait (ahb_served > ticket);
+    rdata = ahb_rdata;
+    response = ahb_response;
+  endtask
+
+  initial
+    forever begin
+      ahb_request_t request;
+      wait (ahb_posted > ahb_served);
+      request = ahb_request;
+      ahb_transfer(request.write, request.address, request.wdata, request.size, ahb_rdata, ahb_response, request.immediate);
+      ahb_served++;
+    end
+
+  task automatic ahb_transfer(bit write, bit [7:0] address, bit [31:0] wdata, bit [2:0] size,
+                              output bit [31:0] rdata, output int response, input bit immediate);
     int waited = 0;
     bit error_first = 0;
     ahb_active = 1'b1;
@@ -710,19 +760,33 @@ module awa_tb;
     ahb_active = 1'b0;
   endtask
 
+
+  function automatic register_view_t register_view();
+    return sb.view({enable_state[1] != 2, enable_state[0] != 2}, port_quiet);
+  endfunction
+
   task automatic read_register(bit [7:0] address, output bit [31:0] data);
     int response;
+    register_view_t at_start = register_view();
     ahb_access(1'b0, address, '0, 3'd2, data, response);
     if (response != RESPONSE_OKAY)
       sb.fail($sformatf("ahb: read of %02h answered %0d", address, response));
+    else
+      sb.compare_read(address, data, at_start, register_view(), retry_known, retry_value, enables);
   endtask
 
   task automatic write_register(bit [7:0] address, bit [31:0] data);
     bit [31:0] unused;
     int response;
+    if (address == REG_RETRY)
+      retry_known = 1'b0;
     ahb_access(1'b1, address, data, 3'd2, unused, response);
     if (response != RESPONSE_OKAY)
       sb.fail($sformatf("ahb: write of %02h answered %0d", address, response));
+    else if (address == REG_RETRY) begin
+      retry_value = data[15:0];
+      retry_known = 1'b1;
+    end
   endtask
 
   task automatic check_register(bit [7:0] address, bit [31:0] expected, bit [31:0] mask = 32'hffff_ffff);
@@ -741,8 +805,6 @@ module awa_tb;
   endtask
 
   // control writes keep the monitor's view of enables and link resets
-  bit [1:0] enables = 2'b11;
-
   task automatic write_control(bit [1:0] enable, bit [1:0] link_reset);
     for (int p = 0; p < 2; p++)
       if (link_reset[p]) begin
@@ -861,6 +923,15 @@ module awa_tb;
     end
     tag_cursor[port] = (tag + 1) % SLOTS;
     return tag;
+  endfunction
+
+  // granule of a row in a bank
+  function automatic bit [31:0] granule_in_bank(bit [31:0] row_start, int bank);
+    for (int n = 0; n < 16; n++)
+      if (bank_of(11'(row_start + 32'(n))) == 4'(bank))
+        return row_start + 32'(n);
+    sb.fail($sformatf("no granule of bank %0d in the row at %h", bank, row_start));
+    return row_start;
   endfunction
 
   function automatic real window_rate(int port, int tags, int window);
@@ -1127,6 +1198,85 @@ module awa_tb;
     drain();
   endtask
 
+  // capacity conflict in one lane of every bank
+  task automatic capacity_round(int port, int lane, int count);
+    int other = 1 - port;
+    int holders [16];
+    int groups [16];
+    int watchers [16];
+    bit [31:0] granules [16];
+    bit [31:0] base = 32'h0a80_0000 + 32'(port) * 32'h10_0000 + 32'(lane) * 32'h1000;
+    auto_commit = 2'b00;
+    for (int b = 0; b < 16; b++) begin
+      granules[b] = granule_in_bank(base + 32'(b * 32 + 64), b);
+      holders[b] = next_tag(port);
+      send(port, open_command(holders[b], granules[b], 1));
+    end
+    foreach (holders[b])
+      wait_granted(port, holders[b]);
+
+    // aliased granule and the other port
+    for (int b = 0; b < 16; b++) begin
+      groups[b] = next_tag(port);
+      send(port, open_command(groups[b], granules[b] + 32'd2048 - 32'(lane), count));
+      watchers[b] = next_tag(other);
+      send(other, open_command(watchers[b], granules[b], 1));
+    end
+    wait_commands();
+    step(60);
+    for (int b = 0; b < 16; b++)
+      if (sb.slots[port][groups[b]].granted || sb.slots[other][watchers[b]].granted)
+        sb.fail($sformatf("port %0d bank %0d lane %0d: granted while port %0d held granule %h", port, b, lane, port, granules[b]));
+
+    // release by ABORT and COMMIT
+    for (int b = 0; b < 16; b++)
+      send(port, short_command(b % 2 == 0 ? OP_ABORT : OP_COMMIT, holders[b]));
+    for (int b = 0; b < 16; b++) begin
+      wait_granted(port, groups[b]);
+      wait_granted(other, watchers[b]);
+      wait_state(port, holders[b], HOST_FREE);
+      if (sb.release_cycle[port][holders[b]] < 0 || sb.grant_cycle[port][groups[b]] <= sb.release_cycle[port][holders[b]])
+        sb.fail($sformatf("port %0d tag %0d granted at cycle %0d, its index held by tag %0d until its release at cycle %0d",
+                          port, groups[b], sb.grant_cycle[port][groups[b]], holders[b], sb.release_cycle[port][holders[b]]));
+    end
+    drain();
+  endtask
+
+  // large groups queued behind each other, each waiting on a lock in another bank
+  task automatic wait_bank_round(int port);
+    int other = 1 - port;
+    int holders [16];
+    int groups [16];
+    bit [31:0] granules [16];
+    bit [31:0] base = 32'h0b80_0000 + 32'(port) * 32'h10_0000;
+    longint since;
+    write_register(REG_RETRY, 32'hffff);
+    auto_commit = 2'b00;
+    for (int b = 0; b < 16; b++) begin
+      granules[b] = granule_in_bank(base + 32'(b * 64 + 32), (b * 7 + port * 5) % 16);
+      holders[b] = next_tag(other);
+      send(other, open_command(holders[b], granules[b], 1));
+    end
+    foreach (holders[b])
+      wait_granted(other, holders[b]);
+    auto_commit[port] = 1'b1;
+    for (int b = 0; b < 16; b++) begin
+      groups[b] = next_tag(port);
+      send(port, open_command(groups[b], granules[b] - 32'd10, 3 * LANES));
+    end
+    for (int b = 0; b < 16; b++) begin
+      step(30);
+      if (sb.slots[port][groups[b]].granted)
+        sb.fail($sformatf("port %0d tag %0d granted while port %0d held granule %h", port, groups[b], other, granules[b]));
+      send(other, short_command(b % 2 == 0 ? OP_COMMIT : OP_ABORT, holders[b]));
+      since = cycle;
+      wait_granted(port, groups[b], 150, since);
+    end
+    auto_commit = 2'b11;
+    drain();
+    write_register(REG_RETRY, 32'h40);
+  endtask
+
   task automatic test_replay();
     int holder_tag;
     int waiting_tag;
@@ -1213,10 +1363,58 @@ module awa_tb;
     auto_commit = 2'b11;
     drain();
     write_register(REG_RETRY, 32'h40);
+
+    // capacity conflicts
+    for (int round = 0; round < 2 * (LANES + 1); round++) begin
+      int lane = round % (LANES + 1);
+      capacity_round(round / (LANES + 1), lane == LANES ? LANES + 3 : lane, lane == LANES ? 3 * LANES : LANES);
+    end
+
+    // wake-up at a release
+    for (int port = 0; port < 2; port++)
+      wait_bank_round(port);
+  endtask
+
+  // release of many committed groups
+  task automatic release_rate(int port, int groups, output longint elapsed);
+    int tags [$];
+    longint start;
+    longint last = 0;
+    bit [31:0] base = 32'h1900_0000 + 32'(port) * 32'h1_0000;
+    auto_commit = 2'b00;
+    be_ready_percent = 0;
+    for (int i = 0; i < groups; i++) begin
+      tags.push_back(next_tag(port));
+      send(port, open_command(tags[i], base + 32'(i * LANES), LANES));
+    end
+    foreach (tags[i])
+      wait_granted(port, tags[i]);
+    foreach (tags[i])
+      send(port, short_command(OP_COMMIT, tags[i]));
+    wait_commands();
+    step(5);
+    be_ready_percent = 100;
+    start = cycle;
+    foreach (tags[i]) begin
+      wait_state(port, tags[i], HOST_FREE);
+      if (sb.complete_cycle[port][tags[i]] > last)
+        last = sb.complete_cycle[port][tags[i]];
+    end
+    elapsed = last - start;
+    drain();
   endtask
 
   task automatic test_bypass();
     real rate;
+    longint elapsed;
+    for (int p = 0; p < 2; p++) begin
+      release_rate(p, 64, elapsed);
+      $display("port %0d: 64 groups of %0d granules released in %0d cycles", p, LANES, elapsed);
+
+      // the back end's one record a cycle for both ports leaves a port one group every two cycles
+      if (elapsed > 2 * 64 + 32)
+        sb.fail($sformatf("port %0d took %0d cycles to release 64 committed groups", p, elapsed));
+    end
     latency_scenarios(8, 1);
     stream_run(2'b01, 10000, 1, 8, 1, rate);
     $display("alternating stream of port A: %0.3f granules per cycle", rate);
@@ -1225,6 +1423,44 @@ module awa_tb;
       if (sb.max_complete_delay[p] > 64)
         sb.fail($sformatf("port %0d COMPLETE came %0d cycles after its release began", p, sb.max_complete_delay[p]));
     $display("alternating stream of port B: %0.3f granules per cycle, latest grant %0d cycles", rate, sb.max_latency);
+  endtask
+
+  // one row of every bank from both ports a few cycles apart, to read a row on the edge that writes it
+  task automatic same_row_round(int leader, int delay, bit [20:0] leader_tag, bit [20:0] flip);
+    int follower = 1 - leader;
+    int lead_tags [16];
+    int follow_tags [16];
+    bit [10:0] row_start = 11'(16 * (8 + delay + 16 * leader));
+    longint conflicts_before [2];
+    longint conflicts_after [2];
+    auto_commit = 2'b00;
+    for (int p = 0; p < 2; p++)
+      read_counter(8'(REG_CONFL_A + 4 * p), conflicts_before[p]);
+    for (int n = 0; n < 16; n++) begin
+      lead_tags[n] = next_tag(leader);
+      send(leader, open_command(lead_tags[n], {leader_tag, row_start + 11'(n)}, 1));
+    end
+    step(delay);
+    for (int n = 0; n < 16; n++) begin
+      bit [20:0] tag = leader_tag ^ (flip == 0 ? 21'd0 : 21'(1) << ((n + int'(flip)) % 21));
+      follow_tags[n] = next_tag(follower);
+      send(follower, open_command(follow_tags[n], {tag, row_start + 11'(n)}, 1));
+    end
+    wait_commands();
+    step(40);
+
+    // other tag in the other way
+    if (flip != 0) begin
+      for (int n = 0; n < 16; n++)
+        if (!sb.slots[follower][follow_tags[n]].granted)
+          sb.fail($sformatf("port %0d tag %0d not granted beside a lock of another tag", follower, follow_tags[n]));
+      for (int p = 0; p < 2; p++) begin
+        read_counter(8'(REG_CONFL_A + 4 * p), conflicts_after[p]);
+        if (conflicts_after[p] != conflicts_before[p])
+          sb.fail($sformatf("port %0d counted %0d lock conflicts on granules of other tags", p, conflicts_after[p] - conflicts_before[p]));
+      end
+    end
+    drain();
   endtask
 
   // every start and lane count gives distinct banks, across row 127 to row 0 as well
@@ -1257,6 +1493,14 @@ module awa_tb;
     step(20);
     send(1, open_command(next_tag(1), 32'h0a00_0000 + 32'd4096 - 32'(LANES / 2), LANES), 8, 1);
     step(30);
+    drain();
+
+    // same granule, then one tag bit apart
+    for (int round = 0; round < 56; round++) begin
+      int delay = (round / 4) % 7;
+      int kind = round % 4;
+      same_row_round(round / 28, delay, kind % 2 == 0 ? 21'h1f_ffff : 21'h0, kind < 2 ? 21'd0 : 21'(kind == 2 ? 1 + delay : 9 + delay));
+    end
   endtask
 
   // port resets
@@ -1521,30 +1765,51 @@ module awa_tb;
   endtask
 
   // control and status registers
-  task automatic retry_case(bit [31:0] retry);
-    int holder = next_tag(1);
-    int waiting = next_tag(0);
+  task automatic retry_case(bit [31:0] retry, int port);
+    int holder = next_tag(1 - port);
+    int waiting = next_tag(port);
     longint earlier;
     longint later;
     longint start;
     longint elapsed;
     int effective = retry < 4 ? 4 : int'(retry);
-    bit [31:0] granule = 32'h1100_0000 + 32'(retry * 64);
+    bit [31:0] granule = 32'h1100_0000 + 32'(retry * 64 + port * 16);
     auto_commit = 2'b00;
     write_register(REG_RETRY, retry);
-    send(1, open_command(holder, granule, 1));
-    wait_granted(1, holder);
-    send(0, open_command(waiting, granule, LANES));
+    send(1 - port, open_command(holder, granule, 1));
+    wait_granted(1 - port, holder);
+    send(port, open_command(waiting, granule - 32'd3, 2 * LANES));
     step(30);
-    read_counter(REG_CONFL_A, earlier);
+    read_counter(8'(REG_CONFL_A + 4 * port), earlier);
     start = cycle;
     step(400);
-    read_counter(REG_CONFL_A, later);
+    read_counter(8'(REG_CONFL_A + 4 * port), later);
     elapsed = cycle - start;
     if (later - earlier > elapsed / effective + 2 || later - earlier < elapsed / (effective + 14) - 1)
-      sb.fail($sformatf("retry interval %0d: %0d lock conflicts in %0d cycles", retry, later - earlier, elapsed));
+      sb.fail($sformatf("port %0d retry interval %0d: %0d lock conflicts in %0d cycles", port, retry, later - earlier, elapsed));
     auto_commit = 2'b11;
     drain();
+    write_register(REG_RETRY, 32'h40);
+  endtask
+
+  // reads at slower hclk periods as well, because the crossing is asynchronous
+  task automatic register_sweep();
+    bit [15:0] values [6] = '{16'h0010, 16'h1234, 16'hffef, 16'h0030, 16'h7f1f, 16'h0044};
+    real periods [4] = '{2.5, 3.0, 3.7, 4.4};
+    foreach (periods[k]) begin
+      hperiod = periods[k];
+      repeat (4) @(posedge hclk);
+      foreach (values[i]) begin
+        write_register(REG_RETRY, {16'(random_word()), values[i]});
+        repeat (3)
+          check_register(REG_RETRY, 32'(values[i]), 32'hffff);
+      end
+      check_register(REG_ID, {8'd0, 8'(SCAN_CHAINS), 8'(BANKS), 8'(LANES)});
+      check_register(REG_CTRL, 32'h3, 32'h33);
+      check_counters();
+    end
+    hperiod = 2.5;
+    repeat (4) @(posedge hclk);
     write_register(REG_RETRY, 32'h40);
   endtask
 
@@ -1602,6 +1867,8 @@ module awa_tb;
     if (ahb_accesses % 2 != int'(odd))
       check_register(REG_ID, {8'd0, 8'(SCAN_CHAINS), 8'(BANKS), 8'(LANES)});
     write_register(REG_RETRY, old_value);
+    if (write)
+      retry_known = 1'b0;
     fork
       ahb_access(write, write ? REG_RETRY : REG_ID, new_value, 3'd2, data, response);
       begin
@@ -1641,6 +1908,8 @@ module awa_tb;
       end
       if (first_value[15:0] != old_value[15:0] && !(write && first_value[15:0] == new_value[15:0]))
         sb.fail($sformatf("RETRY reads %h after an AHB reset, expected %h%s", first_value, old_value, write ? " or the cut write" : ""));
+      retry_value = first_value[15:0];
+      retry_known = 1'b1;
       check_register(REG_ID, {8'd0, 8'(SCAN_CHAINS), 8'(BANKS), 8'(LANES)});
       repeat (20) @(posedge hclk);
       check_register(REG_RETRY, first_value, 32'hffff);
@@ -1716,9 +1985,13 @@ module awa_tb;
 
     // counters, retry interval
     conflict_counters();
-    retry_case(32'd1);
-    retry_case(32'd20);
-    retry_case(32'd200);
+    for (int i = 0; i < 5; i++) begin
+      bit [31:0] intervals [5] = '{1, 20, 200, 7, 90};
+      retry_case(intervals[i], i / 3);
+    end
+
+    // known values at several hclk periods
+    register_sweep();
 
     // commit-log occupancy
     auto_commit = 2'b11;
@@ -1895,6 +2168,41 @@ module awa_tb;
     step(150);
     gnt_ready_percent = '{100, 100};
     wait_commands();
+    drain();
+
+    // aborts on every tag
+    for (int port = 0; port < 2; port++)
+      abort_every_tag(port);
+  endtask
+
+  // every tag aborted while acquiring, then reused
+  task automatic abort_every_tag(int port);
+    int other = 1 - port;
+    int blocker = next_tag(other);
+    bit [31:0] base = 32'h1680_0000 + 32'(port) * 32'h1_0000;
+    longint start;
+    auto_commit = 2'b00;
+    send(other, open_command(blocker, base, SLOTS));
+    wait_granted(other, blocker);
+    for (int t = 0; t < SLOTS; t++) begin
+      send(port, open_command(t, base + 32'(t), 1));
+      send(port, short_command(OP_ABORT, t));
+    end
+    wait_commands();
+    step(20);
+    for (int t = 0; t < SLOTS; t++)
+      if (sb.slots[port][t].state != HOST_ABORTING)
+        sb.fail($sformatf("port %0d tag %0d is %s after its ABORT", port, t, sb.slots[port][t].state.name()));
+    send(other, short_command(OP_COMMIT, blocker));
+    for (int t = 0; t < SLOTS; t++)
+      wait_state(port, t, HOST_FREE);
+    start = cycle;
+    auto_commit[port] = 1'b1;
+    for (int t = 0; t < SLOTS; t++)
+      send(port, open_command(t, base + 32'h1000 + 32'(t * 3), 2));
+    for (int t = 0; t < SLOTS; t++)
+      wait_granted(port, t, 3000, start);
+    auto_commit = 2'b11;
     drain();
   endtask
 

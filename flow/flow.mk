@@ -6,9 +6,16 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 OPENROAD ?= openroad
 
 .PHONY: floorplan place picture check-floorplan check-floorplan-selftest clean-flow
+.PHONY: cts route final gds clock-report eco-trial
 floorplan: $(FLOW_DIR)/2_6_scan.odb
 place: $(FLOW_DIR)/3_place.odb
 picture: $(FLOW_DIR)/place.png
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.png
+gds: $(FLOW_DIR)/6_final.gds
+clock-report: $(FLOW_DIR)/clock_report.txt
+eco-trial: $(FLOW_DIR)/eco_trial.txt
 
 # one database a stage, each stage restarting from the one before
 # $(1) database, $(2) script, $(3) inputs
@@ -26,6 +33,27 @@ $(eval $(call flow_stage,2_5_pdn,pdn,$(FLOW_DIR)/2_4_taps.odb))
 $(eval $(call flow_stage,2_6_scan,scan_swap,$(FLOW_DIR)/2_5_pdn.odb))
 $(eval $(call flow_stage,3_1_stitch,scan_stitch,$(FLOW_DIR)/2_6_scan.odb))
 $(eval $(call flow_stage,3_place,place,$(FLOW_DIR)/3_1_stitch.odb $(FLOW_SDC) $(wildcard constraints/*.sdc)))
+$(eval $(call flow_stage,4_cts,cts,$(FLOW_DIR)/3_place.odb))
+$(eval $(call flow_stage,5_route,route,$(FLOW_DIR)/4_cts.odb))
+$(eval $(call flow_stage,6_final,finish,$(FLOW_DIR)/5_route.odb))
+
+# stream out from the final DEF, with the kit's cells and layer map read in place
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
+	FLOW_BUILD=$(FLOW_DIR) FLOW_PLATFORM=$(FLOW_PLATFORM) klayout -zz -r flow/gds.py > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/6_final.odb flow/final_picture.tcl
+	FLOW_BUILD=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/final_picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/final_picture.log; exit 1)
+
+# latency and skew of clk at each corner, also with the kit update's wire capacitance
+$(FLOW_DIR)/clock_report.txt: $(FLOW_DIR)/6_final.odb flow/clock_report.tcl
+	FLOW_BUILD=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) $(OPENROAD) -no_init -no_splash -exit flow/clock_report.tcl > $(FLOW_DIR)/clock_report.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL)' $(FLOW_DIR)/clock_report.log || tail -20 $(FLOW_DIR)/clock_report.log; exit $$status
+
+# banned cells of the kit update in the routed design
+$(FLOW_DIR)/eco_trial.txt: $(FLOW_DIR)/6_final.odb flow/eco_trial.py
+	FLOW_BUILD=$(FLOW_DIR) FLOW_PLATFORM=$(FLOW_PLATFORM) python3 flow/eco_trial.py > $(FLOW_DIR)/eco_trial.log 2>&1 || (tail -20 $(FLOW_DIR)/eco_trial.log; exit 1)
+	cat $@
 
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/3_place.odb flow/picture.tcl
 	FLOW_BUILD=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)

@@ -66,3 +66,26 @@ set place_density 0.70
 set place_dont_use {HB*_ASAP7_75t_*}
 set place_seed 1
 set place_utilization_max 0.75
+
+# timing corners
+# The SRAMs have a typical view only, so the same one serves both corners.
+set corner_libraries {slow SS fast FF}
+
+# clock tree
+# Clock buffers are LVT, strong enough for long M5 runs out of the south-west corner.
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_wire_layer M5
+set cts_max_skew 40
+set setup_margin 0
+set hold_margin 5
+
+# routing
+set route_bottom_layer M1
+set route_top_layer M7
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# clock report
+set clock_skew_max 60
+set clock_insertion_max 380
+set kit_update_scale {M1 1.12 M2 1.12 M3 1.12 M4 1.08 M5 1.08 M6 1.08 M7 1.08}

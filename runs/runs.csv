@@ -17,3 +17,10 @@ synthesis-03,2026-12-24,6e9ce2a,synthesis,187.9,0.0,,,,20730.5,80414,seven lanes
 place-04,2026-12-24,6e9ce2a,place,-128.8,-14430.6,-11.4,469,,23210.5,93369,seven lanes; command register to lane tags through the source choice
 synthesis-04,2026-12-24,4eb1ca9,synthesis,,,,,,20912.7,82161,per-source lane adders; issued releases counted a cycle later
 place-05,2026-12-24,4eb1ca9,place,-44.5,-998.7,-11.6,182,,23407.6,95783,within 5% of the period; floorplan check and early sign-off pass
+cts-01,2026-12-24,cac0590,cts,3.7,0.0,5.1,,,23759.9,98144,RTL of the working tree; awa_port_issue as later committed in 87bb036 (80791 cells; placement -131.1 ps); tree builder from the south-west pin without the planned trunk and H-tree; SRAMs on register leaves
+route-01,2026-12-24,cac0590,route,13.1,0.0,6.2,0,2439,,,cts-01 tree; figures on global routes; 2439 markers at the R0 SRAM pins entered from M5; not filled
+route-02,2026-12-24,cac0590,route,37.1,0.0,7.6,0,1,24042.6,102914,M5 blockage on the SRAM pin edges; repair on extracted wires; one marker between log macros 1 and 2; clock skew 89.0 ps and latency 382.1 ps at SS; working tree RTL
+cts-02,2026-12-24,cac0590,cts,5.0,0.0,4.9,,,23656.1,97148,cts-01 with the tree evened out once the SRAM pins are on it; working tree RTL
+route-03,2026-12-24,cac0590,route,21.3,0.0,7.5,0,1,23964.8,101948,final layout and GDS; clock skew 81.6 ps at SS (bound 60); latency 370.1 ps (378.2 with the kit update); working tree RTL
+eco-trial-01,2026-12-24,cac0590,eco,,,,,,,,route-03; 32709 banned cells swap for 470.6 um2 (3.40% of 13852.5); 4303 cells of types without another size (471.0 um2) need resynthesis; no SLVT scan flops
+signoff-01,2026-12-24,cdbb7f5,signoff,31.6,,-51.3,,0,23964.8,101948,route-03 layout; SIGNOFF FAIL; 18 passed; failed bench coverage gatesim structure crossings ir slack clocks electrical record; hold misses only in shift (rst_pa_n); tb with uncommitted edits; 60 minutes

@@ -1,0 +1,129 @@
+source [file dirname [info script]]/setup.tcl
+
+# typical corner as well, for the report
+define_corners SS TT FF
+foreach corner {SS TT FF} {
+  foreach flavor $vt_flavors {
+    foreach group {AO OA SIMPLE} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_211120.lib.gz
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
+  }
+  foreach master $macro_masters {
+    read_liberty -corner $corner $lib_dir/$master.lib
+  }
+}
+read_physical
+read_def $build_dir/6_final.def
+set ::clock_tree_built 1
+read_constraints
+
+# Clock gates are no sinks of the tree, so their pins are left out. The macros' pins count.
+set clock_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![string match ICG* [get_name [[$pin instance] cell]]]} {
+    lappend clock_pins $pin
+  }
+}
+puts "clk reaches [llength $clock_pins] register and macro clock pins"
+
+# late arrival of the rising edge at a clock pin, by corner, in ps
+proc late_arrivals {pin} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ clk \^ } [$path tag] -> corner]} {
+      continue
+    }
+    set time [expr {[$path arrival] * 1e12}]
+    if {![dict exists $found $corner] || $time > [dict get $found $corner]} {
+      dict set found $corner $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+set failures 0
+set table [open $build_dir/clock_report.txt w]
+puts $table [format "%-12s %-6s %8s %8s %8s %8s  %s" wires corner earliest latest skew pins "latest pin"]
+
+proc measure {wires} {
+  global clock_pins clock_skew_max clock_insertion_max failures table
+  sta::worst_slack_cmd max
+  set earliest {}
+  set latest {}
+  set latest_pin {}
+  set count {}
+  foreach pin $clock_pins {
+    dict for {corner time} [late_arrivals $pin] {
+      dict incr count $corner
+      if {![dict exists $earliest $corner] || $time < [dict get $earliest $corner]} {
+        dict set earliest $corner $time
+      }
+      if {![dict exists $latest $corner] || $time > [dict get $latest $corner]} {
+        dict set latest $corner $time
+        dict set latest_pin $corner [get_full_name $pin]
+      }
+    }
+  }
+  foreach corner {SS TT FF} {
+    if {![dict exists $latest $corner]} {
+      puts "FAIL $wires/$corner: no arrival of clk at any clock pin"
+      incr failures
+      continue
+    }
+    set low [dict get $earliest $corner]
+    set high [dict get $latest $corner]
+    set skew [expr {$high - $low}]
+    puts $table [format "%-12s %-6s %8.1f %8.1f %8.1f %8d  %s" $wires $corner $low $high $skew \
+      [dict get $count $corner] [dict get $latest_pin $corner]]
+    set ok [expr {$skew <= $clock_skew_max && $high <= $clock_insertion_max}]
+    set detail [format "insertion %.1f ps (at most %d), skew %.1f ps (at most %d) over %d pins" \
+      $high $clock_insertion_max $skew $clock_skew_max [dict get $count $corner]]
+    puts "[expr {$ok ? "PASS" : "FAIL"}] $wires/$corner: $detail"
+    if {!$ok} {
+      incr failures
+    }
+  }
+}
+
+# routed wires, as extracted
+set rules $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+write_spef $build_dir/clock_report.spef
+read_spef $build_dir/clock_report.spef
+measure extracted
+
+# The kit update's rules are the kit's with coupling and fringe capacitance scaled on each
+# metal layer. Resistance tables (RESOVER) keep their values.
+set scaled_rules $build_dir/kit_update.rules
+set source [open $rules]
+set target [open $scaled_rules w]
+set scale 1.0
+foreach line [split [read $source] "\n"] {
+  if {[regexp {^Metal (\d+) (\S+)} $line -> level kind]} {
+    set layer M$level
+    set scale [expr {$kind ne "RESOVER" && [dict exists $kit_update_scale $layer] ? [dict get $kit_update_scale $layer] : 1.0}]
+  } elseif {$scale != 1.0 && [llength $line] == 4 && [string is double -strict [lindex $line 1]]} {
+    lassign $line distance coupling fringe resistance
+    set line [format "%s %g %g %s" $distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance]
+  }
+  puts $target $line
+}
+close $source
+close $target
+
+extract_parasitics -ext_model_file $scaled_rules
+write_spef $build_dir/clock_report_kit_update.spef
+read_spef $build_dir/clock_report_kit_update.spef
+measure kit_update
+
+close $table
+puts [exec cat $build_dir/clock_report.txt]
+if {$failures > 0} {
+  exit 1
+}

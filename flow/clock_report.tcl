@@ -1,19 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 
 # typical corner as well, for the report
-define_corners SS TT FF
-foreach corner {SS TT FF} {
-  foreach flavor $vt_flavors {
-    foreach group {AO OA SIMPLE} {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_211120.lib.gz
-    }
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
-  }
-  foreach master $macro_masters {
-    read_liberty -corner $corner $lib_dir/$master.lib
-  }
-}
+read_corners {SS SS TT TT FF FF}
 read_physical
 read_def $build_dir/6_final.def
 set ::clock_tree_built 1

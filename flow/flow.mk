@@ -1,7 +1,7 @@
 FLOW_DIR := build/flow
 FLOW_NETLIST ?= build/synth/awa.v
 FLOW_SDC ?= constraints/func.sdc
-FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
+FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=$(PNR_THREADS) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 OPENROAD ?= openroad
 

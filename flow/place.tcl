@@ -33,25 +33,13 @@ foreach {match excess} [regexp -all -inline {congestion:(\d+)} [read $congestion
 }
 close $congestion
 
-set cells 0
-set cell_area 0.0
-foreach inst [[block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
-    continue
-  }
-  incr cells
-  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-
 set summary [open $build_dir/place_summary.txt w]
 puts $summary [format "wns_ps %.1f" $setup_wns]
 puts $summary [format "tns_ps %.1f" $setup_tns]
 puts $summary [format "hold_ps %.1f" $hold_wns]
 puts $summary "overflow $overflow"
-puts $summary "cells $cells"
-puts $summary [format "cell_area_um2 %.1f" $cell_area]
 close $summary
+cell_summary $build_dir/place_summary.txt
 puts [exec cat $build_dir/place_summary.txt]
 
 save_stage 3_place

@@ -1,19 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 
 # slow and fast libraries
-define_corners {*}[dict keys $corner_libraries]
-dict for {corner tag} $corner_libraries {
-  foreach flavor $vt_flavors {
-    foreach group {AO OA SIMPLE} {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${flavor}_${tag}_nldm_211120.lib.gz
-    }
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${tag}_nldm_220122.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavor}_${tag}_nldm_220123.lib
-  }
-  foreach master $macro_masters {
-    read_liberty -corner $corner $lib_dir/$master.lib
-  }
-}
+read_corners $corner_libraries
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
 read_constraints
@@ -48,14 +36,6 @@ proc overflow_of {file} {
   }
   close $report
   return [list $adjusted $real]
-}
-
-proc timing_summary {file} {
-  set summary [open $file w]
-  puts $summary [format "wns_ps %.1f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
-  puts $summary [format "tns_ps %.1f" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
-  puts $summary [format "hold_ps %.1f" [expr {[sta::worst_slack_cmd min] * 1e12}]]
-  close $summary
 }
 
 # global route

@@ -6,7 +6,9 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lef_dir $platform_dir/lef
 set lib_dir $platform_dir/lib/NLDM
 
-set_thread_count 8
+# Runs repeat exactly at a fixed thread count, which FLOW_THREADS pins (8 unless given).
+set flow_threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+set_thread_count $flow_threads
 
 proc vt_tag {flavor} {
   return [string map {VT {}} $flavor]
@@ -23,17 +25,33 @@ proc read_physical {} {
   }
 }
 
-proc read_timing {} {
-  global lib_dir vt_flavors macro_masters corner_slow
+# the cell and macro views of one kit corner (SS, TT or FF), to one analysis corner if named
+proc read_corner_views {tag {corner {}}} {
+  global lib_dir vt_flavors macro_masters
+  set option [expr {$corner eq "" ? {} : [list -corner $corner]}]
   foreach flavor $vt_flavors {
     foreach group {AO OA SIMPLE} {
-      read_liberty $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner_slow}_nldm_211120.lib.gz
+      read_liberty {*}$option $lib_dir/asap7sc7p5t_${group}_${flavor}_${tag}_nldm_211120.lib.gz
     }
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${corner_slow}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner_slow}_nldm_220123.lib
+    read_liberty {*}$option $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${tag}_nldm_220122.lib.gz
+    read_liberty {*}$option $lib_dir/asap7sc7p5t_SEQ_${flavor}_${tag}_nldm_220123.lib
   }
   foreach master $macro_masters {
-    read_liberty $lib_dir/$master.lib
+    read_liberty {*}$option $lib_dir/$master.lib
+  }
+}
+
+# one corner, the slow one, for the stages before the clock tree
+proc read_timing {} {
+  global corner_slow
+  read_corner_views $corner_slow
+}
+
+# several analysis corners, given as a dict of corner name and kit corner
+proc read_corners {corners} {
+  define_corners {*}[dict keys $corners]
+  dict for {corner tag} $corners {
+    read_corner_views $tag $corner
   }
 }
 
@@ -69,6 +87,34 @@ proc load_stage {name} {
   read_db $build_dir/$name.odb
   read_constraints
   set_layers
+}
+
+# worst slacks and total negative slack, in ps, to a summary file
+proc timing_summary {file} {
+  set summary [open $file w]
+  puts $summary [format "wns_ps %.1f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  puts $summary [format "tns_ps %.1f" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+  puts $summary [format "hold_ps %.1f" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  close $summary
+}
+
+# standard cells and their area, without macros, taps and fill, appended to a summary file
+proc cell_summary {file} {
+  set cells 0
+  set cell_area 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [string match TAPCELL* $name] || [string match FILLER* $name]} {
+      continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set summary [open $file a]
+  puts $summary "cells $cells"
+  puts $summary [format "cell_area_um2 %.1f" $cell_area]
+  close $summary
 }
 
 proc save_stage {name} {

@@ -6,7 +6,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 OPENROAD ?= openroad
 
 .PHONY: floorplan place picture check-floorplan check-floorplan-selftest clean-flow
-.PHONY: cts route final gds clock-report eco-trial
+.PHONY: cts route final gds clock-report eco-trial check-layout check-layout-selftest
 floorplan: $(FLOW_DIR)/2_6_scan.odb
 place: $(FLOW_DIR)/3_place.odb
 picture: $(FLOW_DIR)/place.png
@@ -83,3 +83,30 @@ clean-flow:
 # the README's picture, scaled down from the placement picture
 doc/images/place.png: $(FLOW_DIR)/place.png
 	convert $< -resize 800x -colors 64 $@
+
+# the routed layout in each mode: constraints, endpoints, macros, supplies, wiring, router violations, slack
+LAYOUT_MODES := func shift
+check-layout: $(FLOW_DIR)/6_final.odb
+	@for mode in $(LAYOUT_MODES); do \
+	  FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=4 FLOW_SDC=constraints/$$mode.sdc CHECK_MODE=$$mode \
+	    $(PNR) -no_init -no_splash -exit -threads 4 flow/check_layout.tcl > $(FLOW_DIR)/check_layout_$$mode.log 2>&1 & \
+	done; wait
+	python3 flow/check_layout.py signoff/pending $(FLOW_DIR)/route_drc_check.rpt \
+	  $(foreach mode,$(LAYOUT_MODES),$(FLOW_DIR)/check_layout_$(mode).log)
+
+# The check must fail on a copy with a macro overlap, a cell off its supply, a net without wire, a router
+# violation and faulty constraints, each under its own item.
+LAYOUT_SELFTEST_FAILS := routing constraints/func endpoints/func macros/func supplies/func wiring/func slack/setup/func/SS slack/hold/func/FF
+check-layout-selftest: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(FLOW_DIR)/selftest
+	FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=4 $(PNR_RUN) flow/check_layout_mutate.tcl > $(FLOW_DIR)/selftest/layout_mutate.log 2>&1 || { tail -5 $(FLOW_DIR)/selftest/layout_mutate.log; exit 1; }
+	echo "[0] violation type: Short" > $(FLOW_DIR)/selftest/route_drc_bad.rpt
+	FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=4 FLOW_SDC=flow/check_layout_bad.sdc CHECK_MODE=func CHECK_ODB=$(FLOW_DIR)/selftest/6_final_bad.odb \
+	  $(PNR) -no_init -no_splash -exit -threads 4 flow/check_layout.tcl > $(FLOW_DIR)/selftest/layout_bad.log 2>&1 || true
+	@if python3 flow/check_layout.py signoff/pending $(FLOW_DIR)/selftest/route_drc_bad.rpt $(FLOW_DIR)/selftest/layout_bad.log > $(FLOW_DIR)/selftest/layout_verdict.txt; then \
+	  echo "selftest layout: the check passed a bad layout"; exit 1; \
+	fi
+	@for item in $(LAYOUT_SELFTEST_FAILS); do \
+	  grep -q "^FAIL $$item:" $(FLOW_DIR)/selftest/layout_verdict.txt || { echo "selftest layout: no FAIL $$item"; cat $(FLOW_DIR)/selftest/layout_verdict.txt; exit 1; }; \
+	done
+	@echo "selftest layout: failed as expected"; grep '^FAIL' $(FLOW_DIR)/selftest/layout_verdict.txt

@@ -110,3 +110,6 @@ check-layout-selftest: $(FLOW_DIR)/6_final.odb
 	  grep -q "^FAIL $$item:" $(FLOW_DIR)/selftest/layout_verdict.txt || { echo "selftest layout: no FAIL $$item"; cat $(FLOW_DIR)/selftest/layout_verdict.txt; exit 1; }; \
 	done
 	@echo "selftest layout: failed as expected"; grep '^FAIL' $(FLOW_DIR)/selftest/layout_verdict.txt
+
+# hand-off views, SLVT share and utilization
+include flow/views.mk

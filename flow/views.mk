@@ -1,0 +1,53 @@
+VIEWS_DIR ?= $(FLOW_DIR)/views
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODES := func shift
+VIEWS_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=$(PNR_THREADS) VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_LAYOUT := $(VIEWS_DIR)/awa.lef $(VIEWS_DIR)/awa.v $(VIEWS_DIR)/awa_pins.tsv $(VIEWS_DIR)/awa.spef
+FIGURES_DIR ?= $(FLOW_DIR)/figures
+FIGURES_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=$(PNR_THREADS) FLOW_SDC=$(FLOW_SDC) FIGURES_DIR=$(FIGURES_DIR)
+
+.PHONY: views design-figures design-figures-selftest
+views: $(VIEWS_DIR)/awa.gds $(VIEWS_LAYOUT) $(VIEWS_CORNERS:%=$(VIEWS_DIR)/awa_%.lib) $(VIEWS_MODES:%=$(VIEWS_DIR)/awa_%.sdc)
+
+$(VIEWS_DIR)/awa.gds: $(FLOW_DIR)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# abstract, netlist, pin order and parasitics
+$(VIEWS_LAYOUT) &: $(FLOW_DIR)/6_final.odb flow/views.tcl $(FLOW_COMMON)
+	mkdir -p $(VIEWS_DIR)
+	$(VIEWS_ENV) $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 || (tail -20 $(VIEWS_DIR)/views.log; exit 1)
+
+# one session a corner
+$(VIEWS_DIR)/awa_%.lib: $(VIEWS_DIR)/awa.spef flow/views_liberty.tcl $(FLOW_SDC) $(wildcard constraints/*.sdc) $(FLOW_COMMON)
+	$(VIEWS_ENV) FLOW_SDC=$(FLOW_SDC) VIEWS_CORNER=$* $(PNR_RUN) flow/views_liberty.tcl > $(VIEWS_DIR)/liberty_$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/liberty_$*.log; exit 1)
+
+# one session a mode
+$(VIEWS_DIR)/awa_%.sdc: constraints/%.sdc $(VIEWS_DIR)/awa.spef flow/views_sdc.tcl $(wildcard constraints/*.sdc) $(FLOW_COMMON)
+	$(VIEWS_ENV) VIEWS_SDC=$< VIEWS_MODE=$* $(PNR_RUN) flow/views_sdc.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1)
+
+# SLVT share and utilization of the final database
+design-figures: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(FIGURES_DIR)
+	$(FIGURES_ENV) $(PNR_RUN) flow/design_figures.tcl > $(FIGURES_DIR)/design_figures.log 2>&1; \
+	status=$$?; cat $(FIGURES_DIR)/design_figures.txt; grep -E '^(PASS|FAIL)' $(FIGURES_DIR)/design_figures.log || tail -20 $(FIGURES_DIR)/design_figures.log; exit $$status
+
+# The figures must fail with the SLVT bound lowered, and on copies with one flop or one clock buffer made SLVT.
+FIGURES_CASES := slvt_flop:flop_vt slvt_clock_buffer:clock_buffer_vt
+design-figures-selftest: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(FIGURES_DIR)/selftest
+	@if $(FIGURES_ENV) FIGURES_OUT=selftest/low_bound.txt FIGURES_SLVT_MAX=0.01 $(PNR_RUN) flow/design_figures.tcl > $(FIGURES_DIR)/selftest/low_bound.log 2>&1; then \
+	  echo "selftest low_bound: the figures passed a 1% SLVT bound"; exit 1; \
+	fi; \
+	grep -q '^FAIL slvt_share:' $(FIGURES_DIR)/selftest/low_bound.log || { echo "selftest low_bound: no FAIL slvt_share"; tail -5 $(FIGURES_DIR)/selftest/low_bound.log; exit 1; }; \
+	echo "selftest low_bound: failed as expected"; grep '^FAIL' $(FIGURES_DIR)/selftest/low_bound.log
+	@for entry in $(FIGURES_CASES); do \
+	  case=$${entry%%:*}; expected=$${entry##*:}; \
+	  $(FIGURES_ENV) FIGURES_CASE=$$case $(PNR_RUN) flow/design_figures_mutate.tcl > $(FIGURES_DIR)/selftest/$$case.mutate.log 2>&1 || { echo "selftest $$case: copy not written"; tail -5 $(FIGURES_DIR)/selftest/$$case.mutate.log; exit 1; }; \
+	  if $(FIGURES_ENV) FIGURES_DB=$(FIGURES_DIR)/selftest/$$case.odb FIGURES_OUT=selftest/$$case.txt $(PNR_RUN) flow/design_figures.tcl > $(FIGURES_DIR)/selftest/$$case.log 2>&1; then \
+	    echo "selftest $$case: the figures passed a bad database"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$expected:" $(FIGURES_DIR)/selftest/$$case.log || { echo "selftest $$case: no FAIL $$expected"; tail -5 $(FIGURES_DIR)/selftest/$$case.log; exit 1; }; \
+	  echo "selftest $$case: failed as expected"; grep '^FAIL' $(FIGURES_DIR)/selftest/$$case.log; \
+	  rm -f $(FIGURES_DIR)/selftest/$$case.odb; \
+	done

@@ -9,6 +9,9 @@ module awa_reset_sync (
   logic stage1;
   logic stage2;
   logic stage3;
+  logic pin_asserted;
+  logic functional;
+  logic settling;
 
   // assertion is synchronized as well as release, because every register behind it resets synchronously
   always_ff @(posedge clk) begin
@@ -18,7 +21,26 @@ module awa_reset_sync (
   end
 
   // scan takes the reset from the pin
-  assign quiet = test_mode ? ~rst_pin_n : (stage2 | stage3);
-  assign reset = test_mode ? ~rst_pin_n : stage3;
+  // The bypass muxes are kit cells, because synthesis otherwise may add the redundant term of the pin and
+  // stage3, which leaves the raw pin a path to every register behind the synchronizer in functional mode.
+  assign pin_asserted = ~rst_pin_n;
+  assign functional = ~test_mode;
+  assign settling = stage2 | stage3;
+
+  AO22x1_ASAP7_75t_R u_quiet_bypass (
+    .A1(test_mode),
+    .A2(pin_asserted),
+    .B1(functional),
+    .B2(settling),
+    .Y(quiet)
+  );
+
+  AO22x1_ASAP7_75t_R u_reset_bypass (
+    .A1(test_mode),
+    .A2(pin_asserted),
+    .B1(functional),
+    .B2(stage3),
+    .Y(reset)
+  );
 
 endmodule

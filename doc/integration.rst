@@ -118,6 +118,13 @@ SDC                          one file for each mode (``func`` and ``shift``)
 pin order                    each pin's edge, layer and position, in bus bit order
 ===========================  ====================================================================================
 
+``make views`` writes them to ``build/flow/views/``. The pin order file ``awa_pins.tsv`` is tab-separated, with a
+row of column names (``side``, ``position_um``, ``layer``, ``port``) and then one row a signal pin. Sides run west,
+north, east and south, and each side by rising position of the pin centre, which is y on the west and east edges and
+x on the others. Supply pins are not listed. The LEF blocks every layer over the whole outline. The Liberty models
+keep the constraints' derates (5% on cells, 10% on the SRAMs), and they leave out the ``set_max_delay`` bounds of the
+register crossing, which apply inside the block only.
+
 The ECO database's Liberty and SPEF use the updated kit, whose wire capacitance is 12% higher on M1 to M3 and 8%
 higher on M4 to M7, and which bans xp33 cells and SLVT scan flops.
 

@@ -60,11 +60,15 @@ module awa
   logic port_reset_b;
   logic unused_quiet_a;
   logic unused_quiet_b;
+  logic unused_asserted_core;
+  logic unused_asserted_a;
+  logic unused_asserted_b;
 
   awa_reset_sync u_rst_core (
     .clk(clk),
     .rst_pin_n(rst_n),
     .test_mode(test_mode),
+    .asserted(unused_asserted_core),
     .quiet(core_quiet),
     .reset(core_reset)
   );
@@ -73,6 +77,7 @@ module awa
     .clk(clk),
     .rst_pin_n(rst_pa_n),
     .test_mode(test_mode),
+    .asserted(unused_asserted_a),
     .quiet(unused_quiet_a),
     .reset(port_reset_a)
   );
@@ -81,6 +86,7 @@ module awa
     .clk(clk),
     .rst_pin_n(rst_pb_n),
     .test_mode(test_mode),
+    .asserted(unused_asserted_b),
     .quiet(unused_quiet_b),
     .reset(port_reset_b)
   );

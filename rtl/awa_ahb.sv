@@ -37,11 +37,13 @@ module awa_ahb (
   // own reset
   logic ahb_reset;
   logic unused_ahb_quiet;
+  logic ahb_asserted;
 
   awa_reset_sync u_rst_ahb (
     .clk(hclk),
     .rst_pin_n(hresetn),
     .test_mode(test_mode),
+    .asserted(ahb_asserted),
     .quiet(unused_ahb_quiet),
     .reset(ahb_reset)
   );
@@ -116,23 +118,28 @@ module awa_ahb (
   assign open_phase = hreadyout & address_phase;
 
   // an access that starts while this half is still leaving reset waits for the release
+  // The response state resets only while the pin is sampled low, so that an access opened in the three cycles
+  // after release is still taken and held. A master opens none while hresetn is low.
   logic tail_wait;
 
   always_ff @(posedge hclk) begin
     if (open_phase) begin
       tail_wait <= ahb_reset;
-    end else if (!ahb_reset) begin
+    end else if (ahb_asserted || !ahb_reset) begin
       tail_wait <= 1'b0;
     end
   end
 
   always_ff @(posedge hclk) begin
-    if (error_first) begin
-      hreadyout <= 1'b1;
-      hresp <= 1'b1;
-    end else if (open_phase) begin
+    if (open_phase) begin
       hreadyout <= 1'b0;
       hresp <= refused;
+    end else if (ahb_asserted) begin
+      hreadyout <= 1'b1;
+      hresp <= 1'b0;
+    end else if (error_first) begin
+      hreadyout <= 1'b1;
+      hresp <= 1'b1;
     end else if (waiting && ahb_reset && tail_wait) begin
       hreadyout <= 1'b0;
       hresp <= 1'b0;

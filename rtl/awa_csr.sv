@@ -67,11 +67,13 @@ module awa_csr
   logic ahb_reset;
   logic unused_ahb_quiet;
   logic cross_reset;
+  logic unused_ahb_asserted;
 
   awa_reset_sync u_rst_ahb (
     .clk(clk),
     .rst_pin_n(hresetn),
     .test_mode(test_mode),
+    .asserted(unused_ahb_asserted),
     .quiet(unused_ahb_quiet),
     .reset(ahb_reset)
   );

@@ -2,6 +2,7 @@ module awa_reset_sync (
   input  logic clk,
   input  logic rst_pin_n,
   input  logic test_mode,
+  output logic asserted,
   output logic quiet,
   output logic reset
 );
@@ -26,6 +27,14 @@ module awa_reset_sync (
   assign pin_asserted = ~rst_pin_n;
   assign functional = ~test_mode;
   assign settling = stage2 | stage3;
+
+  AO22x1_ASAP7_75t_R u_asserted_bypass (
+    .A1(test_mode),
+    .A2(pin_asserted),
+    .B1(functional),
+    .B2(stage1),
+    .Y(asserted)
+  );
 
   AO22x1_ASAP7_75t_R u_quiet_bypass (
     .A1(test_mode),

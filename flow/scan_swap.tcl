@@ -61,7 +61,43 @@ foreach inst [[block] getInsts] {
   dict incr swapped "$master_name -> [$scan_master getName]"
 }
 
+# clock gates open to scan_en
+# Synthesis ties the test enable of the gates it infers low, which would stop the clock of every flop behind
+# them in shift. Ties left without a load are removed.
+set gates 0
+set ties {}
+foreach inst [[block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $enable_net} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        error "test enable of [$inst getName] is driven by [[$iterm getInst] getName], not a tie"
+      }
+    }
+    $test_enable disconnect
+    if {[llength [$net getITerms]] == 1} {
+      lappend ties [[lindex [$net getITerms] 0] getInst]
+      odb::dbNet_destroy $net
+    }
+  }
+  $test_enable connect $enable_net
+  incr gates
+}
+foreach tie [lsort -unique $ties] {
+  odb::dbInst_destroy $tie
+}
+
 set report [open $build_dir/scan_swap.txt w]
+puts $report "clock_gates_on_scan_en $gates"
+puts $report "ties_removed [llength [lsort -unique $ties]]"
+
 dict for {kind count} $swapped {
   puts $report "swapped $count $kind"
 }

@@ -5,6 +5,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
+include verify/verify.mk
 
 .PHONY: synth
 synth: $(SYNTH_DIR)/paths.txt

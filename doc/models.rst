@@ -5,9 +5,10 @@ The lock protocol is described by two Murphi models in ``model/``, which are che
 enumeration with Rumur. The message model follows every command and message between the two hosts, the ports, the
 lock table, the commit log and the back end, without timing. The pipeline model follows the lane pipeline of both
 ports and the banks edge by edge. Both are written from the Interface and Units chapters and are run at the
-smallest size at which requests of the two ports collide. ``make model`` generates each verifier, compiles it with
-``-O2 -mcx16``, runs it on four threads and fails when a model reports an error. The products are placed in
-``build/model/``.
+smallest size at which requests of the two ports collide. ``make model`` generates each verifier without state
+packing (``--pack-state off``), compiles it with ``-O3 -mcx16``, runs it on four threads (``MODEL_THREADS``) and
+fails when a model reports an error. ``make model-old-rules`` checks that the pipeline model still finds the
+livelock of the first replay rules, as described under Findings. The products are placed in ``build/model/``.
 
 Message model
 -------------
@@ -64,9 +65,10 @@ pending writes per bank     3 (ages 0 to 2)
 release FIFO                2 per port per bank
 retry interval              4 cycles (the smallest value of ``RETRY``), current group only
 host OPENs                  2 per port per round, a new round once the pipeline and banks are empty
+replay rule constants       ``retry_granule_alone`` and ``pool_waits_for_event``, both true
 ==========================  ========================================================================
 
-Ports and slots are symmetric types. The model contains the split into batches, the request crossing with the
+Ports are a symmetric type. The model contains the split into batches, the request crossing with the
 per-bank arbiter (lowest lane within a port, the older group between ports), the read with the compare of both
 ways and the pending writes, the result crossing with LOST, the decide stage with squash of younger batches and
 rewind of the lock cursor, the replay kinds with the one-granule retry after a conflict, the pool with its hold
@@ -82,18 +84,39 @@ each release write. It checks:
 - progress: while some group is acquiring and no granted group waits for its host, a lock must be taken within 12
   decided batches that commit nothing, and a batch must be decided at least every 16 edges
 
+A slot number is only a name within its port. After every step the two slots of each port are placed in the
+order current, pool, granted, releasing, free, and every reference to them is renamed. This gives each port's
+slots a symmetry of their own, which a slot type shared by both ports cannot express. In an error trace a group
+can therefore change its slot number from one step to the next. The granule of a replay
+that does not wait, and the release event of a lane whose lookup is not a conflict, are left undefined because
+nothing reads them. The verifier stops on any read of an undefined value, and every run therefore also checks
+that these values are unused.
+
 Results
 -------
 
 =================  ===========  ===========  =======  =====================================================
 Model              States       Rules fired  Time     Result
 =================  ===========  ===========  =======  =====================================================
-``awa_messages``   4,555,736    19,312,854   166 s    no error
-``awa_pipeline``   22,028,208   33,027,206   335 s    no error
+``awa_messages``   4,555,736    19,312,854   187 s    no error
+``awa_pipeline``   10,232,949   15,387,746   232 s    no error
 =================  ===========  ===========  =======  =====================================================
 
-Times are on four threads, including the liveness proof of the message model. The pipeline model takes longer
-than the five minutes set for it. The runs that led to its replay rules are listed under Findings.
+Times are the verifier's own, on two threads, and include the liveness proof of the message model. Generating
+and compiling the verifier adds 15 s for the message model and 66 s for the pipeline model, and ``make model``
+took 202 s and 298 s for them. Each stays inside the five minutes set for a check, the pipeline model only just.
+These times were taken on a shared machine and were up to a fifth shorter when it was less loaded. The pipeline
+model was reduced in two steps, both measured on two threads:
+
+===================================================  ===========  ===========  =======
+Pipeline model                                       States       Rules fired  Time
+===================================================  ===========  ===========  =======
+slots symmetric across both ports, packed, ``-O2``   22,028,208   33,027,206   745 s
+slots in role order per port, packed, ``-O2``        10,232,949   15,387,746   346 s
+slots in role order per port, unpacked, ``-O3``      10,232,949   15,387,746   232 s
+===================================================  ===========  ===========  =======
+
+The runs that led to the replay rules are listed under Findings.
 
 Decisions
 ---------
@@ -170,7 +193,28 @@ failed granule alone, pool with interval       8,813,855     11,977,077    117 s
 failed granule alone, pool on events only      22,028,208    33,027,206    342 s   no error
 =============================================  ============  ============  ======  ==============================
 
-The first three runs had neither symmetric ports nor the pool rule of the Decisions section.
+The first three runs had neither symmetric ports nor the pool rule of the Decisions section. All of these runs
+were on four threads, before the slots were placed in role order.
+
+The model keeps the first forms of the two rules behind the constants ``retry_granule_alone`` and
+``pool_waits_for_event``. ``make model-old-rules`` builds one copy of the model with each constant set to false and
+passes only when both copies stop on the progress check with "no lock taken for too long". With
+``retry_granule_alone`` false, a current group retries with full batches and no granule alone. With
+``pool_waits_for_event`` false, a pool batch with a LOCK or CAPACITY result waits for a release event or the retry
+interval, whichever comes first.
+
+===============================  ===========  ===========  ======  ================================
+Copy                             States       Rules fired  Time    Result
+===============================  ===========  ===========  ======  ================================
+``retry_granule_alone`` false    7,238,808    10,591,363   155 s   livelock, trace of 38 edges
+``pool_waits_for_event`` false   11,686,112   17,247,149   238 s   livelock, trace of 46 edges
+===============================  ===========  ===========  ======  ================================
+
+In the first copy both ports open the same large group and one of them a pool group, and the group that holds the
+first batch retries its last granule as a PENDING failure every 8 cycles against the squashed lookup that the
+other group's full retry leaves. This is the first livelock above. The second copy ends in the livelock of period
+8 described above, with port A's current group [0..2], its pool group [3,4] and port B's current group [2..4].
+The trace, and the point at which it is found, can differ between runs. Times are on two threads.
 
 What the models leave out
 -------------------------

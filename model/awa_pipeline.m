@@ -6,6 +6,10 @@ const
   failure_limit: 12;
   silent_limit: 16;
 
+  -- each set to false restores a first replay rule, under which the model finds a livelock
+  retry_granule_alone: true;
+  pool_waits_for_event: true;
+
 type
   port_t: scalarset(2);
   lane_t: 0..1;
@@ -13,7 +17,7 @@ type
   row_t: 0..1;
   granule_t: 0..4;
   granule_tag_t: 0..1;
-  slot_t: scalarset(2);
+  slot_t: 0..1;
   count_t: 0..3;
   stage_t: 0..4;
   age_t: 0..2;
@@ -391,12 +395,73 @@ startstate begin
 end;
 end;
 
+function role_order(role: role_t): 0..4;
+begin
+  switch role
+  case current:
+    return 0;
+  case pooled:
+    return 1;
+  case granted:
+    return 2;
+  case releasing:
+    return 3;
+  else
+    return 4;
+  endswitch;
+end;
+
+-- Slot numbers are only names within a port. Each port's slots are kept in role order, with every reference
+-- renamed, to stand for a symmetry that a scalarset shared by both ports cannot express.
+procedure sort_slots(p: port_t);
+var
+  slot: slot_state_t;
+begin
+  if role_order(port[p].slot[0].role) > role_order(port[p].slot[1].role) then
+    slot := port[p].slot[0];
+    port[p].slot[0] := port[p].slot[1];
+    port[p].slot[1] := slot;
+    for k: stage_t do
+      if port[p].pipe[k].valid then
+        port[p].pipe[k].owner := 1 - port[p].pipe[k].owner;
+      end;
+    end;
+    for i: 0..1 do
+      if i < port[p].release_count then
+        port[p].release_queue[i] := 1 - port[p].release_queue[i];
+      end;
+    end;
+    for g: granule_t do
+      if holder[p][g].held then
+        holder[p][g].owner := 1 - holder[p][g].owner;
+      end;
+    end;
+    for b: bank_t do
+      for r: row_t do
+        if bank[b].way[r][p].locked then
+          bank[b].way[r][p].owner := 1 - bank[b].way[r][p].owner;
+        end;
+      end;
+      for i: 0..1 do
+        if i < bank[b].release[p].count then
+          bank[b].release[p].entry[i].owner := 1 - bank[b].release[p].entry[i].owner;
+        end;
+      end;
+    end;
+  end;
+end;
+
+function first_idle(p: port_t; s: slot_t): boolean;
+begin
+  return port[p].slot[s].role = idle & (s = 0 | port[p].slot[0].role != idle);
+end;
+
 ruleset p: port_t; s: slot_t do
 
   -- hosts
   ruleset start: 0..1 do
     rule "open large group"
-      port[p].slot[s].role = idle & !find_role(p, current) & port[p].opened < opens
+      first_idle(p, s) & !find_role(p, current) & port[p].opened < opens
     ==>
     begin
       port[p].slot[s].first := start * 2;
@@ -408,13 +473,14 @@ ruleset p: port_t; s: slot_t do
       port[p].cursor := 0;
       port[p].single := false;
       clear_replay(port[p].current_replay);
+      sort_slots(p);
     end;
   end;
 
   -- small groups: [0] [4] [3,4]
   ruleset choice: 0..2 do
     rule "open small group"
-      port[p].slot[s].role = idle & !find_role(p, pooled) & port[p].opened < opens
+      first_idle(p, s) & !find_role(p, pooled) & port[p].opened < opens
     ==>
     begin
       if choice = 2 then
@@ -429,6 +495,7 @@ ruleset p: port_t; s: slot_t do
       port[p].opened := port[p].opened + 1;
       port[p].slot[s].locked := 0;
       clear_replay(port[p].pool_replay);
+      sort_slots(p);
     end;
   end;
 
@@ -441,6 +508,7 @@ ruleset p: port_t; s: slot_t do
     port[p].slot[s].written := 0;
     port[p].release_queue[port[p].release_count] := s;
     port[p].release_count := port[p].release_count + 1;
+    sort_slots(p);
   end;
 
 end;
@@ -593,11 +661,16 @@ begin
     end;
     next_port[p].pipe[3] := batch;
 
+    -- the event is kept for a lane whose lookup is a conflict
     batch := port[p].pipe[1];
     if batch.valid then
       for l: lane_t do
         if l < batch.count then
-          batch.woken[l] := bank[bank_of(batch.first + l)].released;
+          alias result: next_bank[bank_of(batch.first + l)].result do
+            if result.valid & result.port = p & result.lane = l & conflict(result.status) then
+              batch.woken[l] := bank[bank_of(batch.first + l)].released;
+            end;
+          end;
         end;
       end;
     end;
@@ -655,12 +728,14 @@ begin
             if batch.pooled then
               lane := pool_reason(batch);
               wait_for(next_port[p].pool_replay, batch.status[lane], woken_at(batch, lane),
-                       bank_of(batch.first + lane), false);
+                       bank_of(batch.first + lane), !pool_waits_for_event);
             else
               wait_for(next_port[p].current_replay, batch.status[failed], woken_at(batch, failed),
                        bank_of(batch.first + failed), true);
-              next_port[p].current_replay.granule := batch.first + failed;
-              if batch.status[failed] != look_lost then
+              if next_port[p].current_replay.wait != wait_none then
+                next_port[p].current_replay.granule := batch.first + failed;
+              end;
+              if retry_granule_alone & batch.status[failed] != look_lost then
                 next_port[p].single := true;
               end;
               next_port[p].cursor := batch.first + failed - slot.first;
@@ -843,6 +918,10 @@ begin
   else
     assert silent < silent_limit "no decision for too long";
     silent := silent + 1;
+  end;
+
+  for p: port_t do
+    sort_slots(p);
   end;
 end;
 

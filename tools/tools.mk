@@ -11,7 +11,12 @@ PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
 # simulation
 SIM := poppy
 SIM_RUN = $(SIM) sim
+SIM_GATE_RUN = $(SIM_RUN) -nospecify --threads 4
 
 # equivalence
 EQUIV := eqcheck
 EQUIV_RUN = $(EQUIV) --config
+EQUIV_THREADS := 4
+EQUIV_BUDGET_S := 1800
+EQUIV_MEMORY_GB := 12
+EQUIV_CHECK = python3 tools/equiv.py --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S) --memory $(EQUIV_MEMORY_GB) --ref-command '$(SYNTH) ref' --check-command '$(EQUIV_RUN)'

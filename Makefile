@@ -6,6 +6,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
 include verify/verify.mk
+include verify/equiv.mk
 
 .PHONY: synth
 synth: $(SYNTH_DIR)/paths.txt

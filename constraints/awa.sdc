@@ -19,6 +19,9 @@ set_timing_derate -late 1.10 -cell_delay $typical_only
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# Liberty gives the cells' pins a 320 ps limit but leaves the output ports without one, so repair
+# would not bound the nets into them
+set_max_transition 320 [all_outputs]
 
 # budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -54,7 +54,7 @@ set log_bottom [expr {$core_top - $log_height}]
 foreach {west east} $logs {
   put $west $x $log_bottom MY
   put $east [expr {$x + $log_width + $log_column}] $log_bottom R0
-  set x [microns [[$east getBBox] xMax]]
+  set x [expr {[microns [[$east getBBox] xMax]] + $macro_spacing}]
 }
 
 # lock-table banks in the middle three fifths
@@ -80,7 +80,7 @@ foreach row [list $north_bottom $south_bottom] start {0 8} {
     set east [lindex $banks [expr {$start + 2 * $pair + 1}]]
     put [lindex $banks [expr {$start + 2 * $pair}]] $x $row MY
     put $east [expr {$x + $bank_width + $bank_column}] $row R0
-    set x [microns [[$east getBBox] xMax]]
+    set x [expr {[microns [[$east getBBox] xMax]] + $macro_spacing}]
   }
 }
 

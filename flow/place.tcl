@@ -5,12 +5,26 @@ load_stage 3_1_stitch
 set_dont_use $place_dont_use
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
-# electrical repair and legalization
+# port buffers and electrical repair
+# Ports under case analysis get no port buffer and keep all their loads through repair, which left scan_en
+# driving its scan flops from a thin tree. The test ports are freed until the placement is legal.
+unset_case_analysis [get_ports [dict keys $test_port_values]]
 estimate_parasitics -placement
-repair_design
+buffer_ports -inputs -outputs
+repair_design -slew_margin $place_slew_margin
+
+# legalization
+detailed_placement
+optimize_mirroring
+
+# Legalization and mirroring stretch a few nets past their slew limit, so repair runs once more.
+estimate_parasitics -placement
+repair_design -slew_margin $place_slew_margin
 detailed_placement
 check_placement -verbose
-optimize_mirroring
+dict for {port value} $test_port_values {
+  set_case_analysis $value [get_ports $port]
+}
 estimate_parasitics -placement
 
 # timing at SS

@@ -28,6 +28,10 @@ set bank_row_gap 1.08
 set crossbar_channel_min 10.0
 set south_strip 8.1
 
+# Pairs stand back to back at least the M4 spacing to wide metal apart, because the log macros'
+# M4 obstruction reaches their edges.
+set macro_spacing 0.072
+
 # pins
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
@@ -44,8 +48,11 @@ set supply_volts 0.7
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set strap_m7 {width 0.544 spacing 1.0 pitch 21.6 offset 2.528}
-set strap_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 2.0}
+# A bank SRAM draws about 9 mW at the workload. With M7 and M8 at 21.6 um some banks had no M7 strap above
+# them, and their current ran sideways in M6 (4.3% drop). M7 and M8 at 10.8 um bring the worst drop to 1.9%.
+# M8 carries no signals, and the M9 pins are unchanged.
+set strap_m7 {width 0.544 spacing 1.0 pitch 10.8 offset 2.528}
+set strap_m8 {width 1.6 spacing 1.0 pitch 10.8 offset 2.0}
 set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 2.0}
 set macro_strap_m5 {width 0.12 spacing 0.072 pitch 4.32 offset 1.0}
 
@@ -66,6 +73,12 @@ set place_density 0.70
 set place_dont_use {HB*_ASAP7_75t_*}
 set place_seed 1
 set place_utilization_max 0.75
+
+# The test ports' values in functional mode, held again once their nets are buffered.
+set test_port_values {test_mode 0 scan_en 0}
+
+# Repair keeps a fifth of each slew limit in hand for routing, which took the scan_en tree 16% past its limit.
+set place_slew_margin 20
 
 # timing corners
 # The SRAMs have a typical view only, so the same one serves both corners.

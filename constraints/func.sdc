@@ -21,5 +21,9 @@ set resets [get_ports {rst_n rst_pa_n rst_pb_n hresetn}]
 # the reset pins are asynchronous in functional mode, and one core period bounds each to its synchronizer
 # and to the test bypass behind it
 set_max_delay -ignore_clock_latency $core_period -from $resets
+# The pins are given a clock only so that their paths count as constrained, and the bound above replaces
+# the setup check.
+set_input_delay {*}$core 0 $resets
+set_input_delay {*}$fabric 0 -add_delay [get_ports hresetn]
 # asynchronous reset pins have no hold relation to either clock
 set_false_path -hold -from $resets

@@ -1373,6 +1373,76 @@ module awa_tb;
     // wake-up at a release
     for (int port = 0; port < 2; port++)
       wait_bank_round(port);
+
+    // retry after PENDING
+    for (int port = 0; port < 2; port++)
+      pending_retry(port);
+  endtask
+
+  // the other port's batch looks up a granule and fails on the next one, so a lookup of the same granule a few
+  // cycles behind it meets PENDING and locks on its retry
+  task automatic pending_retry(int port);
+    int other = 1 - port;
+    int latency [10];
+    int shortest = 1000;
+    auto_commit = 2'b00;
+    for (int delay = 0; delay < 10; delay++) begin
+      bit [31:0] base = 32'h1c00_0000 + 32'(port) * 32'h1_0000 + 32'(delay * 64);
+      int holder = next_tag(port);
+      int blocked = next_tag(other);
+      int follower = next_tag(port);
+      send(port, open_command(holder, base + 32'd1, 1));
+      wait_granted(port, holder);
+      step(4);
+      send(other, open_command(blocked, base, 2));
+      step(delay);
+      send(port, open_command(follower, base, 1));
+      wait_granted(port, follower, 100);
+      latency[delay] = sb.slots[port][follower].latency;
+      if (latency[delay] < shortest)
+        shortest = latency[delay];
+      send(port, short_command(OP_COMMIT, holder));
+      drain();
+    end
+    $display("port %0d: grant latency %p behind a failing batch of port %0d", port, latency, other);
+
+    // the retry waits for the decision and then 4 cycles
+    foreach (latency[d])
+      if (latency[d] > shortest && latency[d] < shortest + 8)
+        sb.fail($sformatf("port %0d: group %0d cycles behind a failing lookup granted after %0d cycles, unhindered %0d", port, d, latency[d], shortest));
+
+    // the same in every pool entry, the lower ones held by groups that wait for a lock
+    for (int fill = 1; fill < 8; fill++) begin
+      bit [31:0] base = 32'h1c80_0000 + 32'(port) * 32'h1_0000 + 32'(fill * 64);
+      int blocker = next_tag(other);
+      int holder;
+      int blocked;
+      int follower;
+      int waited;
+      send(other, open_command(blocker, base + 32'd32, 1));
+      wait_granted(other, blocker);
+      for (int f = 0; f < fill; f++)
+        send(port, open_command(next_tag(port), base + 32'd32, 1));
+      wait_commands();
+      step(10);
+      holder = next_tag(port);
+      blocked = next_tag(other);
+      follower = next_tag(port);
+      send(port, open_command(holder, base + 32'd1, 1));
+      wait_granted(port, holder);
+      step(4);
+      send(other, open_command(blocked, base, 2));
+      step(1);
+      send(port, open_command(follower, base, 1));
+      wait_granted(port, follower, 100);
+      waited = sb.slots[port][follower].latency;
+      if (waited < shortest + 8)
+        sb.fail($sformatf("port %0d: group behind a failing lookup, %0d entries below it, granted after %0d cycles, unhindered %0d",
+                          port, fill, waited, shortest));
+      send(port, short_command(OP_COMMIT, holder));
+      send(other, short_command(OP_COMMIT, blocker));
+      drain();
+    end
   endtask
 
   // release of many committed groups
@@ -1404,6 +1474,45 @@ module awa_tb;
     drain();
   endtask
 
+  // releases with the grant link stalled, watched through locks of the other port
+  task automatic release_link_stalled(int port, output int released);
+    int other = 1 - port;
+    int groups = 16;
+    int tags [$];
+    int watchers [$];
+    bit [31:0] base = 32'h1a00_0000 + 32'(port) * 32'h1_0000;
+    auto_commit = 2'b00;
+    be_ready_percent = 0;
+    for (int i = 0; i < groups; i++) begin
+      tags.push_back(next_tag(port));
+      send(port, open_command(tags[i], base + 32'(i * 16), 1));
+    end
+    foreach (tags[i])
+      wait_granted(port, tags[i]);
+    foreach (tags[i])
+      send(port, short_command(OP_COMMIT, tags[i]));
+    for (int i = 0; i < groups; i++) begin
+      watchers.push_back(next_tag(other));
+      send(other, open_command(watchers[i], base + 32'(i * 16), 1));
+    end
+    wait_commands();
+    step(20);
+    foreach (watchers[i])
+      if (sb.slots[other][watchers[i]].granted)
+        sb.fail($sformatf("port %0d tag %0d granted while port %0d held its granule", other, watchers[i], port));
+
+    gnt_ready_percent[port] = 0;
+    step(2);
+    be_ready_percent = 100;
+    step(300);
+    released = 0;
+    foreach (watchers[i])
+      if (sb.slots[other][watchers[i]].granted)
+        released++;
+    gnt_ready_percent[port] = 100;
+    drain();
+  endtask
+
   task automatic test_bypass();
     real rate;
     longint elapsed;
@@ -1414,6 +1523,17 @@ module awa_tb;
       // the back end's one record a cycle for both ports leaves a port one group every two cycles
       if (elapsed > 2 * 64 + 32)
         sb.fail($sformatf("port %0d took %0d cycles to release 64 committed groups", p, elapsed));
+    end
+
+    // one COMPLETE on the link, eight queued and one in each of the four drains
+    for (int p = 0; p < 2; p++) begin
+      int released;
+      longint complete_delay [2] = sb.max_complete_delay;
+      release_link_stalled(p, released);
+      sb.max_complete_delay = complete_delay;
+      $display("port %0d: %0d groups released with its grant link stalled", p, released);
+      if (released < 1 + 8 + DRAINS)
+        sb.fail($sformatf("port %0d released %0d groups with its grant link stalled, expected %0d", p, released, 1 + 8 + DRAINS));
     end
     latency_scenarios(8, 1);
     stream_run(2'b01, 10000, 1, 8, 1, rate);
@@ -1501,6 +1621,28 @@ module awa_tb;
       int kind = round % 4;
       same_row_round(round / 28, delay, kind % 2 == 0 ? 21'h1f_ffff : 21'h0, kind < 2 ? 21'd0 : 21'(kind == 2 ? 1 + delay : 9 + delay));
     end
+
+    // one granule of the last bank, the second lookup on every cycle around the first one's lock write
+    for (int round = 0; round < 40; round++)
+      bypass_round(round / 20, (round / 2) % 10, round % 2 == 0 ? 21'd0 : 21'h200);
+  endtask
+
+  task automatic bypass_round(int leader, int delay, bit [20:0] flip);
+    int follower = 1 - leader;
+    bit [20:0] tag = 21'h1f_ffff;
+    bit [31:0] granule = granule_in_bank({tag, 11'(16 * (96 + 16 * leader + delay))}, 15);
+    int lead_tag = next_tag(leader);
+    int follow_tag = next_tag(follower);
+    auto_commit = 2'b00;
+    send(leader, open_command(lead_tag, granule, 1));
+    step(delay);
+    send(follower, open_command(follow_tag, granule ^ {flip, 11'd0}, 1));
+    step(40);
+    if (flip == 0 && sb.slots[follower][follow_tag].granted && sb.slots[leader][lead_tag].granted)
+      sb.fail($sformatf("granule %h granted to both ports", granule));
+    if (flip != 0 && !sb.slots[follower][follow_tag].granted)
+      sb.fail($sformatf("port %0d tag %0d not granted beside a lock of another tag", follower, follow_tag));
+    drain();
   endtask
 
   // port resets
@@ -2047,6 +2189,24 @@ module awa_tb;
     end
     random_mode = 2'b00;
     drain();
+
+    // test mode with scan_en low, where each synchronized reset follows its pin
+    repeat (4) @(posedge hclk);
+    test_mode = 1'b1;
+    repeat (4) @(posedge hclk);
+    check_register(REG_ID, {8'd0, 8'(SCAN_CHAINS), 8'(BANKS), 8'(LANES)});
+    write_register(REG_RETRY, 32'h1357);
+    check_register(REG_RETRY, 32'h1357, 32'hffff);
+    @(posedge hclk);
+    #(hdrive);
+    hresetn = 1'b0;
+    #(hperiod * 2);
+    hresetn = 1'b1;
+    check_register(REG_RETRY, 32'h1357, 32'hffff);
+    check_register(REG_CTRL, 32'h3, 32'h33);
+    repeat (4) @(posedge hclk);
+    test_mode = 1'b0;
+    repeat (4) @(posedge hclk);
     write_register(REG_RETRY, 32'h40);
   endtask
 
@@ -2173,6 +2333,37 @@ module awa_tb;
     // aborts on every tag
     for (int port = 0; port < 2; port++)
       abort_every_tag(port);
+
+    // a table read for an ABORT while the record queue is full
+    for (int port = 0; port < 2; port++)
+      abort_behind_records(port);
+  endtask
+
+  // four committed groups wait for the back end, three of them as formed records, while an ABORT reads the table
+  task automatic abort_behind_records(int port);
+    int committed [4];
+    int aborted;
+    bit [31:0] base = 32'h1b00_0000 + 32'(port) * 32'h1_0000;
+    auto_commit = 2'b00;
+    be_ready_percent = 0;
+    for (int i = 0; i < 4; i++) begin
+      committed[i] = next_tag(port);
+      send(port, open_command(committed[i], base + 32'(i * 32), 1 + i));
+    end
+    aborted = next_tag(port);
+    send(port, open_command(aborted, base + 32'd1000, LANES));
+    foreach (committed[i])
+      wait_granted(port, committed[i]);
+    wait_granted(port, aborted);
+    foreach (committed[i])
+      send(port, short_command(OP_COMMIT, committed[i]));
+    wait_commands();
+    step(20);
+    send(port, short_command(OP_ABORT, aborted));
+    wait_commands();
+    step(20);
+    be_ready_percent = 100;
+    drain();
   endtask
 
   // every tag aborted while acquiring, then reused

@@ -6,7 +6,8 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 # placement and routing
 PNR := laypnr
 PNR_THREADS := 8
-PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
+PNR_HOOKS := tools/pnr_hooks.tcl
+PNR_RUN = env FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
 
 # simulation
 SIM := poppy

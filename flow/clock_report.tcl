@@ -3,9 +3,17 @@ source [file dirname [info script]]/setup.tcl
 # typical corner as well, for the report
 read_corners {SS SS TT TT FF FF}
 read_physical
-read_def $build_dir/6_final.def
+set def_file [expr {[info exists ::env(CLOCK_DEF)] ? $::env(CLOCK_DEF) : "$build_dir/6_final.def"}]
+read_def $def_file
 set ::clock_tree_built 1
 read_constraints
+
+# bounds, which the environment can tighten for a self-test
+foreach {name variable} {CLOCK_SKEW_MAX clock_skew_max CLOCK_INSERTION_MAX clock_insertion_max} {
+  if {[info exists ::env($name)]} {
+    set $variable $::env($name)
+  }
+}
 
 # Clock gates are no sinks of the tree, so their pins are left out. The macros' pins count.
 set clock_pins {}
@@ -36,8 +44,10 @@ proc late_arrivals {pin} {
 }
 
 set failures 0
-set table [open $build_dir/clock_report.txt w]
-puts $table [format "%-12s %-6s %8s %8s %8s %8s  %s" wires corner earliest latest skew pins "latest pin"]
+set stage [file rootname [file tail $def_file]]
+set table_file [expr {$stage eq "6_final" ? "$build_dir/clock_report.txt" : "$build_dir/clock_report_$stage.txt"}]
+set table [open $table_file w]
+puts $table [format "%-20s %-6s %8s %8s %8s %8s  %s" wires corner earliest latest skew pins "latest pin"]
 
 proc measure {wires} {
   global clock_pins clock_skew_max clock_insertion_max failures table
@@ -67,10 +77,10 @@ proc measure {wires} {
     set low [dict get $earliest $corner]
     set high [dict get $latest $corner]
     set skew [expr {$high - $low}]
-    puts $table [format "%-12s %-6s %8.1f %8.1f %8.1f %8d  %s" $wires $corner $low $high $skew \
+    puts $table [format "%-20s %-6s %8.1f %8.1f %8.1f %8d  %s" $wires $corner $low $high $skew \
       [dict get $count $corner] [dict get $latest_pin $corner]]
     set ok [expr {$skew <= $clock_skew_max && $high <= $clock_insertion_max}]
-    set detail [format "insertion %.1f ps (at most %d), skew %.1f ps (at most %d) over %d pins" \
+    set detail [format "insertion %.1f ps (at most %g), skew %.1f ps (at most %g) over %d pins" \
       $high $clock_insertion_max $skew $clock_skew_max [dict get $count $corner]]
     puts "[expr {$ok ? "PASS" : "FAIL"}] $wires/$corner: $detail"
     if {!$ok} {
@@ -79,39 +89,68 @@ proc measure {wires} {
   }
 }
 
-# routed wires, as extracted
-set rules $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
-write_spef $build_dir/clock_report.spef
-read_spef $build_dir/clock_report.spef
-measure extracted
+# A placed layout has no wires yet, so its clock nets are estimated on the tree's wire layer instead.
+set routed 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 
 # The kit update's rules are the kit's with coupling and fringe capacitance scaled on each
 # metal layer. Resistance tables (RESOVER) keep their values.
-set scaled_rules $build_dir/kit_update.rules
-set source [open $rules]
-set target [open $scaled_rules w]
-set scale 1.0
-foreach line [split [read $source] "\n"] {
-  if {[regexp {^Metal (\d+) (\S+)} $line -> level kind]} {
-    set layer M$level
-    set scale [expr {$kind ne "RESOVER" && [dict exists $kit_update_scale $layer] ? [dict get $kit_update_scale $layer] : 1.0}]
-  } elseif {$scale != 1.0 && [llength $line] == 4 && [string is double -strict [lindex $line 1]]} {
-    lassign $line distance coupling fringe resistance
-    set line [format "%s %g %g %s" $distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance]
+proc scaled_rules {rules scaled} {
+  global kit_update_scale
+  set source [open $rules]
+  set target [open $scaled w]
+  set scale 1.0
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {^Metal (\d+) (\S+)} $line -> level kind]} {
+      set layer M$level
+      set scale [expr {$kind ne "RESOVER" && [dict exists $kit_update_scale $layer] ? [dict get $kit_update_scale $layer] : 1.0}]
+    } elseif {$scale != 1.0 && [llength $line] == 4 && [string is double -strict [lindex $line 1]]} {
+      lassign $line distance coupling fringe resistance
+      set line [format "%s %g %g %s" $distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance]
+    }
+    puts $target $line
   }
-  puts $target $line
+  close $source
+  close $target
 }
-close $source
-close $target
 
-extract_parasitics -ext_model_file $scaled_rules
-write_spef $build_dir/clock_report_kit_update.spef
-read_spef $build_dir/clock_report_kit_update.spef
-measure kit_update
+if {$routed} {
+  set rules $platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rules
+  write_spef $build_dir/clock_report.spef
+  read_spef $build_dir/clock_report.spef
+  measure extracted
+
+  scaled_rules $rules $build_dir/kit_update.rules
+  extract_parasitics -ext_model_file $build_dir/kit_update.rules
+  write_spef $build_dir/clock_report_kit_update.spef
+  read_spef $build_dir/clock_report_kit_update.spef
+  measure kit_update
+} else {
+  set_wire_rc -clock -layer $cts_wire_layer
+  estimate_parasitics -placement
+  measure estimated
+
+  # the kit's layer values, scaled by the kit update
+  set setrc [open $platform_dir/setRC.tcl]
+  foreach {match layer resistance capacitance} [regexp -all -inline -line {^set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)} [read $setrc]] {
+    if {[dict exists $kit_update_scale $layer]} {
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * [dict get $kit_update_scale $layer]}]
+    }
+  }
+  close $setrc
+  set_wire_rc -clock -layer $cts_wire_layer
+  estimate_parasitics -placement
+  measure estimated_kit_update
+}
 
 close $table
-puts [exec cat $build_dir/clock_report.txt]
+puts [exec cat $table_file]
 if {$failures > 0} {
   exit 1
 }

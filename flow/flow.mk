@@ -14,7 +14,7 @@ cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
 final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.png
 gds: $(FLOW_DIR)/6_final.gds
-clock-report: $(FLOW_DIR)/clock_report.txt
+clock-report: $(FLOW_DIR)/clock_report.pass
 eco-trial: $(FLOW_DIR)/eco_trial.txt
 
 # one database a stage, each stage restarting from the one before
@@ -46,9 +46,36 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/6_final.odb flow/final_picture.tcl
 	FLOW_BUILD=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/final_picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/final_picture.log; exit 1)
 
 # latency and skew of clk at each corner, also with the kit update's wire capacitance
-$(FLOW_DIR)/clock_report.txt: $(FLOW_DIR)/6_final.odb flow/clock_report.tcl
+# The tables stay when a bound fails, so each check's target is a stamp written only on a pass.
+$(FLOW_DIR)/clock_report.pass: $(FLOW_DIR)/6_final.odb flow/clock_report.tcl $(FLOW_COMMON)
+	rm -f $@
 	FLOW_BUILD=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) $(OPENROAD) -no_init -no_splash -exit flow/clock_report.tcl > $(FLOW_DIR)/clock_report.log 2>&1; \
-	status=$$?; grep -E '^(PASS|FAIL)' $(FLOW_DIR)/clock_report.log || tail -20 $(FLOW_DIR)/clock_report.log; exit $$status
+	status=$$?; grep -E '^(PASS|FAIL)' $(FLOW_DIR)/clock_report.log || tail -20 $(FLOW_DIR)/clock_report.log; \
+	if [ $$status -eq 0 ]; then touch $@; fi; exit $$status
+
+# slew at every pin of the clk and hclk trees, in each mode at each corner
+.PHONY: clock-slew clock-report-selftest clock-slew-selftest
+CLOCK_MODES := constraints/func.sdc constraints/shift.sdc
+clock-slew: $(FLOW_DIR)/clock_slew.pass
+$(FLOW_DIR)/clock_slew.pass: $(FLOW_DIR)/6_final.odb flow/clock_slew.tcl $(FLOW_COMMON) $(CLOCK_MODES)
+	rm -f $@
+	@status=0; for sdc in $(CLOCK_MODES); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  FLOW_BUILD=$(FLOW_DIR) FLOW_SDC=$$sdc $(OPENROAD) -no_init -no_splash -exit flow/clock_slew.tcl > $(FLOW_DIR)/clock_slew_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $(FLOW_DIR)/clock_slew_$$mode.log || { tail -20 $(FLOW_DIR)/clock_slew_$$mode.log; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then touch $@; fi; exit $$status
+
+# Each clock check must fail on a bound of 1 ps, read on the tree stage's layout.
+clock-report-selftest clock-slew-selftest: clock-%-selftest: $(FLOW_DIR)/4_cts.odb
+	mkdir -p $(FLOW_DIR)/selftest
+	@log=$(FLOW_DIR)/selftest/clock_$*.log; \
+	if FLOW_BUILD=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) CLOCK_DEF=$(FLOW_DIR)/4_cts.def CLOCK_SKEW_MAX=1 CLOCK_SLEW_MAX=1 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/clock_$*.tcl > $$log 2>&1; then \
+	  echo "selftest clock_$*: passed a bound of 1 ps"; exit 1; \
+	fi; \
+	grep -q '^FAIL' $$log || { echo "selftest clock_$*: no FAIL line"; tail -5 $$log; exit 1; }; \
+	echo "selftest clock_$*: failed as expected"; grep -m 2 '^FAIL' $$log
 
 # banned cells of the kit update in the routed design
 $(FLOW_DIR)/eco_trial.txt: $(FLOW_DIR)/6_final.odb flow/eco_trial.py

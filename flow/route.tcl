@@ -8,6 +8,11 @@ read_constraints
 set_wire_rc -clock -layer $cts_wire_layer
 set_layers
 
+# trunk and h-tree on M6 and M7
+# Clock nets that reach no register or macro pin take the clock layer range, which puts the trunk, the
+# H-tree and the upper levels of the regional trees on M6 and M7. The leaf nets stay on the signal layers.
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $cts_trunk_layers
+
 # M5 kept off the macros' pin edges
 # The SRAM pins are small M4 squares on the macro's edge. In R0 an M5 track runs right over them, and the
 # router then enters them by a via whose M4 enclosure reaches into the macro's obstruction (about 2,300
@@ -77,14 +82,13 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
 # repair on extracted wires
 # Hold on the global routes read about 15 ps better than on the first extracted route (scan inputs and
 # SRAM inputs), so hold is repaired again once the wires are real.
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+repair_extracted $setup_margin $hold_margin $platform_dir/rcx_patterns.rules
 
 detailed_route -check_only -output_drc $build_dir/route_drc_check.rpt
 set report [open $build_dir/route_drc_check.rpt]
 set violations [regexp -all {violation type:} [read $report]]
 close $report
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 
 timing_summary $build_dir/route_summary.txt
 set summary [open $build_dir/route_summary.txt a]

@@ -85,13 +85,26 @@ set place_slew_margin 20
 set corner_libraries {slow SS fast FF}
 
 # clock tree
-# Clock buffers are LVT, strong enough for long M5 runs out of the south-west corner.
+# Clock buffers are LVT. The trunk and H-tree use the strongest, the tree builder the rest.
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_trunk_buffer BUFx24_ASAP7_75t_L
+set cts_sram_buffer BUFx6f_ASAP7_75t_L
 set cts_wire_layer M5
+set cts_trunk_layers M6-M7
 set cts_max_skew 40
+
+# The sink slew is judged at SS, where 45 ps came to about 31 ps at TT against the 60 ps bar.
+set cts_sink_slew 45
+set cts_gate_fanout 16
+set cts_tap_tolerance 5
+set cts_delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set setup_margin 0
 set hold_margin 5
+
+# Trunk buffers from the clk pin towards the centre tap, in microns. The centre tap and the H-tree
+# below it follow from the die, which they split into quadrants and then into a 4 x 4 grid of regions.
+set trunk_points {{4.0 2.0} {131.76 2.0}}
 
 # routing
 set route_bottom_layer M1
@@ -101,4 +114,7 @@ set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # clock report
 set clock_skew_max 60
 set clock_insertion_max 380
+
+# the clocks check of sign-off: slew at clock pins, at most 60 ps on ASAP7
+set clock_slew_max 60
 set kit_update_scale {M1 1.12 M2 1.12 M3 1.12 M4 1.08 M5 1.08 M6 1.08 M7 1.08}

@@ -10,6 +10,11 @@ set lib_dir $platform_dir/lib/NLDM
 set flow_threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set_thread_count $flow_threads
 
+# The router's own repair and wiring commands stand behind procedures of the tools' hook file.
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}
+
 proc vt_tag {flavor} {
   return [string map {VT {}} $flavor]
 }

@@ -50,11 +50,11 @@ def main():
     try:
         with open(router_report) as stream:
             violations = len(re.findall(r"violation type:", stream.read()))
-        on_list = violations > 0 and listed(pending, "routing", "*")
-        verdict("routing", violations == 0 or on_list,
+        on_list = violations > 0 and listed(pending, "router", "*")
+        verdict("router", violations == 0 or on_list,
                 f"{violations} router violations" + (" (listed as pending)" if on_list else ""))
     except OSError:
-        verdict("routing", False, f"no router report {router_report}")
+        verdict("router", False, f"no router report {router_report}")
 
     for log in logs:
         try:

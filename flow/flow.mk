@@ -123,14 +123,14 @@ check-layout: $(FLOW_DIR)/6_final.odb
 
 # The check must fail on a copy with a macro overlap, a cell off its supply, a net without wire, a router
 # violation and faulty constraints, each under its own item.
-LAYOUT_SELFTEST_FAILS := routing constraints/func endpoints/func macros/func supplies/func wiring/func slack/setup/func/SS slack/hold/func/FF
+LAYOUT_SELFTEST_FAILS := router constraints/func endpoints/func macros/func supplies/func wiring/func slack/setup/func/SS slack/hold/func/FF
 check-layout-selftest: $(FLOW_DIR)/6_final.odb
 	mkdir -p $(FLOW_DIR)/selftest
 	FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=4 $(PNR_RUN) flow/check_layout_mutate.tcl > $(FLOW_DIR)/selftest/layout_mutate.log 2>&1 || { tail -5 $(FLOW_DIR)/selftest/layout_mutate.log; exit 1; }
 	echo "[0] violation type: Short" > $(FLOW_DIR)/selftest/route_drc_bad.rpt
 	FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=4 FLOW_SDC=flow/check_layout_bad.sdc CHECK_MODE=func CHECK_ODB=$(FLOW_DIR)/selftest/6_final_bad.odb \
 	  $(PNR) -no_init -no_splash -exit -threads 4 flow/check_layout.tcl > $(FLOW_DIR)/selftest/layout_bad.log 2>&1 || true
-	@if python3 flow/check_layout.py signoff/pending $(FLOW_DIR)/selftest/route_drc_bad.rpt $(FLOW_DIR)/selftest/layout_bad.log > $(FLOW_DIR)/selftest/layout_verdict.txt; then \
+	@if python3 flow/check_layout.py /dev/null $(FLOW_DIR)/selftest/route_drc_bad.rpt $(FLOW_DIR)/selftest/layout_bad.log > $(FLOW_DIR)/selftest/layout_verdict.txt; then \
 	  echo "selftest layout: the check passed a bad layout"; exit 1; \
 	fi
 	@for item in $(LAYOUT_SELFTEST_FAILS); do \

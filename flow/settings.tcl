@@ -10,9 +10,9 @@ set core_utilization 0.62
 set core_aspect 2.0
 set core_margin 1.08
 
-# The outline is frozen by writing the core size here once the netlist is final.
-# Left empty, it is derived from the netlist's instance area at core_utilization.
-set core_size {}
+# The outline is frozen at the core of the RTL freeze, and the kit-update ECO keeps it.
+# Left empty, the core would be derived from the netlist's instance area at core_utilization.
+set core_size {261.36 130.68}
 
 # routing layers
 set signal_bottom_layer M2

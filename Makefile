@@ -8,6 +8,21 @@ include tools/tools.mk
 include verify/verify.mk
 include verify/equiv.mk
 
+# every level from synthesis to the hand-off views
+.DEFAULT_GOAL := all
+.PHONY: all signoff
+all: views
+
+# the project's own checks of the routed block, then the sign-off command over every check
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+PROJECT_CHECKS := check-layout clock-report clock-slew design-figures scan-shift four-state equiv
+signoff: all
+	@$(MAKE) -k $(PROJECT_CHECKS); checks=$$?; \
+	signoff run signoff/awa.toml $(SIGNOFF_ARGS); verdict=$$?; \
+	if [ $$checks -ne 0 ]; then echo "the project's checks failed: see above"; fi; \
+	[ $$checks -eq 0 ] && [ $$verdict -eq 0 ]
+
 .PHONY: synth
 synth: $(SYNTH_DIR)/paths.txt
 

@@ -33,4 +33,14 @@ foreach net [[block] getNets] {
   }
 }
 
+# an output port that no constraint reaches
+foreach net [[block] getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] >= 2} {
+    set port [odb::dbBTerm_create $net selftest_out]
+    $port setIoType OUTPUT
+    puts "unconstrained output: selftest_out on [$net getName]"
+    break
+  }
+}
+
 write_db $build_dir/selftest/6_final_bad.odb

@@ -140,3 +140,7 @@ check-layout-selftest: $(FLOW_DIR)/6_final.odb
 
 # hand-off views, SLVT share and utilization
 include flow/views.mk
+
+# the README's picture of the routed layout
+doc/images/final.png: $(FLOW_DIR)/final.png
+	convert $< -resize 800x -colors 64 $@

@@ -335,7 +335,7 @@ M2     horizontal  0.018        0.54          followpins over the rails
 M5     vertical    0.12         5.4           straps, also the macro grid over M4 pins
 M6     horizontal  0.288        5.4           straps
 M7     vertical    0.544        10.8          straps joining M6 to M8
-M8     horizontal  1.6          21.6          straps
+M8     horizontal  1.6          10.8          straps
 M9     vertical    1.6          21.6          straps, the block's supply pins
 =====  ==========  ===========  ============  ==========================================
 
@@ -350,14 +350,16 @@ Part of the grid          Drop (mV)   Basis
 M1 and M2 rails           0.2         5.4 um between M5 straps
 M5 straps                 0.3         5.4 um between M6 straps
 M6 straps                 0.9         10.8 um between M7 straps
-M7 straps                 3.9         21.6 um between M8 straps
+M7 straps                 1.0         10.8 um between M8 straps
 M8 straps                 2.2         21.6 um between M9 pins
 vias                      about 2
-total                     about 10    1.4% of the supply
+total                     about 7     1.0% of the supply
 ========================  ==========  ==========================================================
 
 The figures take twice the average current density as a local peak and are estimates, since the macros' power is
-given rather than modelled. Sign-off feeds each net at its M9 pins and measures the drop below them.
+given rather than modelled. Sign-off feeds each net at its M9 pins and measures the drop below them. The workload run gives a bank SRAM about 9 mW,
+three times its estimate, and with M7 and M8 at 21.6 um the drop over bank 13 read 4.3% (signoff-01). At 10.8 um it
+read 1.86% (power-01).
 
 Test
 ----

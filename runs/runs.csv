@@ -24,3 +24,7 @@ cts-02,2026-12-24,cac0590,cts,5.0,0.0,4.9,,,23656.1,97148,cts-01 with the tree e
 route-03,2026-12-24,cac0590,route,21.3,0.0,7.5,0,1,23964.8,101948,final layout and GDS; clock skew 81.6 ps at SS (bound 60); latency 370.1 ps (378.2 with the kit update); working tree RTL
 eco-trial-01,2026-12-24,cac0590,eco,,,,,,,,route-03; 32709 banned cells swap for 470.6 um2 (3.40% of 13852.5); 4303 cells of types without another size (471.0 um2) need resynthesis; no SLVT scan flops
 signoff-01,2026-12-24,cdbb7f5,signoff,31.6,,-51.3,,0,23964.8,101948,route-03 layout; SIGNOFF FAIL; 18 passed; failed bench coverage gatesim structure crossings ir slack clocks electrical record; hold misses only in shift (rst_pa_n); tb with uncommitted edits; 60 minutes
+cts-03,2026-12-24,542e545,cts,35.4,0.0,7.5,0,1,15093.9,104728,trial on the place-05 flow's placement; planned trunk and H-tree; skew 50.7 ps and insertion 400.4 ps at SS after routing
+power-01,2026-12-24,bbcf805,route,30.9,,25.4,,0,13162.0,93096,trial; M7 and M8 at 10.8 um; IR drop 1.855%; ports buffered; scan_en tree; resets held in shift; placement -83.3 ps
+mutants-02,2026-12-24,787993e,mutants,,,,,,,,29 of 30 caught over all modules and 19 of 20 in control; coverage lines and branches 100%
+route-04,2026-12-24,3d0f0f5,route,36.6,0.0,5.8,0,0,14744.5,98616,frozen RTL and outline through the CI flow; skew 59.3 ps; insertion 422.4 ps at SS (bound 380); 44.8 minutes

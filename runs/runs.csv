@@ -28,3 +28,4 @@ cts-03,2026-12-24,542e545,cts,35.4,0.0,7.5,0,1,15093.9,104728,trial on the place
 power-01,2026-12-24,bbcf805,route,30.9,,25.4,,0,13162.0,93096,trial; M7 and M8 at 10.8 um; IR drop 1.855%; ports buffered; scan_en tree; resets held in shift; placement -83.3 ps
 mutants-02,2026-12-24,787993e,mutants,,,,,,,,29 of 30 caught over all modules and 19 of 20 in control; coverage lines and branches 100%
 route-04,2026-12-24,3d0f0f5,route,36.6,0.0,5.8,0,0,14744.5,98616,frozen RTL and outline through the CI flow; skew 59.3 ps; insertion 422.4 ps at SS (bound 380); 44.8 minutes
+signoff-02,2026-12-24,3d0f0f5,signoff,49.1,,3.1,,0,14744.5,98616,whole run with --record on route-04; SIGNOFF FAIL; 26 passed; failed crossings (reset/hresetn) and clocks (slew 73.7 ps at TT); IR 1.855%; 60 minutes

@@ -11,6 +11,8 @@ proc make_slvt {inst} {
   if {$slvt eq "NULL"} {
     error "no SLVT twin of $name"
   }
+  # the tree's own buffers are dont_touch in the layout, which only this copy lifts
+  $inst setDoNotTouch false
   $inst swapMaster $slvt
   puts "[$inst getName]: $name to [$slvt getName]"
 }

@@ -81,6 +81,9 @@ Each is listed in `signoff/pending` with its figure, where a check reports it.
 - The specification estimates 3 mW for each bank SRAM, while the workload gives about 9 mW (power-01). The grid's M7
   and M8 pitch was halved for it.
 - The pipeline model takes about 5 minutes at 2 threads, at the edge of its limit.
+- While 32 clock buffers are SLVT, the clock buffer case of the SLVT script's self-test shows its failure only by the
+  count (33 against 32). `make signoff` has not run as one command: its parts ran as the CI flow and checks of route 04
+  and the sign-off run of signoff-02 in the same checkout.
 - In shift mode the resets are held deasserted by case analysis. A tester that pulses a reset during capture is timed
   in no mode, because the project has no capture mode.
 

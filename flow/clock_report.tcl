@@ -1,12 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 
 # typical corner as well, for the report
-read_corners {SS SS TT TT FF FF}
-read_physical
-set def_file [expr {[info exists ::env(CLOCK_DEF)] ? $::env(CLOCK_DEF) : "$build_dir/6_final.def"}]
-read_def $def_file
-set ::clock_tree_built 1
-read_constraints
+set def_file [load_layout_def]
 
 # bounds, which the environment can tighten for a self-test
 foreach {name variable} {CLOCK_SKEW_MAX clock_skew_max CLOCK_INSERTION_MAX clock_insertion_max} {

@@ -1,12 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 
 # every corner, one mode a run
-read_corners {SS SS TT TT FF FF}
-read_physical
-set def_file [expr {[info exists ::env(CLOCK_DEF)] ? $::env(CLOCK_DEF) : "$build_dir/6_final.def"}]
-read_def $def_file
-set ::clock_tree_built 1
-read_constraints
+set def_file [load_layout_def]
 set mode [file rootname [file tail $::env(FLOW_SDC)]]
 
 # bound, which the environment can tighten for a self-test
@@ -37,27 +32,8 @@ if {!$routed} {
 }
 sta::worst_slack_cmd max
 
-# every pin of the clk and hclk trees, through buffers and clock gates
-set tree_pins {}
-set sink_pins {}
-set nets [get_nets {clk hclk}]
-for {set index 0} {$index < [llength $nets]} {incr index} {
-  foreach pin [get_pins -of_objects [lindex $nets $index]] {
-    lappend tree_pins $pin
-    if {[get_property $pin direction] ne "input"} {
-      continue
-    }
-    set inst [$pin instance]
-    set cell [get_property $inst ref_name]
-    if {[string match BUF* $cell] || [string match ICG* $cell]} {
-      foreach output [get_pins -of_objects $inst -filter "direction==output"] {
-        lappend nets [$output net]
-      }
-    } else {
-      lappend sink_pins $pin
-    }
-  }
-}
+# every pin of the clk and hclk trees
+lassign [clock_tree_pins {clk hclk}] tree_pins sink_pins
 puts "clk and hclk trees: [llength $tree_pins] pins, [llength $sink_pins] of them register and macro clock pins"
 
 # worst slew of either edge at a pin, in ps, or nothing where the pin has none

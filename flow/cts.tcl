@@ -204,29 +204,9 @@ proc latest_arrival {pin} {
   return [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival] * 1e12}]
 }
 
-# register and macro clock pins below a clock net, through buffers and gates
-proc clock_pins_below {net} {
-  set found {}
-  set nets [list [get_nets $net]]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach pin [get_pins -of_objects [lindex $nets $index] -filter "direction==input"] {
-      set inst [$pin instance]
-      set cell [get_property $inst ref_name]
-      if {[string match BUF* $cell] || [string match ICG* $cell]} {
-        foreach output [get_pins -of_objects $inst -filter "direction==output"] {
-          lappend nets [$output net]
-        }
-      } else {
-        lappend found $pin
-      }
-    }
-  }
-  return $found
-}
-
 proc latest_below {net} {
   set latest -1e9
-  foreach pin [clock_pins_below $net] {
+  foreach pin [lindex [clock_tree_pins $net] 1] {
     set latest [expr {max($latest, [latest_arrival [get_full_name $pin]])}]
   }
   return $latest

@@ -122,6 +122,44 @@ proc cell_summary {file} {
   close $summary
 }
 
+# the routed or placed DEF at every corner, with the propagated clocks; returns the DEF read
+proc load_layout_def {} {
+  global build_dir
+  read_corners {SS SS TT TT FF FF}
+  read_physical
+  set def_file [expr {[info exists ::env(CLOCK_DEF)] ? $::env(CLOCK_DEF) : "$build_dir/6_final.def"}]
+  read_def $def_file
+  set ::clock_tree_built 1
+  read_constraints
+  return $def_file
+}
+
+# pins of the trees below clock nets, through buffers and clock gates: every pin of the tree's nets, and the
+# register and macro clock pins among them
+proc clock_tree_pins {clock_nets} {
+  set tree_pins {}
+  set sink_pins {}
+  set nets [get_nets $clock_nets]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach pin [get_pins -of_objects [lindex $nets $index]] {
+      lappend tree_pins $pin
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set inst [$pin instance]
+      set cell [get_property $inst ref_name]
+      if {[string match BUF* $cell] || [string match ICG* $cell]} {
+        foreach output [get_pins -of_objects $inst -filter "direction==output"] {
+          lappend nets [$output net]
+        }
+      } else {
+        lappend sink_pins $pin
+      }
+    }
+  }
+  return [list $tree_pins $sink_pins]
+}
+
 proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb

@@ -4,25 +4,21 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 
 include tools/tools.mk
 -include flow/flow.mk
--include eco/eco.mk
 -include model/model.mk
 include verify/verify.mk
 include verify/equiv.mk
+-include eco/eco.mk
 
 # every level from synthesis to the hand-off views
 .DEFAULT_GOAL := all
 .PHONY: all signoff
-all: views
+all: views eco-views
 
-# the project's own checks of the routed block, then the sign-off command over every check
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# the project's own checks of both layouts, then the sign-off command on each level
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-PROJECT_CHECKS := check-layout clock-report clock-slew design-figures scan-shift four-state equiv
 signoff: all
-	@$(MAKE) -k -j 4 $(PROJECT_CHECKS); checks=$$?; \
-	signoff run signoff/awa.toml $(SIGNOFF_ARGS); verdict=$$?; \
-	if [ $$checks -ne 0 ]; then echo "the project's checks failed: see above"; fi; \
-	[ $$checks -eq 0 ] && [ $$verdict -eq 0 ]
+	bash scripts/signoff.sh $(SIGNOFF_ARGS)
 
 .PHONY: synth
 synth: $(SYNTH_DIR)/paths.txt

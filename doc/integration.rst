@@ -97,36 +97,77 @@ south-west   ``clk``, on the south edge 2 um from the corner                    
 Pins follow the bit order of each bus, and the pin order file gives their positions. The outline is 2:1, wide, and is
 fixed with the pins and macros at freeze. Signals use M1 to M7, and M8 and M9 carry the block's power grid.
 
-The supply pins ``VDD`` and ``VSS`` are the block's M9 straps. The chip's grid must drop onto them along their length.
-The block holds its own static drop within 3% of the supply below its M9 pins, and the chip's drop above them adds to
-it, so the chip's budget for the supply at this block must leave that 3%.
+Placement
+~~~~~~~~~
+
+The die is 263.52 x 132.84 um, with the core 1.08 um inside it on every side. The block is placed unrotated (R0), so
+that port A faces the west host front end, port B the east one, the back end the north and the AHB fabric and the
+clock generator the south-west corner. A mirrored copy would move the ports to the opposite edges and is not
+supported. The origin should lie on a multiple of 0.192 um in x and y, the least common multiple of the M4 to M7
+pitches, so that the block's tracks and pins line up with a chip grid whose tracks start at the same offsets. The LEF
+obstructs every layer over the whole outline, so the chip routes no signal across the block and joins each pin from
+outside its edge.
+
+Supply
+~~~~~~
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide at a pitch of 21.6 um, running north to south
+over the whole core. The chip's grid must drop onto them along their length from its own layers above, or from M9
+straps laid on top of them. The block holds its own static drop within 3% of the supply below its M9 pins (1.86% on
+``VDD`` in the sign-off of the frozen design, with the SRAM power of the specification), and the chip's drop above
+them adds to it, so the chip's budget for the supply at this block must leave that 3%.
+
+Clocking
+~~~~~~~~
+
+``clk`` enters at the south-west pin and reaches every register and SRAM clock pin through the block's own tree,
+which the chip does not rebuild. The Liberty views carry the tree's latency as the delay from the ``clk`` pin to each
+output and the setup and hold of each input, so the chip's clock tree is balanced against the views, not against a
+figure taken from this page. At SS the frozen design's latency from the pin is 407.2 ps, against the 380 ps that the
+specification asks for (see the README's open items), and the chip must allow the 27 ps difference when it balances
+the block's neighbours. ``hclk`` has its own small tree and is asynchronous to ``clk``, so it needs no balance with
+it. In shift mode both clocks come from the tester at 10 ns.
 
 Hand-off views
 --------------
 
-Both the frozen database and the ECO database are handed over, each with these views:
+Both the frozen database and the ECO database are handed over, each with the same set of views of the cell ``awa``:
 
 ===========================  ====================================================================================
 View                         Contents
 ===========================  ====================================================================================
-GDS                          the merged layout, macros included
-LEF                          the abstract with pins and obstructions
-Liberty                      one file for each corner (SS, TT, FF), each written with only its own corner loaded
-netlist                      the final Verilog netlist, scan chains stitched
-SPEF                         the extracted parasitics of the final layout
-SDC                          one file for each mode (``func`` and ``shift``)
-pin order                    each pin's edge, layer and position, in bus bit order
+``awa.gds``                  the merged layout, with the standard cells; the SRAMs are abstract cells
+``awa.lef``                  the abstract with pins, supply pins on M9 and obstructions on every layer
+``awa_SS.lib`` and others    one timing model for each corner (SS, TT, FF), each written with only its own corner
+                             loaded
+``awa.v``                    the final Verilog netlist, scan chains stitched, without taps and fill
+``awa.spef``                 the extracted parasitics of the final layout
+``awa_func.sdc``,            the block's constraints for each mode, as the layout tool writes them
+``awa_shift.sdc``
+``awa_pins.tsv``             each pin's edge, layer and position, in bus bit order
 ===========================  ====================================================================================
 
-``make views`` writes them to ``build/flow/views/``. The pin order file ``awa_pins.tsv`` is tab-separated, with a
-row of column names (``side``, ``position_um``, ``layer``, ``port``) and then one row a signal pin. Sides run west,
-north, east and south, and each side by rising position of the pin centre, which is y on the west and east edges and
-x on the others. Supply pins are not listed. The LEF blocks every layer over the whole outline. The Liberty models
-keep the constraints' derates (5% on cells, 10% on the SRAMs), and they leave out the ``set_max_delay`` bounds of the
-register crossing, which apply inside the block only.
+``make`` writes the frozen design's views to ``build/flow/views/`` and the ECO's to ``build/eco/views/``. The pin order
+file is tab-separated, with a row of column names (``side``, ``position_um``, ``layer``, ``port``) and then one row a
+signal pin. Sides run west, north, east and south, and each side by rising position of the pin centre, which is y on
+the west and east edges and x on the others. Supply pins are not listed. The pin order file and the LEF are the same
+for both databases, because the ECO keeps every pin and the outline.
 
-The ECO database's Liberty and SPEF use the updated kit, whose wire capacitance is 12% higher on M1 to M3 and 8%
-higher on M4 to M7, and which bans xp33 cells and SLVT scan flops.
+What each view leaves out:
+
+- The GDS holds no layout inside the SRAMs. The chip's stream merges the memory compiler's own layout under the same
+  cell names.
+- The Liberty models keep the constraints' derates (5% on cells, 10% on the SRAMs). They leave out the
+  ``set_max_delay`` bounds of the register crossing, which apply inside the block only, and they are written from
+  constraints without the input driving cell, so the chip's own driver is counted once.
+- The netlist has no supply connections, and no taps or fill.
+- The SPEF comes from the layout tool's extractor with the kit's rules for the frozen database and with the kit
+  update's rules (12% more wire capacitance on M1 to M3, 8% on M4 to M7) for the ECO database.
+- The SDC files give the block's own budgets at its ports. They are a reference for the chip's constraints, not a
+  part of them.
+
+The ECO database's views use the updated kit, which also bans xp33 cells and SLVT scan flops, so its netlist holds
+none of them.
 
 Estimates
 ---------

@@ -1,30 +1,35 @@
 VIEWS_DIR ?= $(FLOW_DIR)/views
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
-VIEWS_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=$(PNR_THREADS) VIEWS_DIR=$(VIEWS_DIR)
-VIEWS_LAYOUT := $(VIEWS_DIR)/awa.lef $(VIEWS_DIR)/awa.v $(VIEWS_DIR)/awa_pins.tsv $(VIEWS_DIR)/awa.spef
+VIEWS_FILES := awa.gds awa.lef awa.v awa_pins.tsv awa.spef $(VIEWS_CORNERS:%=awa_%.lib) $(VIEWS_MODES:%=awa_%.sdc)
 FIGURES_DIR ?= $(FLOW_DIR)/figures
 FIGURES_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=$(PNR_THREADS) FLOW_SDC=$(FLOW_SDC) FIGURES_DIR=$(FIGURES_DIR)
 
 .PHONY: views design-figures design-figures-selftest
-views: $(VIEWS_DIR)/awa.gds $(VIEWS_LAYOUT) $(VIEWS_CORNERS:%=$(VIEWS_DIR)/awa_%.lib) $(VIEWS_MODES:%=$(VIEWS_DIR)/awa_%.sdc)
 
-$(VIEWS_DIR)/awa.gds: $(FLOW_DIR)/6_final.gds
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# the hand-off views of one database
+# $(1) folder, $(2) database, $(3) GDS, $(4) extraction rules, $(5) further inputs
+define views_rules
+$(1)/awa.gds: $(3)
+	mkdir -p $(1)
+	cp $$< $$@
 
 # abstract, netlist, pin order and parasitics
-$(VIEWS_LAYOUT) &: $(FLOW_DIR)/6_final.odb flow/views.tcl $(FLOW_COMMON)
-	mkdir -p $(VIEWS_DIR)
-	$(VIEWS_ENV) $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 || (tail -20 $(VIEWS_DIR)/views.log; exit 1)
+$(addprefix $(1)/,awa.lef awa.v awa_pins.tsv awa.spef) &: $(2) flow/views.tcl $(5)
+	mkdir -p $(1)
+	FLOW_BUILD=$(dir $(2)) FLOW_THREADS=$(PNR_THREADS) VIEWS_DIR=$(1) VIEWS_DB=$(2) VIEWS_RULES=$(4) $(PNR_RUN) flow/views.tcl > $(1)/views.log 2>&1 || (tail -20 $(1)/views.log; exit 1)
 
 # one session a corner
-$(VIEWS_DIR)/awa_%.lib: $(VIEWS_DIR)/awa.spef flow/views_liberty.tcl $(FLOW_SDC) $(wildcard constraints/*.sdc) $(FLOW_COMMON)
-	$(VIEWS_ENV) FLOW_SDC=$(FLOW_SDC) VIEWS_CORNER=$* $(PNR_RUN) flow/views_liberty.tcl > $(VIEWS_DIR)/liberty_$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/liberty_$*.log; exit 1)
+$(1)/awa_%.lib: $(1)/awa.spef flow/views_liberty.tcl $(FLOW_SDC) $(wildcard constraints/*.sdc) $(FLOW_COMMON)
+	FLOW_BUILD=$(dir $(2)) FLOW_THREADS=$(PNR_THREADS) VIEWS_DIR=$(1) VIEWS_DB=$(2) FLOW_SDC=$(FLOW_SDC) VIEWS_CORNER=$$* $(PNR_RUN) flow/views_liberty.tcl > $(1)/liberty_$$*.log 2>&1 || (tail -20 $(1)/liberty_$$*.log; exit 1)
 
 # one session a mode
-$(VIEWS_DIR)/awa_%.sdc: constraints/%.sdc $(VIEWS_DIR)/awa.spef flow/views_sdc.tcl $(wildcard constraints/*.sdc) $(FLOW_COMMON)
-	$(VIEWS_ENV) VIEWS_SDC=$< VIEWS_MODE=$* $(PNR_RUN) flow/views_sdc.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1)
+$(1)/awa_%.sdc: constraints/%.sdc $(1)/awa.spef flow/views_sdc.tcl $(wildcard constraints/*.sdc) $(FLOW_COMMON)
+	FLOW_BUILD=$(dir $(2)) FLOW_THREADS=$(PNR_THREADS) VIEWS_DIR=$(1) VIEWS_DB=$(2) VIEWS_SDC=$$< VIEWS_MODE=$$* $(PNR_RUN) flow/views_sdc.tcl > $(1)/sdc_$$*.log 2>&1 || (tail -20 $(1)/sdc_$$*.log; exit 1)
+endef
+
+views: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
+$(eval $(call views_rules,$(VIEWS_DIR),$(FLOW_DIR)/6_final.odb,$(FLOW_DIR)/6_final.gds,$(FLOW_PLATFORM)/rcx_patterns.rules,$(FLOW_COMMON)))
 
 # SLVT share and utilization of the final database
 design-figures: $(FLOW_DIR)/6_final.odb

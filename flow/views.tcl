@@ -3,7 +3,7 @@ source [file dirname [info script]]/setup.tcl
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 read_timing
-read_db $build_dir/6_final.odb
+read_db $::env(VIEWS_DB)
 
 # abstract
 write_abstract_lef -bloat_occupied_layers $views_dir/awa.lef
@@ -51,5 +51,8 @@ puts "pin order: [llength $rows] ports"
 
 # parasitics
 # Extraction runs last, because it drops the router's patches from the database in memory.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The ECO database is extracted with the kit update's rules (VIEWS_RULES).
+set rules [expr {[info exists ::env(VIEWS_RULES)] ? $::env(VIEWS_RULES) : "$platform_dir/rcx_patterns.rules"}]
+puts "extraction rules: $rules"
+extract_parasitics -ext_model_file $rules
 write_spef $views_dir/awa.spef

@@ -5,7 +5,7 @@ set corner $::env(VIEWS_CORNER)
 
 # Only this corner is loaded. With several corners in one session the fast model takes the slow clock-to-output.
 read_corner_views $corner
-read_db $build_dir/6_final.odb
+read_db $::env(VIEWS_DB)
 read_spef $views_dir/awa.spef
 
 # The model is written from a copy of the constraints without set_driving_cell, because the input driver

@@ -113,6 +113,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", default="awa")
     parser.add_argument("--hints")
+    parser.add_argument("--golden-netlist", help="a netlist already proved equal to the RTL, in place of the RTL")
     parser.add_argument("--drop-port", action="append", default=[])
     parser.add_argument("--mutate", metavar="PORT")
     parser.add_argument("--threads", type=int, default=4)
@@ -120,8 +121,10 @@ def main():
     parser.add_argument("--memory", type=int, default=12)
     parser.add_argument("--ref-command", default="gatesyn ref")
     parser.add_argument("--check-command", default="eqcheck --config")
-    parser.add_argument("sources", nargs="+")
+    parser.add_argument("sources", nargs="*")
     args = parser.parse_args()
+    if not args.sources and not args.golden_netlist:
+        stop("no RTL sources and no golden netlist")
 
     # run folder
     # eqcheck refuses a path through a symbolic link and inputs in its own folder, so it runs in the real folder
@@ -134,17 +137,26 @@ def main():
     start = time.monotonic()
 
     # reference
+    # A routed netlist is proved against the synthesized one, whose own proof against the RTL closes the chain:
+    # the tree stage's copies of clock gates leave the routed netlist's registers with no relation to the RTL's.
     libs = libraries()
-    command = shlex.split(args.ref_command) + ["--top", args.top, "--ignore-assertions", "--threads", str(args.threads)]
-    for lib in libs:
-        command += ["--lib", lib]
-    for port in args.drop_port:
-        command += ["--remove-port", port]
-    command += ["--findings", "in/findings.txt", "-o", "in/ref.v"]
-    command += [os.path.realpath(source) for source in args.sources]
-    if subprocess.run(command, cwd=out, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-        print(f"FAIL equivalence {args.top}: reference not written, see {out}/run.log")
-        return UNDECIDED
+    if args.golden_netlist:
+        text = open(args.golden_netlist).read()
+        if args.drop_port:
+            text = drop_ports(text, args.drop_port)
+        with open(os.path.join(inputs, "golden.v"), "w") as golden:
+            golden.write(text)
+    else:
+        command = shlex.split(args.ref_command) + ["--top", args.top, "--ignore-assertions", "--threads", str(args.threads)]
+        for lib in libs:
+            command += ["--lib", lib]
+        for port in args.drop_port:
+            command += ["--remove-port", port]
+        command += ["--findings", "in/findings.txt", "-o", "in/ref.v"]
+        command += [os.path.realpath(source) for source in args.sources]
+        if subprocess.run(command, cwd=out, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+            print(f"FAIL equivalence {args.top}: reference not written, see {out}/run.log")
+            return UNDECIDED
 
     # candidate
     text = open(args.netlist).read()
@@ -159,10 +171,14 @@ def main():
 
     # job
     job = open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "equiv.yaml")).read()
+    if args.golden_netlist:
+        job = "\n".join(line for line in job.splitlines() if not line.startswith("coarse_cells:"))
+        paths = ["  - ['in/golden.v']", "  - ['in/netlist.v']"]
+    else:
+        paths = ["  - ['in/ref.v', 'in/ref.v.boxes']", "  - ['in/netlist.v', 'in/ref.v.boxes']"]
     job = "\n".join([
         "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
-        "  - ['in/netlist.v', 'in/ref.v.boxes']",
+        *paths,
         f"verilog_design1_top: {args.top}",
         f"verilog_design2_top: {args.top}",
         f"liberty_files: {quoted(libs)}",

@@ -60,7 +60,8 @@ ECO_VIEWS_DIR := $(ECO_DIR)/views
 eco-views: $(addprefix $(ECO_VIEWS_DIR)/,$(VIEWS_FILES))
 $(eval $(call views_rules,$(ECO_VIEWS_DIR),$(ECO_DIR)/awa_eco.odb,$(ECO_DIR)/awa_eco.gds,$(ECO_DIR)/kit_update.rules,$(FLOW_COMMON) $(ECO_DIR)/kit_update.rules))
 
-# the ECO's routed netlist against the RTL, with the scan outputs left out on both sides as for the frozen layout
+# the ECO's routed netlist against the synthesized one, which equiv-synth proves against the RTL, with the scan
+# outputs left out on both sides as for the frozen layout
 .PHONY: eco-equiv
 ECO_EQUIV_NETLIST := $(EQUIV_DIR)/awa_eco.v
 $(ECO_EQUIV_NETLIST): private PNR_THREADS := $(EQUIV_THREADS)
@@ -68,5 +69,5 @@ $(ECO_EQUIV_NETLIST): $(ECO_DIR)/awa_eco.odb verify/equiv_netlist.tcl
 	mkdir -p $(EQUIV_DIR)
 	FLOW_BUILD=$(ECO_DIR) FLOW_THREADS=$(EQUIV_THREADS) EQUIV_LAYOUT=$< EQUIV_NETLIST=$@ $(PNR_RUN) verify/equiv_netlist.tcl > $(EQUIV_DIR)/eco_netlist.log 2>&1 || (tail -20 $(EQUIV_DIR)/eco_netlist.log; exit 1)
 
-eco-equiv: $(ECO_EQUIV_NETLIST)
-	$(EQUIV_CHECK) --out $(EQUIV_DIR)/eco --netlist $< --hints $(EQUIV_HINTS) --drop-port scan_out $(DESIGN_FILES)
+eco-equiv: $(ECO_EQUIV_NETLIST) $(SYNTH_DIR)/awa.v
+	$(EQUIV_CHECK) --out $(EQUIV_DIR)/eco --netlist $< --golden-netlist $(SYNTH_DIR)/awa.v --drop-port scan_out

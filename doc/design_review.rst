@@ -188,5 +188,6 @@ marked as still to come need a database that does not exist yet.
    * - R3-8
      - Gates copied outside the RTL are proved only if equivalence treats gates as enables.
      - minor
-     - Equivalence of the routed netlist runs in the project's checks.
-     - ``make equiv`` on the final layout
+     - The routed netlist is proved against the synthesized netlist, which is proved against the RTL. Against the
+       RTL directly the copies left the registers with no relation, and the proof had no answer.
+     - ``make equiv`` on route 08 (99 s)

@@ -115,22 +115,25 @@ The test command is `make ci`, which `.ci/run` calls. It runs, at full size and 
 - on the routed layout, side by side: the layout check in both modes (constraints that match nothing, unconstrained
   endpoints, macro legality, supply connections, unrouted nets, router markers and slack at every corner against
   `signoff/pending`), the clock skew, insertion and slew checks, the SLVT and utilization figures, the scan shift
-  simulation, and equivalence of the synthesized and the routed netlist with the RTL, each with its self-test
+  simulation, and equivalence of the synthesized netlist with the RTL and of the routed netlist with the synthesized
+  one, each with its self-test
+- the kit-update ECO on the routed database with its checks and their self-tests, the ECO netlist's equivalence, and
+  the hand-off views of both databases
 
 A check that a row `ci:NAME` of `signoff/pending` lists is counted as a listed miss, and fails if it passes. The last
-line counts passed checks, failures and listed misses. Each check prints its time. The last local CI took 44.8 minutes (route-04), most of it in the clock checks, which now share one extraction. This pass added the ECO stage beside the other checks of the routed layout, and CI has not run since on this machine.
+line counts passed checks, failures and listed misses. Each check prints its time.
 
 | Target | Result |
 |---|---|
-| `make` (`make all`) | every level from synthesis to the hand-off views in `build/flow/views/`: GDS, LEF, Liberty for SS, TT and FF (one session each), netlist, SPEF, SDC for each mode and the pin order file |
-| `make signoff` | `make all`, the project's checks of the routed block, then `signoff run signoff/awa.toml` over every check; `SIGNOFF_ARGS=--record` records the figures |
+| `make` (`make all`) | every level from synthesis to the hand-off views of both databases, in `build/flow/views/` (frozen) and `build/eco/views/` (ECO): GDS, LEF, Liberty for SS, TT and FF (one session each), netlist, SPEF, SDC for each mode and the pin order file |
+| `make signoff` | `make all`, the project's checks of both layouts (`scripts/signoff.sh`), then `signoff run` on `signoff/awa.toml` and `signoff/awa_eco.toml`; `SIGNOFF_ARGS=--record` records the figures |
 | `make synth` | netlist, summary and post-synthesis paths in `build/synth/` |
 | `make floorplan`, `place`, `cts`, `route`, `final`, `gds` | databases and DEF of each stage in `build/flow/` |
 | `make check-layout`, `clock-report`, `clock-slew`, `design-figures` | the project's checks of the routed layout, each with a `-selftest` target |
 | `make scan-shift`, `four-state`, `equiv`, `coverage` | scan shift, four-state, equivalence and coverage, each with a self-test but coverage |
 | `make check-floorplan`, `check-floorplan-selftest` | the floorplan and scan check, and its failure on two bad copies |
 | `make eco-trial` | the banned cells of the kit update in the routed design |
-| `make eco`, `eco-check`, `eco-check-selftest` | the kit-update ECO on the frozen routed database in `build/eco/`, its checks of banned cells, macros, pins and added area, and their failure on bad copies |
+| `make eco`, `eco-check`, `eco-check-selftest`, `eco-equiv`, `eco-views` | the kit-update ECO on the frozen routed database in `build/eco/`, its checks of banned cells, macros, pins and added area with their failure on bad copies, its netlist's equivalence and its hand-off views |
 | `make model`, `model-old-rules` | the Murphi models, and their failure with the earlier replay rules |
 
 The project needs the installed `signoff` command, which is its sign-off, and the team's synthesis, layout,

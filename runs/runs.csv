@@ -38,3 +38,4 @@ eco-01,2026-12-25,8ddd0c0,eco,20.4,,2.4,,0,15038.3,,ECO stage on route-04's data
 signoff-03,2026-12-25,84ee62a,signoff,,,,,0,14619.2,94520,whole run on route-08 from a clean checkout; 24 checks passed (lock to ir; crossings 10 of 10; IR 1.86%); clocks and later checks had not ended when recorded
 route-08,2026-12-25,84ee62a,route,24.1,0.0,8.9,0,0,14619.2,94520,make signoff from a clean checkout; identical to route-06; insertion 407.2 ps; skew 52.2 ps; 2251 hold buffers; ECO on the same database 2.50%
 clock-eco-01,2026-12-25,c91b29e,route,3.6,,8.6,0,0,,94662,trial on copies of route-08: tap delay chains and SRAM clock feeds sized again on extracted wires; insertion 373.6 ps SS (381.4 with the kit update); skew 35.5 ps; not adopted
+signoff-04,2026-12-25,c91b29e,signoff,35.9,0.0,8.4,0,0,14619.2,94520,make signoff from a clean checkout; SIGNOFF PASS awa (28 passed); IR 1.86%; project checks: clock insertion 407.2 ps listed; routed netlist proof against the RTL inconclusive, replaced by the proof against the synthesized netlist

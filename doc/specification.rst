@@ -466,7 +466,7 @@ and the floorplan keeps room for it.
 The frozen design of route 08 leaves the ECO these margins on the router's extraction: 24.1 ps of setup at SS and
 8.9 ps of hold at FF with the kit's wires, and 2.8 ps of setup at SS and 9.0 ps of hold at FF with the kit update's.
 Its clock tree already misses the insertion bound (414.9 ps with the kit update's wires), which the ECO keeps as
-it is. The ECO stage on the same database replaced 34,528 banned instances with 364.8 um2 (2.50% of the frozen cell
+it is. The ECO stage on the same database replaced 35,234 banned instances with 364.8 um2 (2.50% of the frozen cell
 area), and ended at 9.2 ps of setup at SS and 11.0 ps of hold at FF with the kit update's wires.
 
 Resets

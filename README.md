@@ -18,10 +18,11 @@ AHB slave and scan pins on the south, with `clk` at the south-west corner. The r
 
 ## Status
 
-The design is not signed off. The whole sign-off of route 08 (signoff-03) had passed every check that had ended when this was written, and its
-clock checks had not ended. The project's own checks still miss the clock insertion delay and the routed netlist's
-equivalence proof. The kit-update ECO stage has run on route 06's database, which is identical to route 08's
-(2.50% of cell area added, no banned cell left), and its sign-off has run only in parts.
+Release 1.0 hands over the frozen database (route 08) and the kit-update ECO database (ECO 02), with their views. The
+frozen design passes the whole sign-off (SIGNOFF PASS, signoff 04, from a clean checkout). It is not signed off as a
+whole, because the project's own clock check misses the insertion delay of 380 ps at SS (407.2 ps) after four
+attempts, and because the ECO level's sign-off is ECO_SIGNOFF_STATUS. Each miss is listed below and in
+`signoff/pending`.
 
 ### RTL freeze
 
@@ -34,31 +35,31 @@ response state, and the state now resets from the last stage (see the specificat
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Cells at synthesis | about 80,000 | 80,156 | 84ee62a | route-08 |
-| Cells after layout | at most 160,000 | 94,520 (14,619.2 um2), no taps or fill | 84ee62a | route-08 |
+| Cells at synthesis | about 80,000 | 80,156 (80,134 by the sign-off count) | c91b29e | route-08, signoff-04 |
+| Cells after layout | at most 160,000 | 94,520 (14,619.2 um2), no taps or fill | c91b29e | route-08, signoff-04 |
 | Lookup lanes | 3 to 10 | 7 | 6e9ce2a | synthesis-03 |
-| Setup, SS, OCV, routed | no violation | +24.1 ps (sign-off slack check: pass, 36 of 36 items) | 84ee62a | route-08, signoff-03 |
-| Hold, SS and FF, routed | no violation | +8.9 ps at FF, +28.1 ps at SS, both modes (sign-off slack check: pass) | 84ee62a | route-08, signoff-03 |
+| Setup, SS, OCV, routed | no violation | +35.9 ps (sign-off slack check, 36 of 36 items) | c91b29e | signoff-04 |
+| Hold, SS and FF, routed | no violation | +8.4 ps at FF, +30.0 ps at SS, both modes | c91b29e | signoff-04 |
 | Hold buffers | estimate corrected to about 1,800 | 2,251 (8,574 in route-04) | 84ee62a | route-08 |
 | Global-route overflow, router markers | none | 0, 0 | 84ee62a | route-08 |
-| Clock skew over every `clk` register and macro pin | 60 ps at each corner | 52.2 / 39.1 / 32.4 ps at SS / TT / FF (52.5 ps at SS with the kit update) | 84ee62a | route-08 |
-| Clock insertion delay from the pin | 380 ps at SS, also with the kit update | **407.2 ps at SS, 414.9 ps with the kit update** (three attempts, see Open items) | 84ee62a | route-08, route-05 to 07 |
-| Clock slew | 60 ps | register and SRAM pins 35.7 ps at TT; **tree pins 72.8 ps at the trunk corner buffer, 117 pins over at SS** | 84ee62a | route-08 |
-| SLVT share, clock cells | at most 35%; no SLVT clock cell | 8.8% of cells (4.4% of area); flops, 1,326 clock buffers and 2,191 clock gates LVT | 84ee62a | route-08 |
+| Clock skew over every `clk` register and macro pin | 60 ps at each corner | 52.2 / 39.1 / 32.4 ps at SS / TT / FF (52.5 ps at SS with the kit update); port skew 23.8 ps at SS | c91b29e | signoff-04 |
+| Clock insertion delay from the pin | 380 ps at SS, also with the kit update | **407.2 ps at SS, 414.9 ps with the kit update** (314.6 / 258.3 ps at TT / FF); four attempts, see Open items | c91b29e | signoff-04, clock-eco-01 |
+| Clock slew | 60 ps | register and SRAM pins 35.8 ps at TT (sign-off clocks check: pass); **tree pins 72.8 ps at the trunk corner buffer, 117 pins over at SS** | c91b29e | signoff-04 |
+| SLVT share, clock cells | at most 35%; no SLVT clock cell | 8.8% of cells; flops, 1,326 clock buffers and 2,191 clock gates LVT | c91b29e | signoff-04 |
 | Utilization | 62% at the start | 72.4% final with macros (60.8% beside them) | 84ee62a | route-08 |
-| Outline | 2:1, frozen | core 261.36 x 130.68 um, die 263.52 x 132.84 um | 84ee62a | route-08 |
-| Static IR drop | 3% per rail | 1.86% on VDD | 84ee62a | signoff-03 |
-| DRC, LVS | clean | clean (DRC 3 of 3, LVS 7 of 7 items) | 84ee62a | signoff-03 |
-| Lock rate per lane | at least 1.0 | 7 / 7 = 1.0 | 84ee62a | signoff-03 |
-| Grant latency | at most 8 cycles | 7 | 84ee62a | signoff-03 |
-| Clock-domain crossings | every crossing synchronized or qualified | pass, 10 of 10 items (the AHB reset fixed) | 84ee62a | signoff-03 |
+| Outline | 2:1, frozen | core 261.36 x 130.68 um, die 263.52 x 132.84 um | c91b29e | signoff-04 |
+| Static IR drop | 3% per rail | 1.86% on VDD and VSS | c91b29e | signoff-04 |
+| DRC, LVS | clean | clean (DRC 3 of 3, LVS 7 of 7 items) | c91b29e | signoff-04 |
+| Lock rate per lane | at least 1.0 | 7 / 7 = 1.0 | c91b29e | signoff-04 |
+| Grant latency | at most 8 cycles | 7 | c91b29e | signoff-04 |
+| Clock-domain crossings | every crossing synchronized or qualified | pass, 10 of 10 items | c91b29e | signoff-04 |
 | Coverage | 90% of lines and branches | 100% of 1,155 lines and 440 branches | d9ad749 | AHB reset change |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (before the AHB change) | 787993e | mutants-02 |
-| Scan shift through every chain | pass | pass, 16 chains (2,656 shifts) | 84ee62a | route-08 |
-| Four-state control outputs after reset | none unknown | none, on the RTL and the synthesized netlist | 84ee62a | route-08 |
-| Equivalence, synthesized and routed netlist | equal | synthesized netlist equal (67 s); **routed netlist inconclusive** (the sign-off command's own check passes) | 84ee62a | route-08 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | c91b29e | signoff-04 |
+| Scan shift through every chain | pass | pass, 16 chains (2,656 shifts) | c91b29e | signoff-04 |
+| Four-state control outputs after reset | none unknown | none, on the RTL and the synthesized netlist | c91b29e | signoff-04 |
+| Equivalence | equal | synthesized netlist equal to the RTL (71 s), routed netlist equal to the synthesized netlist (99 s) | 97f1384 | route-08 |
 | Protocol models | no error, under 5 minutes | both pass; pipeline model 2.9 million states in about 2.5 minutes at 2 threads | 52f83e9 | Protocol models |
-| Whole sign-off | SIGNOFF PASS | 24 checks passed (lock to ir); clocks and the checks after it had not ended when this was written | 84ee62a | signoff-03 |
+| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, 100 minutes | c91b29e | signoff-04 |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 
@@ -66,43 +67,46 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Banned instances left | none | 0 of 34,528 (every xp33 cell, no SLVT scan flop in the design) | 8ddd0c0 | eco-01 |
-| Cell area added | at most 4% | 293.8 um2, 1.99% (swaps 150.3, remaps 156.6, recovery -55.8, repair 42.7) | 8ddd0c0 | eco-01 |
-| Macros, pins, outline | unmoved | unmoved (the ECO's own check and sign-off's frozen check) | 8ddd0c0 | eco-01 |
-| Setup / hold, SS and FF, raised capacitance | no violation | +20.4 ps setup at SS, +2.4 ps hold at FF (sign-off's slack check alone) | 8ddd0c0 | eco-01 |
-| Equivalence of the ECO netlist | equal | equal (73 s) | 8ddd0c0 | eco-01 |
-| Whole sign-off of `awa_eco` | SIGNOFF PASS | not run | | |
-
-eco-01 ran on route 04's routed database, before the clock structure of this pass, so it is a trial of the
-stage and not the ECO of the frozen design.
+| Banned instances left | none | 0 of 35,234 (every xp33 cell; no SLVT scan flop is in the design) | c91b29e | eco-02 |
+| Cell area added | at most 4% | 364.8 um2, 2.50% (swaps 151.8, remaps 155.8, recovery -55.6, repair 112.8) | c91b29e | eco-02 |
+| Macros, pins, outline | unmoved | unmoved (the ECO's own check) | c91b29e | eco-02 |
+| Setup / hold, SS and FF, raised capacitance | no violation | +9.2 ps setup at SS, +11.0 ps hold at FF (router's extraction) | c91b29e | eco-02 |
+| Equivalence of the ECO netlist | equal | equal to the synthesized netlist (87 s) | 97f1384 | eco-02 |
+| Whole sign-off of `awa_eco` | SIGNOFF PASS | ECO_SIGNOFF_ROW | | |
 
 ## Open items
 
 Each is listed in `signoff/pending` with its figure, where a check reports it.
 
-- Clock insertion delay at SS misses 380 ps after three attempts at its cause: 392.0 ps in route 05 (gates copied
+- Clock insertion delay at SS misses 380 ps after four attempts at its cause: 392.0 ps in route 05 (gates copied
   to leaf level, taps by register weight, two centre buffers, SLVT gates), 407.2 ps in route 06 (the trunk's wide
-  rule kept by the router, every gate LVT), 416.4 ps in route 07 (a third trunk buffer and a tighter slew aim), against
-  422.4 ps in route 04. The tree builder makes some regions a level deeper than others, and the delay buffers that
-  even out the earlier regions, sized on placement estimates, come out 20 to 55 ps later once extracted. Skew meets
-  60 ps at every corner. Clock slew is over 60 ps at the clock pins of large LVT gates (62 to 64 ps) and at the
-  trunk's corner buffer (72.8 ps) at SS; every register and SRAM clock pin meets 60 ps at TT.
-- The ECO level's whole sign-off, its equivalence proof in CI and its hand-off views have not run. CI runs the ECO
-  stage and its checks.
+  rule kept by the router, every gate LVT), 416.4 ps in route 07 (a third trunk buffer and a tighter slew aim), and
+  373.6 ps in clock ECO 01 (the tap delay chains and SRAM clock feeds sized again on extracted wires), which was not
+  adopted because it reads 381.4 ps with the kit update and leaves 3.6 ps of setup margin. The tree builder makes some
+  regions a level deeper than others, the delay buffers that even out the earlier regions are sized on placement
+  estimates that read the trunk and H-tree 23 to 50 ps early, and the SRAM clock pins sit one level below the
+  registers. Skew meets 60 ps at every corner. Clock slew is over 60 ps at the clock pins of large LVT gates (62 to
+  64 ps) and at the trunk's corner buffer (72.8 ps) at SS; every register and SRAM clock pin meets 60 ps at TT.
+- The chip must allow the 27 ps of insertion delay over the specification when it balances the block's neighbours
+  (see the integration notes).
 - The mutant survivors are answered by argument, not proof: the reset value of port B's slot ``abort`` flag is never
   read, and bank 14's ``~init_we`` term in the release pop cannot act while every release queue is empty (mutants-02).
-- The equivalence proof holds registers free and keeps ``test_mode`` and ``scan_en`` low, so the scan logic is proved
+- The equivalence proofs hold registers free and keep ``test_mode`` and ``scan_en`` low, so the scan logic is proved
   only by the shift simulation, which covers shift but not capture, and not the order of flops inside a chain. A read
-  of ``status`` past its end in the port issue unit gives an unknown value in simulation (never used).
+  of ``status`` past its end in the port issue unit gives an unknown value in simulation (never used). The routed
+  netlists are proved against the synthesized netlist, not against the RTL directly, which had no answer.
 - The Liberty views leave out the register crossing's ``set_max_delay`` bounds, and the LEF blocks every layer over the
   whole outline. No top-level trial has used them.
 - The specification estimates 3 mW for each bank SRAM, while the workload gives about 9 mW (power-01). The grid's M7
   and M8 pitch was halved for it.
-- The pipeline model now allows at most three open groups, so the two ports never both hold two groups at once
+- The pipeline model allows at most three open groups, so the two ports never both hold two groups at once
   (Protocol models).
 - In shift mode the resets are held deasserted by case analysis. A tester that pulses a reset during capture is timed
   in no mode, because the project has no capture mode.
 - Every SRAM pin carries a 50 ps hold time in the macro views, which sets 459 of the 1,781 hold buffers.
+- The ECO's routed database has two wiring loops on M1 that the router does not count as violations (eco-02).
+- `make signoff` ran as one command for the frozen level only (signoff 04). The ECO level's sign-off ran in the same
+  clone afterwards, with the scripts of the later commits, and `signoff run --release` ECO_RELEASE_STATUS.
 
 ## Building and testing
 
@@ -121,7 +125,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs, at full size and 
   the hand-off views of both databases
 
 A check that a row `ci:NAME` of `signoff/pending` lists is counted as a listed miss, and fails if it passes. The last
-line counts passed checks, failures and listed misses. Each check prints its time.
+line counts passed checks, failures and listed misses. Each check prints its time. The last local CI, on a clean clone of
+commit 8a8abd3 beside a sign-off run, passed 17 checks with the clock miss listed, in 46 minutes, of which the
+clock checks took 36 (one extraction and twelve clock reports).
 
 | Target | Result |
 |---|---|

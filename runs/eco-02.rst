@@ -65,3 +65,31 @@ database has no router violation. The router's wiring check lists two loops on M
 
 The ECO's hand-off views were built from this database (``make eco-views``), with parasitics extracted on the kit
 update's rules. Its pin order file is the same as the frozen design's.
+
+Sign-off
+--------
+
+``signoff run signoff/awa_eco.toml --record`` ran on this database in the same clone, with the scripts of commit
+fa52a8b and the corners on the kit update's extraction rules. It took 94 minutes.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 797 s
+   PASS  slack        36 of 36 items passed, 888 s
+   PASS  lvs          7 of 7 items passed, 1086 s
+   FAIL  drc          3 of 4 items passed, 2026 s
+           fail rule/V0.M1.AUX.3: 12 of 'V0 must exactly be the same width as M1 along the direction perpendicular
+           to the M1 length' at (107.86, 50.09) in awa, (250.21, 42.53) in awa, (111.11, 44.69) in awa and 9 more;
+           stock blocks have none
+   PASS  ir           2 of 2 items passed, 2208 s
+   PASS  clocks       16 of 16 items passed, 5518 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF FAIL awa_eco (not signed off): 28 passed; failed: drc; not applicable: antenna, rebuilt, levels, faults,
+   record
+
+Every other check passes: pins, pin order, outline and clock tree unchanged (frozen), setup +15.5 ps at SS and hold
++5.0 ps at FF with the kit update's wires, register clock slew 41.4 ps at TT, IR drop 1.86%, and the area goal at
+1.025 of the frozen design's cell area. The 12 markers lie in the 76 windows of 378 that the deck sampled. Eleven are
+in ``AOI21xp5`` cells that stand for ``NOR2xp33`` with A1 and A2 joined, and one in an ``AOI22xp5``. At each, the
+incremental route's M1 pin-access patch lies over the cell's V0 cut, which the router's own check does not judge.
+The frozen design's full route has no such marker. The fix routes the ECO's wiring from M2 up (ECO 03).

@@ -69,8 +69,8 @@ update's rules. Its pin order file is the same as the frozen design's.
 Sign-off
 --------
 
-``signoff run signoff/awa_eco.toml --record`` ran on this database in the same clone, with the scripts of commit
-fa52a8b and the corners on the kit update's extraction rules. It took 94 minutes.
+``signoff run signoff/awa_eco.toml --record`` ran on this database in the same clone, with the configuration of
+commit 2df54d3 and the corners on the kit update's extraction rules. It took 94 minutes.
 
 .. code-block:: text
 

@@ -42,3 +42,4 @@ signoff-04,2026-12-25,c91b29e,signoff,35.9,0.0,8.4,0,0,14619.2,94520,make signof
 eco-02,2026-12-25,c91b29e,eco,9.2,0.0,11.0,,0,14984.0,98449,ECO on route-08's database with the kit update's wires; 35234 banned cells to 0; 364.8 um2 added (2.50%); router's extraction
 signoff-eco-01,2026-12-25,2df54d3,signoff,15.5,0.0,5.0,,12,14984.0,98449,whole awa_eco sign-off on eco-02; SIGNOFF FAIL on drc alone (V0.M1.AUX.3 at 12 M1 patches over replacement cells); 28 checks passed
 eco-03,2026-12-25,0f59c9a,eco,18.6,0.0,10.7,,0,14988.7,98465,ECO route from M2; no V0.M1.AUX.3 marker in the sign-off deck (drc check alone); 369.5 um2 added (2.53%); no wiring loop
+signoff-eco-02,2026-12-25,0f59c9a,signoff,21.7,0.0,3.9,,0,14988.7,98465,whole awa_eco sign-off on eco-03; SIGNOFF PASS (29 checks); kit update's wires at every corner; IR 1.86%; area 1.025 of frozen

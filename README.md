@@ -18,20 +18,20 @@ AHB slave and scan pins on the south, with `clk` at the south-west corner. The r
 
 ## Status
 
-Release 1.0 hands over the frozen database (route 08) and the kit-update ECO database (ECO 03), with their views. The
-frozen design passes the whole sign-off (SIGNOFF PASS, signoff 04, from a clean checkout). It is not signed off as a
-whole, because the project's own clock check misses the insertion delay of 380 ps at SS (407.2 ps) after four
-attempts, and because the ECO level has no whole SIGNOFF PASS yet. ECO 02's whole sign-off passed 28 checks and
-failed DRC at 12 M1 patches of the ECO's router. ECO 03 routes from M2, and the DRC check alone finds none of them
-there; its whole sign-off (signoff-eco-02) had not ended when this was written. Each miss is listed below and in `signoff/pending`.
+Release 1.0 hands over the frozen database (route 08) and the kit-update ECO database (ECO 03), with their views.
+Both levels pass the whole sign-off: SIGNOFF PASS on `awa` (signoff 04, from a clean checkout) and on `awa_eco`
+(signoff-eco-02, with the kit update's wires at every corner). The design is not signed off as a whole, because the
+project's own clock check misses the insertion delay of 380 ps at SS (407.2 ps, 414.9 ps with the kit update) after
+four attempts, and because no `signoff run --release` has ended. ECO 02's sign-off had failed DRC at 12 M1 patches
+of the ECO's router, and ECO 03 routes the ECO from M2. Each miss is listed below and in `signoff/pending`.
 
 ### Release 1.0
 
 Release 1.0 is commit 0f59c9a. `make` at that commit rebuilds the frozen database of route 08 (the layout stages are
 unchanged since c91b29e) and the ECO database of ECO 03, and writes the hand-off views of both (GDS, LEF, Liberty at
 SS, TT and FF, netlist, SPEF, SDC by mode and the pin order file; see the integration notes). The commits after it
-change records and documents only. The release is not signed off: the clock insertion delay is a listed miss, the
-ECO level's whole sign-off is as the table below gives it, and no `signoff run --release` has ended.
+change records and documents only. The release is not signed off, because the clock insertion delay is a listed miss
+and no `signoff run --release` has ended.
 
 ### RTL freeze
 
@@ -77,14 +77,14 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
 | Banned instances left | none | 0 of 35,234 (every xp33 cell; no SLVT scan flop is in the design) | 0f59c9a | eco-03 |
-| Cell area added | at most 4% | 369.5 um2, 2.53% (swaps 151.8, remaps 155.8, recovery -53.1, repair 115.1); sign-off goal 1.025 on ECO 02 | 0f59c9a | eco-03, signoff-eco-01 |
-| Macros, pins, outline | unmoved | unmoved (the ECO's own check); pins, pin order, outline and clock tree unchanged (sign-off frozen check, ECO 02) | 0f59c9a | eco-03, signoff-eco-01 |
-| Setup / hold, SS and FF, raised capacitance | no violation | +18.6 ps setup at SS, +10.7 ps hold at FF (router's extraction); ECO 02 in sign-off: +15.5 / +5.0 ps | 0f59c9a | eco-03, signoff-eco-01 |
-| Clock skew, slew, insertion with the raised capacitance | as the frozen design | tree unchanged; register slew 41.4 ps at TT, port skew 25.0 ps at SS (sign-off, ECO 02); insertion 414.9 ps at SS as frozen (listed miss) | 2df54d3 | signoff-eco-01, signoff-04 |
-| Static IR drop | 3% per rail | 1.86% (ECO 02) | 2df54d3 | signoff-eco-01 |
-| DRC, LVS | clean | ECO 02: LVS clean, **DRC 12 markers of V0.M1.AUX.3**; ECO 03: none of them (DRC check alone) | 0f59c9a | signoff-eco-01, eco-03 |
+| Cell area added | at most 4% | 369.5 um2, 2.53% (swaps 151.8, remaps 155.8, recovery -53.1, repair 115.1); sign-off goal 1.025 | 0f59c9a | eco-03, signoff-eco-02 |
+| Macros, pins, outline | unmoved | unmoved (the ECO's own check); pins, pin order, outline and clock tree unchanged (sign-off frozen check) | 0f59c9a | eco-03, signoff-eco-02 |
+| Setup / hold, SS and FF, raised capacitance | no violation | +21.7 ps setup at SS, +3.9 ps hold at FF, both modes (sign-off slack check, 36 of 36 items) | 0f59c9a | signoff-eco-02 |
+| Clock skew, slew, insertion with the raised capacitance | as the frozen design | tree unchanged (frozen check); register slew 41.4 ps at TT, port skew 25.2 ps at SS; **insertion 414.9 ps at SS**, kept with the frozen tree (listed miss) | 0f59c9a | signoff-eco-02, signoff-04 |
+| Static IR drop | 3% per rail | 1.86% | 0f59c9a | signoff-eco-02 |
+| DRC, LVS | clean | clean (DRC 3 of 3, LVS 7 of 7 items); ECO 02 had failed DRC with 12 markers of V0.M1.AUX.3 | 0f59c9a | signoff-eco-02, signoff-eco-01 |
 | Equivalence of the ECO netlist | equal | equal to the synthesized netlist (79 s) | 0f59c9a | eco-03 |
-| Whole sign-off of `awa_eco` | SIGNOFF PASS | ECO 02: SIGNOFF FAIL, 28 passed, drc failed; ECO 03: started, not ended when this was written | 2df54d3, 0f59c9a | signoff-eco-01, signoff-eco-02 |
+| Whole sign-off of `awa_eco` | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, 65 minutes (ECO 02 before it: FAIL on DRC alone) | 0f59c9a | signoff-eco-02, signoff-eco-01 |
 
 ## Open items
 
@@ -117,8 +117,8 @@ Each is listed in `signoff/pending` with its figure, where a check reports it.
   in no mode, because the project has no capture mode.
 - Every SRAM pin carries a 50 ps hold time in the macro views, which sets 459 of the 1,781 hold buffers.
 - `make signoff` ran as one command for the frozen level only (signoff 04, with the make file of c91b29e). The ECO
-  level's sign-offs ran afterwards as separate commands, ECO 02's in the same clone and ECO 03's in a clone of
-  0f59c9a on the same frozen database. `signoff run --release` was started on the frozen level and stopped after 18
+  level's sign-offs ran afterwards as separate commands, ECO 02's in the same clone and ECO 03's (SIGNOFF PASS) in
+  a clone of 0f59c9a on the same frozen database. `signoff run --release` was started on the frozen level and stopped after 18
   minutes, because beside the ECO's sign-off it took the machine to 46 of its 47 GB. No release run has ended.
 
 ## Building and testing

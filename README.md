@@ -115,6 +115,8 @@ Each is listed in `signoff/pending` with its figure, where a check reports it.
   (Protocol models).
 - In shift mode the resets are held deasserted by case analysis. A tester that pulses a reset during capture is timed
   in no mode, because the project has no capture mode.
+- The ECO leaves 3.9 ps of hold at FF in sign-off (the router's extraction read 10.7 ps). A chip's flat timing can
+  read hold inside a block a few picoseconds worse than the block alone.
 - Every SRAM pin carries a 50 ps hold time in the macro views, which sets 459 of the 1,781 hold buffers.
 - `make signoff` ran as one command for the frozen level only (signoff 04, with the make file of c91b29e). The ECO
   level's sign-offs ran afterwards as separate commands, ECO 02's in the same clone and ECO 03's (SIGNOFF PASS) in

@@ -141,8 +141,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs, at full size and 
 
 A check that a row `ci:NAME` of `signoff/pending` lists is counted as a listed miss, and fails if it passes. The last
 line counts passed checks, failures and listed misses. Each check prints its time. The last local CI, on a clean clone of
-commit 8a8abd3 beside a sign-off run, passed 17 checks with the clock miss listed, in 46 minutes, of which the
-clock checks took 36 (one extraction and twelve clock reports).
+commit 60ae2c4 alone on the machine, passed 17 checks with the clock miss listed, in 30 minutes, of which the clock
+checks took 23 (one extraction and twelve clock reports). Beside a sign-off run it took 46 minutes.
 
 | Target | Result |
 |---|---|

@@ -137,7 +137,7 @@ proc changes_since {snapshot} {
 # Unchanged cells are locked while the legalizer places the changed ones, then the wires of every net
 # that a change reaches are taken off and routed again.
 proc place_and_route_changes {snapshot label} {
-  global build_dir route_top_layer
+  global build_dir eco_route_bottom_layer route_top_layer
   lassign [changes_since $snapshot] changed touched
   set locked {}
   foreach inst [[block] getInsts] {
@@ -164,10 +164,7 @@ proc place_and_route_changes {snapshot label} {
     }
   }
   global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-
-  # The incremental route starts at M2. On M1 it left pin-access patches over the V0 cuts of replacement cells
-  # (rule V0.M1.AUX.3 in the kit's deck, which the router's own check does not know).
-  detailed_route -bottom_routing_layer M2 -top_routing_layer $route_top_layer \
+  detailed_route -bottom_routing_layer $eco_route_bottom_layer -top_routing_layer $route_top_layer \
     -output_drc $build_dir/eco_route_drc_$label.rpt -verbose 1
 
   set summary [open $build_dir/eco_summary.txt a]

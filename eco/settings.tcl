@@ -42,3 +42,8 @@ set eco_remaps {
 set eco_setup_margin 5
 set eco_hold_margin 8
 set eco_recover_percent 50
+
+# incremental route
+# The ECO's wiring starts at M2. On M1 the router left pin-access patches over the V0 cuts of replacement
+# cells (rule V0.M1.AUX.3 in the kit's deck, which the router's own check does not know).
+set eco_route_bottom_layer M2

@@ -1,12 +1,12 @@
 # The check function of CI and of make signoff. Source it with $log set to the folder for the logs.
 # Each check writes NAME.log, NAME.result (pass, fail or miss) and NAME.summary under $log.
 
-# A check named by a row "ci:NAME" of signoff/pending is a listed miss: its failure is counted apart, and a
+# A check named by a row "NAME" (a key without a colon) of signoff/pending is a listed miss: its failure is counted apart, and a
 # pass fails, so that the row is removed.
 check() {
   name=$1
   shift
-  row=$(grep -E "^ci:$name[[:space:]]" signoff/pending || true)
+  row=$(grep -E "^$name[[:space:]]" signoff/pending || true)
   start=$(date +%s)
   if "$@" > "$log/$name.log" 2>&1; then
     status=0
@@ -23,7 +23,7 @@ check() {
       echo "pass $name ($seconds s): $*"
     elif [ -n "$row" ]; then
       echo miss > "$log/$name.result"
-      echo "MISS $name ($seconds s), listed: ${row#ci:$name}"
+      echo "MISS $name ($seconds s), listed: ${row#$name}"
     else
       echo fail > "$log/$name.result"
       echo "FAIL $name ($seconds s): $*"

@@ -139,7 +139,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs, at full size and 
 - the kit-update ECO on the routed database with its checks and their self-tests, the ECO netlist's equivalence, and
   the hand-off views of both databases
 
-A check that a row `ci:NAME` of `signoff/pending` lists is counted as a listed miss, and fails if it passes. The last
+A check whose name alone keys a row of `signoff/pending` (a key without a colon, which the sign-off command leaves to the project) is counted as a listed miss, and fails if it passes. The last
 line counts passed checks, failures and listed misses. Each check prints its time. The last local CI, on a clean clone of
 commit 60ae2c4 alone on the machine, passed 17 checks with the clock miss listed, in 30 minutes, of which the clock
 checks took 23 (one extraction and twelve clock reports). Beside a sign-off run it took 46 minutes.

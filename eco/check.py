@@ -1,26 +1,16 @@
-import glob
 import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from lef_cells import read_lef_cells  # noqa: E402
 
 platform = os.environ["FLOW_PLATFORM"]
 frozen_def, eco_def, banned_file = sys.argv[1:4]
 area_share = 0.04
 
 # cell sizes and macro masters from the kit's LEF
-areas = {}
-blocks = set()
-for path in glob.glob(os.path.join(platform, "lef", "*.lef")):
-    master = None
-    with open(path) as lef:
-        for line in lef:
-            words = line.split()
-            if words[:1] == ["MACRO"]:
-                master = words[1]
-            elif words[:2] == ["CLASS", "BLOCK"] and master:
-                blocks.add(master)
-            elif words[:1] == ["SIZE"] and master:
-                areas[master] = float(words[1]) * float(words[3])
+areas, blocks = read_lef_cells(os.path.join(platform, "lef", "*.lef"))
 
 
 def read_def(path):

@@ -1,8 +1,9 @@
 import collections
-import glob
 import os
 import re
 import sys
+
+from lef_cells import read_lef_cells
 
 build = os.environ["FLOW_BUILD"]
 platform = os.environ["FLOW_PLATFORM"]
@@ -11,16 +12,7 @@ report_file = os.path.join(build, "eco_trial.txt")
 eco_share = 0.04
 
 # cell sizes from the kit's LEF
-areas = {}
-for path in glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")):
-    master = None
-    with open(path) as lef:
-        for line in lef:
-            words = line.split()
-            if words[:1] == ["MACRO"]:
-                master = words[1]
-            elif words[:1] == ["SIZE"] and master:
-                areas[master] = float(words[1]) * float(words[3])
+areas, _ = read_lef_cells(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
 
 # instances of the routed design
 counts = collections.Counter()

@@ -86,7 +86,7 @@ clock-report-selftest clock-slew-selftest: clock-%-selftest: $(FLOW_DIR)/4_cts.o
 	echo "selftest clock_$*: failed as expected"; grep -m 2 '^FAIL' $$log
 
 # banned cells of the kit update in the routed design
-$(FLOW_DIR)/eco_trial.txt: $(FLOW_DIR)/6_final.odb flow/eco_trial.py
+$(FLOW_DIR)/eco_trial.txt: $(FLOW_DIR)/6_final.odb flow/eco_trial.py flow/lef_cells.py
 	FLOW_BUILD=$(FLOW_DIR) FLOW_PLATFORM=$(FLOW_PLATFORM) python3 flow/eco_trial.py > $(FLOW_DIR)/eco_trial.log 2>&1 || (tail -20 $(FLOW_DIR)/eco_trial.log; exit 1)
 	cat $@
 

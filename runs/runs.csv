@@ -38,8 +38,10 @@ eco-01,2026-12-25,8ddd0c0,eco,20.4,,2.4,,0,15038.3,,ECO stage on route-04's data
 signoff-03,2026-12-25,84ee62a,signoff,,,,,0,14619.2,94520,whole run on route-08 from a clean checkout; 24 checks passed (lock to ir; crossings 10 of 10; IR 1.86%); clocks and later checks had not ended when recorded
 route-08,2026-12-25,84ee62a,route,24.1,0.0,8.9,0,0,14619.2,94520,make signoff from a clean checkout; identical to route-06; insertion 407.2 ps; skew 52.2 ps; 2251 hold buffers; ECO on the same database 2.50%
 clock-eco-01,2026-12-25,c91b29e,route,3.6,,8.6,0,0,,94662,trial on copies of route-08: tap delay chains and SRAM clock feeds sized again on extracted wires; insertion 373.6 ps SS (381.4 with the kit update); skew 35.5 ps; not adopted
-signoff-04,2026-12-25,c91b29e,signoff,35.9,0.0,8.4,0,0,14619.2,94520,make signoff from a clean checkout; SIGNOFF PASS awa (28 passed); IR 1.86%; project checks: clock insertion 407.2 ps listed; routed netlist proof against the RTL inconclusive, replaced by the proof against the synthesized netlist
+signoff-04,2026-12-25,c91b29e,signoff,35.9,0.0,8.4,0,0,14619.2,94520,make signoff from a clean checkout; SIGNOFF PASS awa (28 passed); IR 1.86%; project checks: clock insertion 407.2 ps listed; routed netlist proof against the RTL inconclusive and replaced by the proof against the synthesized netlist
 eco-02,2026-12-25,c91b29e,eco,9.2,0.0,11.0,,0,14984.0,98449,ECO on route-08's database with the kit update's wires; 35234 banned cells to 0; 364.8 um2 added (2.50%); router's extraction
 signoff-eco-01,2026-12-25,2df54d3,signoff,15.5,0.0,5.0,,12,14984.0,98449,whole awa_eco sign-off on eco-02; SIGNOFF FAIL on drc alone (V0.M1.AUX.3 at 12 M1 patches over replacement cells); 28 checks passed
 eco-03,2026-12-25,0f59c9a,eco,18.6,0.0,10.7,,0,14988.7,98465,ECO route from M2; no V0.M1.AUX.3 marker in the sign-off deck (drc check alone); 369.5 um2 added (2.53%); no wiring loop
 signoff-eco-02,2026-12-25,0f59c9a,signoff,21.7,0.0,3.9,,0,14988.7,98465,whole awa_eco sign-off on eco-03; SIGNOFF PASS (29 checks); kit update's wires at every corner; IR 1.86%; area 1.025 of frozen
+signoff-05,2026-12-25,2c9b215,signoff,35.9,0.0,8.4,0,0,14619.2,94520,make signoff SIGNOFF_ARGS=--release from a clean checkout; SIGNOFF PASS awa (29 passed; record 21 of 21 unchanged); project checks 7 passed with the clock insertion miss listed; 107.5 minutes for both levels
+signoff-eco-03,2026-12-25,2c9b215,signoff,21.7,0.0,3.9,,0,14988.7,98465,release run of awa_eco in the same make call as signoff-05; SIGNOFF PASS (30 passed; record 22 of 22 unchanged); area 1.025 of frozen

@@ -19,19 +19,20 @@ AHB slave and scan pins on the south, with `clk` at the south-west corner. The r
 ## Status
 
 Release 1.0 hands over the frozen database (route 08) and the kit-update ECO database (ECO 03), with their views.
-Both levels pass the whole sign-off: SIGNOFF PASS on `awa` (signoff 04, from a clean checkout) and on `awa_eco`
-(signoff-eco-02, with the kit update's wires at every corner). The design is not signed off as a whole, because the
-project's own clock check misses the insertion delay of 380 ps at SS (407.2 ps, 414.9 ps with the kit update) after
-four attempts, and because no `signoff run --release` has ended. ECO 02's sign-off had failed DRC at 12 M1 patches
-of the ECO's router, and ECO 03 routes the ECO from M2. Each miss is listed below and in `signoff/pending`.
+One `make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit 2c9b215 built both levels, ran the project's
+checks and ran `signoff run --release` on each level: **SIGNOFF PASS** on `awa` (29 checks) and on `awa_eco` (30
+checks, with the kit update's wires at every corner), each figure unchanged from the recorded runs (signoff 05). The
+project's own clock check misses the insertion delay of 380 ps at SS (407.2 ps, 414.9 ps with the kit update) and
+the tree pin slew of 60 ps after four attempts; it is the one listed miss, in `signoff/pending` and under Open items,
+and the design is released with it.
 
 ### Release 1.0
 
-Release 1.0 is commit 0f59c9a. `make` at that commit rebuilds the frozen database of route 08 (the layout stages are
+Release 1.0 is commit 2c9b215. `make` at that commit rebuilds the frozen database of route 08 (the layout stages are
 unchanged since c91b29e) and the ECO database of ECO 03, and writes the hand-off views of both (GDS, LEF, Liberty at
-SS, TT and FF, netlist, SPEF, SDC by mode and the pin order file; see the integration notes). The commits after it
-change records and documents only. The release is not signed off, because the clock insertion delay is a listed miss
-and no `signoff run --release` has ended.
+SS, TT and FF, netlist, SPEF, SDC by mode and the pin order file; see the integration notes). Its release run
+(signoff 05, 107.5 minutes from an empty build folder) gave SIGNOFF PASS at both levels, with the project's checks at
+7 passed, 0 failed and the clock miss listed. The commits after it change records and documents only.
 
 ### RTL freeze
 
@@ -68,7 +69,7 @@ response state, and the state now resets from the last stage (see the specificat
 | Four-state control outputs after reset | none unknown | none, on the RTL and the synthesized netlist | c91b29e | signoff-04 |
 | Equivalence | equal | synthesized netlist equal to the RTL (71 s), routed netlist equal to the synthesized netlist (99 s) | 97f1384 | route-08 |
 | Protocol models | no error, under 5 minutes | both pass; pipeline model 2.9 million states in about 2.5 minutes at 2 threads | 52f83e9 | Protocol models |
-| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, 100 minutes | c91b29e | signoff-04 |
+| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, 100 minutes; release run **SIGNOFF PASS**, 29 checks (record unchanged) | c91b29e, 2c9b215 | signoff-04, signoff-05 |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 
@@ -84,7 +85,7 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | Static IR drop | 3% per rail | 1.86% | 0f59c9a | signoff-eco-02 |
 | DRC, LVS | clean | clean (DRC 3 of 3, LVS 7 of 7 items); ECO 02 had failed DRC with 12 markers of V0.M1.AUX.3 | 0f59c9a | signoff-eco-02, signoff-eco-01 |
 | Equivalence of the ECO netlist | equal | equal to the synthesized netlist (79 s) | 0f59c9a | eco-03 |
-| Whole sign-off of `awa_eco` | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, 65 minutes (ECO 02 before it: FAIL on DRC alone) | 0f59c9a | signoff-eco-02, signoff-eco-01 |
+| Whole sign-off of `awa_eco` | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, 65 minutes (ECO 02 before it: FAIL on DRC alone); release run **SIGNOFF PASS**, 30 checks (record unchanged) | 0f59c9a, 2c9b215 | signoff-eco-02, signoff-eco-01, signoff-05 |
 
 ## Open items
 
@@ -118,10 +119,10 @@ Each is listed in `signoff/pending` with its figure, where a check reports it.
 - The ECO leaves 3.9 ps of hold at FF in sign-off (the router's extraction read 10.7 ps). A chip's flat timing can
   read hold inside a block a few picoseconds worse than the block alone.
 - Every SRAM pin carries a 50 ps hold time in the macro views, which sets 459 of the 1,781 hold buffers.
-- `make signoff` ran as one command for the frozen level only (signoff 04, with the make file of c91b29e). The ECO
-  level's sign-offs ran afterwards as separate commands, ECO 02's in the same clone and ECO 03's (SIGNOFF PASS) in
-  a clone of 0f59c9a on the same frozen database. `signoff run --release` was started on the frozen level and stopped after 18
-  minutes, because beside the ECO's sign-off it took the machine to 46 of its 47 GB. No release run has ended.
+- The release runs (signoff 05) are the only runs of both levels from one `make signoff`. The DRC deck judges 76 of
+  the die's 378 windows at each level, and the sign-off command does not judge 69,737 (frozen) and 74,795 (ECO)
+  markers in 18 rules that stock blocks also break. The LVS check traces metal and vias to the cells' pins, since the
+  kit has no LVS deck.
 
 ## Building and testing
 
@@ -141,13 +142,14 @@ The test command is `make ci`, which `.ci/run` calls. It runs, at full size and 
 
 A check whose name alone keys a row of `signoff/pending` (a key without a colon, which the sign-off command leaves to the project) is counted as a listed miss, and fails if it passes. The last
 line counts passed checks, failures and listed misses. Each check prints its time. The last local CI, on a clean clone of
-commit 60ae2c4 alone on the machine, passed 17 checks with the clock miss listed, in 30 minutes, of which the clock
-checks took 23 (one extraction and twelve clock reports). Beside a sign-off run it took 46 minutes.
+commit 2c9b215 with an empty `HOME`, passed 17 checks with the clock miss listed, in 16 minutes, beside the start of
+the release run (signoff 05). On the earlier machine it took 30 minutes alone (commit 60ae2c4), of which the clock
+checks took 23, and 47 minutes beside a sign-off run.
 
 | Target | Result |
 |---|---|
 | `make` (`make all`) | every level from synthesis to the hand-off views of both databases, in `build/flow/views/` (frozen) and `build/eco/views/` (ECO): GDS, LEF, Liberty for SS, TT and FF (one session each), netlist, SPEF, SDC for each mode and the pin order file |
-| `make signoff` | `make all`, the project's checks of both layouts (`scripts/signoff.sh`), then `signoff run` on `signoff/awa.toml` and `signoff/awa_eco.toml`; `SIGNOFF_ARGS=--record` records the figures |
+| `make signoff` | `make all`, the project's checks of both layouts (`scripts/signoff.sh`), then `signoff run` on `signoff/awa.toml` and `signoff/awa_eco.toml`; `SIGNOFF_ARGS=--record` records the figures and `SIGNOFF_ARGS=--release` makes both the release runs |
 | `make synth` | netlist, summary and post-synthesis paths in `build/synth/` |
 | `make floorplan`, `place`, `cts`, `route`, `final`, `gds` | databases and DEF of each stage in `build/flow/` |
 | `make check-layout`, `clock-report`, `clock-slew`, `design-figures` | the project's checks of the routed layout, each with a `-selftest` target |

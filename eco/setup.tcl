@@ -150,12 +150,7 @@ puts "[llength $banned] banned cells, each with a replacement checked on every i
 scaled_rules $platform_dir/rcx_patterns.rules $build_dir/kit_update.rules
 
 # layer values of the kit update for estimates
-set source [open $platform_dir/setRC.tcl]
 set target [open $build_dir/kit_update_rc.tcl w]
-foreach {match layer resistance capacitance} [regexp -all -inline -line {^set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)} [read $source]] {
-  set scale [expr {[dict exists $kit_update_scale $layer] ? [dict get $kit_update_scale $layer] : 1.0}]
-  puts $target "set_layer_rc -layer $layer -resistance $resistance -capacitance [format %.5e [expr {$capacitance * $scale}]]"
-}
-close $source
+puts $target [join [kit_update_layer_rc] "\n"]
 close $target
 puts [exec cat $build_dir/kit_update_rc.tcl]

@@ -105,13 +105,9 @@ if {$routed} {
   measure estimated
 
   # the kit's layer values, scaled by the kit update
-  set setrc [open $platform_dir/setRC.tcl]
-  foreach {match layer resistance capacitance} [regexp -all -inline -line {^set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)} [read $setrc]] {
-    if {[dict exists $kit_update_scale $layer]} {
-      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * [dict get $kit_update_scale $layer]}]
-    }
+  foreach command [kit_update_layer_rc] {
+    eval $command
   }
-  close $setrc
   set_wire_rc -clock -layer $cts_wire_layer
   estimate_parasitics -placement
   measure estimated_kit_update

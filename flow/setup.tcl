@@ -212,6 +212,20 @@ proc scaled_rules {rules scaled} {
   close $target
 }
 
+# The kit update's layer values for estimates: the kit's set_layer_rc lines with capacitance scaled as in
+# the rules above, one command a layer.
+proc kit_update_layer_rc {} {
+  global platform_dir kit_update_scale
+  set source [open $platform_dir/setRC.tcl]
+  set commands {}
+  foreach {match layer resistance capacitance} [regexp -all -inline -line {^set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)} [read $source]] {
+    set scale [expr {[dict exists $kit_update_scale $layer] ? [dict get $kit_update_scale $layer] : 1.0}]
+    lappend commands "set_layer_rc -layer $layer -resistance $resistance -capacitance [format %.5e [expr {$capacitance * $scale}]]"
+  }
+  close $source
+  return $commands
+}
+
 proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb

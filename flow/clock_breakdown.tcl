@@ -33,7 +33,7 @@ proc stage_of {inst} {
   }
   foreach {pattern stage} {
     clk_centre_* centre clk_trunk_* trunk clk_htree_* quadrant clk_delay_* delay clk_tap_* tap
-    clkbuf_0_clknet_tap_* tap clk_sram_* sram clkbuf_* level
+    clkbuf_0_clknet_tap_* tap clk_subtap_* subtap clk_branch_* branch clk_leaf_* leaf clk_sram_* sram clkbuf_* level
   } {
     if {[string match $pattern $name]} {
       return $stage
@@ -87,7 +87,7 @@ foreach pin $sinks {
   set path [tree_path [$pin net]]
   set region other
   foreach step $path {
-    if {[lindex $step 0] in {tap sram}} {
+    if {[lindex $step 0] in {tap subtap sram}} {
       set region [regsub {^clk(buf_0_clknet)?_} [lindex $step 1] {}]
       if {[lindex $step 0] eq "sram"} {
         set region sram
@@ -101,7 +101,7 @@ foreach pin $sinks {
 }
 
 # time spent in each stage on the latest path of each region, in ps
-set stages {trunk centre quadrant delay tap level gate sram other}
+set stages {trunk centre quadrant delay tap subtap branch leaf level gate sram other}
 set report [open $build_dir/clock_breakdown.txt w]
 puts $report [format "%-10s %6s %7s  %s  %s" region pins latest [join [lmap stage $stages {format %8s $stage}] ""] "levels"]
 dict for {region entry} [lsort -stride 2 -index 0 $latest] {
@@ -113,16 +113,16 @@ dict for {region entry} [lsort -stride 2 -index 0 $latest] {
     lassign $step stage cell output
     dict set spent $stage [expr {[spent_in $spent $stage] + $output - $previous}]
     set previous $output
-    if {$stage eq "level"} {
+    if {$stage in {branch leaf level sram gate}} {
       incr levels
     }
   }
-  dict set spent leaf [expr {$time - $previous}]
+  dict set spent pin_wire [expr {$time - $previous}]
   set row [format "%-10s %6d %7.1f  " $region [dict get $counts $region] $time]
   foreach stage $stages {
     append row [format %8.1f [spent_in $spent $stage]]
   }
-  puts $report "$row  $levels ($name, wire to the pin [format %.1f [dict get $spent leaf]])"
+  puts $report "$row  $levels ($name, wire to the pin [format %.1f [dict get $spent pin_wire]])"
 }
 close $report
 puts [exec cat $build_dir/clock_breakdown.txt]

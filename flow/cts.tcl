@@ -7,8 +7,8 @@ read_constraints
 set_layers
 
 # SRAM clock pins off the tree
-# The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the
-# registers around them, so their pins are taken off clk and given leaf buffers of their own afterwards.
+# The SRAM clock pins are taken off clk here and given leaf-level buffers of their own below the sub-taps,
+# so that they are clocked with the registers around them.
 set sram_clock_pins {}
 foreach inst [[block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -27,8 +27,8 @@ puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
 # A gate whose registers spread over half the die got a tree of its own below it, and the builder then
 # balanced its whole region against that tree. Gates with a few far-apart registers left them over 100 ps
 # of slew. Such a gate is copied by location until each copy drives at most cts_gate_fanout registers
-# within cts_gate_span, each copy beside its registers. Every gate starts as one LVT cell, which the tree
-# builder then sizes among the LVT gates.
+# within cts_gate_span, each copy and the gate itself beside its registers. Every gate is one LVT cell
+# (cts_gate_cell), which the tree keeps.
 proc register_groups {iterms limit span} {
   set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
   set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
@@ -58,6 +58,16 @@ foreach inst [[block] getInsts] {
   set output [[$inst findITerm GCLK] getNet]
   set loads [lsearch -all -inline -not -exact [$output getITerms] [$inst findITerm GCLK]]
   set groups [register_groups $loads $cts_gate_fanout $cts_gate_span]
+
+  # the gate itself moves to the centre of the registers that it keeps
+  set x 0
+  set y 0
+  foreach iterm [lindex $groups 0] {
+    lassign [$iterm getAvgXY] found load_x load_y
+    set x [expr {$x + $load_x / [llength [lindex $groups 0]]}]
+    set y [expr {$y + $load_y / [llength [lindex $groups 0]]}]
+  }
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
   foreach group [lrange $groups 1 end] {
     set clone [odb::dbInst_create [block] $gate_master [$inst getName]_copy_$clones]
     set net [odb::dbNet_create [block] [$output getName]_copy_$clones]
@@ -109,104 +119,97 @@ foreach point $trunk_points {
   incr index
 }
 
-# two centre buffers, one for each half
-# One centre buffer driving all four quadrant buffers over about 264 um of wire left them 84 ps of slew at TT.
-# The die centre falls between two bank SRAMs, so the pair is made legal first, and the trunk's corner and the
-# H-tree are then laid out from where it stands, to keep the H's arms equal.
-foreach side {0 1} {
-  set centre_net($side) [add_clock_buffer clk_centre_$side $cts_trunk_buffer [expr {$width / 2}] [expr {$height / 2}] $net]
-  lappend trunk_nets $centre_net($side)
+# four centre buffers, one for each quadrant
+# One centre buffer driving all four quadrant buffers over about 264 um of wire left them 84 ps of slew at TT,
+# and one for each half, over about 133 um, 66 ps at SS. The die centre falls between two bank SRAMs, so the
+# four are made legal first, and the trunk's corner and the H-tree are then laid out from where they stand,
+# to keep the H's arms equal.
+set quadrants {0,0 0,1 1,0 1,1}
+foreach quadrant $quadrants {
+  set name clk_centre_[string map {, _} $quadrant]
+  set centre_net($quadrant) [add_clock_buffer $name $cts_trunk_buffer [expr {$width / 2}] [expr {$height / 2}] $net]
+  lappend trunk_nets $centre_net($quadrant)
 }
 detailed_placement
 set centre_x 0
 set centre_y 0
-foreach side {0 1} {
-  set box [[[block] findInst clk_centre_$side] getBBox]
-  set centre_x [expr {$centre_x + [microns [expr {[$box xMin] + [$box xMax]}]] / 4}]
-  set centre_y [expr {$centre_y + [microns [expr {[$box yMin] + [$box yMax]}]] / 4}]
+foreach quadrant $quadrants {
+  set box [[[block] findInst clk_centre_[string map {, _} $quadrant]] getBBox]
+  set centre_x [expr {$centre_x + [microns [expr {[$box xMin] + [$box xMax]}]] / 8}]
+  set centre_y [expr {$centre_y + [microns [expr {[$box yMin] + [$box yMax]}]] / 8}]
 }
 set corner_net [add_clock_buffer clk_trunk_$index $cts_trunk_buffer $centre_x [lindex $trunk_points end 1] $net]
 lappend trunk_nets $corner_net
-foreach side {0 1} {
-  set input [[[block] findInst clk_centre_$side] findITerm A]
+foreach quadrant $quadrants {
+  set input [[[block] findInst clk_centre_[string map {, _} $quadrant]] findITerm A]
   $input disconnect
   $input connect $corner_net
 }
 puts [format "centre buffers at (%.2f, %.2f)" $centre_x $centre_y]
 
-# regional taps by sink load
-# Each quadrant is cut at the median x of its registers, and each half at its own median y, so that the
-# four regions clock equal counts and the builder makes trees of equal depth below their taps. A gate's
-# clock pin counts for the registers behind it. A tap stands at the centre of its sinks.
-foreach iterm $clock_sinks {
-  lassign [$iterm getAvgXY] found x y
-  set side [expr {[microns $x] >= $centre_x}]
-  set level [expr {[microns $y] >= $centre_y}]
-  set gate [$iterm getInst]
-  set weight 1
-  if {[string match ICG* [[$gate getMaster] getName]]} {
-    set weight [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
-  }
-  lappend quadrant_sinks($side,$level) [list $iterm [microns $x] [microns $y] $weight]
-}
-
-proc mean {values} {
-  return [expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# coordinate that halves the weight of the sinks, index 1 for x and 2 for y
-proc median {sinks index} {
-  set total [::tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 3}]]
-  set sum 0
-  foreach sink [lsort -real -index $index $sinks] {
-    incr sum [lindex $sink 3]
-    if {2 * $sum >= $total} {
-      return [lindex $sink $index]
-    }
-  }
-}
-
+# regional taps on equal arms
+# Each quadrant buffer drives four taps at the centres of its sub-quadrants, and each tap four sub-taps at the
+# centres of its own quarters, so that the arms of each level of the H-tree have one length. A sink belongs to
+# the sub-tap of the eighth of the die width and height that it lies in. The sub-taps then clock different
+# counts, which changes how many buffers stand below them but not how deep they are. A gate's clock pin counts
+# for the registers behind it.
 foreach side {0 1} {
   set x [expr {$centre_x + $width * ($side - 0.5) / 2}]
   foreach level {0 1} {
     set y [expr {$centre_y + $height * ($level - 0.5) / 2}]
-    set quadrant_net [add_clock_buffer clk_htree_${side}_$level $cts_trunk_buffer $x $y $centre_net($side)]
+    set quadrant_net [add_clock_buffer clk_htree_${side}_$level $cts_trunk_buffer $x $y $centre_net($side,$level)]
     lappend trunk_nets $quadrant_net
-    set sinks $quadrant_sinks($side,$level)
-    set cut_x [median $sinks 1]
     foreach half {0 1} {
       set column [expr {2 * $side + $half}]
-      set half_sinks [lmap sink $sinks {expr {([lindex $sink 1] > $cut_x) == $half ? $sink : [continue]}}]
-      set cut_y [median $half_sinks 2]
+      set tap_x($column) [expr {$x + $width * ($half - 0.5) / 4}]
       foreach part {0 1} {
         set row [expr {2 * $level + $part}]
-        set region_sinks($row,$column) [lmap sink $half_sinks {expr {([lindex $sink 2] > $cut_y) == $part ? $sink : [continue]}}]
-        set tap_x [mean [lmap sink $region_sinks($row,$column) {lindex $sink 1}]]
-        set tap_y [mean [lmap sink $region_sinks($row,$column) {lindex $sink 2}]]
-        set tap_net($row,$column) [add_clock_buffer clk_tap_${row}_$column $cts_trunk_buffer $tap_x $tap_y $quadrant_net]
+        set tap_y($row) [expr {$y + $height * ($part - 0.5) / 4}]
+        set tap_net($row,$column) [add_clock_buffer clk_tap_${row}_$column $cts_trunk_buffer $tap_x($column) $tap_y($row) $quadrant_net]
         lappend tap_nets $tap_net($row,$column)
       }
     }
   }
 }
 
-# sinks onto the tap of their region
-foreach key [array names region_sinks] {
-  foreach sink $region_sinks($key) {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $tap_net($key)
-  }
+# sinks by the eighth of the width and height that they lie in
+proc eighth {value centre size} {
+  return [expr {max(0, min(7, int(floor(($value - $centre) / ($size / 8.0))) + 4))}]
 }
-foreach row {0 1 2 3} {
-  puts "taps of row $row: [lmap column {0 1 2 3} {::tcl::mathop::+ {*}[lmap sink $region_sinks($row,$column) {lindex $sink 3}]}] registers"
+
+foreach iterm $clock_sinks {
+  lassign [$iterm getAvgXY] found x y
+  set gate [$iterm getInst]
+  set weight 1
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    set weight [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
+  }
+  set row [eighth [microns $y] $centre_y $height]
+  set column [eighth [microns $x] $centre_x $width]
+  lappend region_sinks($row,$column) [list $iterm [microns $x] [microns $y] $weight]
+}
+
+# a sub-tap for each eighth that holds sinks
+foreach key [lsort [array names region_sinks]] {
+  lassign [split $key ,] row column
+  set parent [expr {$row / 2}],[expr {$column / 2}]
+  set x [expr {$tap_x([expr {$column / 2}]) + $width * ($column % 2 - 0.5) / 8}]
+  set y [expr {$tap_y([expr {$row / 2}]) + $height * ($row % 2 - 0.5) / 8}]
+  set region_net($key) [add_clock_buffer clk_subtap_${row}_$column $cts_subtap_buffer $x $y $tap_net($parent)]
+}
+foreach row {0 1 2 3 4 5 6 7} {
+  set counts {}
+  foreach column {0 1 2 3 4 5 6 7} {
+    lappend counts [expr {[info exists region_sinks($row,$column)] ? [::tcl::mathop::+ {*}[lmap sink $region_sinks($row,$column) {lindex $sink 3}]] : 0}]
+  }
+  puts "sub-taps of row $row: $counts registers"
 }
 
 # trunk cells legal and fixed
 global_connect
 detailed_placement
 foreach inst [[block] getInsts] {
-  if {[regexp {^clk_(trunk|centre|htree|tap)_} [$inst getName]]} {
+  if {[regexp {^clk_(trunk|centre|htree|tap|subtap)_} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }
@@ -220,137 +223,101 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# trees behind large clock gates first
-# A net behind a clock gate gets a tree only if listed. The gates with a few registers drive them
-# directly, because a buffer behind each of them only makes their registers later. The listed trees are
-# built ahead of those below the taps, so that the taps' trees see the delay behind each gate.
-set gated_nets {}
-foreach inst [[block] getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm GCLK] getNet]
-    if {[llength [$net getITerms]] > $cts_gate_fanout + 1} {
-      lappend gated_nets [$net getName]
+# the levels below the sub-taps, built by location
+# Every register, gate and SRAM clock pin hangs exactly two cells below its sub-tap: a branch buffer and a
+# leaf-level cell. The leaf-level cells are leaf buffers over location groups of ungated registers, the clock
+# gates over their own registers, and a buffer beside each SRAM clock pin, so that gated registers and SRAMs
+# sit at the same depth as the registers around them. Each level groups the pins below it by recursive
+# halving across the wider side until a group meets the level's fanout and span, and its buffer stands at the
+# group's centre.
+proc hang_buffer {name master loads input} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found load_x load_y
+    set x [expr {$x + $load_x / double([llength $loads])}]
+    set y [expr {$y + $load_y / double([llength $loads])}]
+  }
+  set output [add_clock_buffer $name $master [microns $x] [microns $y] $input]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return [[[block] findInst $name] findITerm A]
+}
+
+# the smallest cell of a level whose fanout bound covers a group
+proc level_master {masters count} {
+  foreach {master fanout} $masters {
+    if {$count <= $fanout} {
+      return $master
     }
   }
-}
-puts "clock gates with a tree of their own: [llength $gated_nets]"
-set_wire_rc -clock -layer $cts_wire_layer
-if {[llength $gated_nets] > 0} {
-  clock_tree_synthesis -clk_nets $gated_nets -root_buf $cts_root_buffer -buf_list $cts_buffers -no_inverters \
-    -max_skew $cts_max_skew -max_sink_slew $cts_sink_slew
+  return $master
 }
 
-# trees below the taps and of hclk
-set tree_nets [concat [lmap net $tap_nets {$net getName}] [[[[block] findBTerm hclk] getNet] getName]]
-clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts_root_buffer -buf_list $cts_buffers -no_inverters \
-  -max_skew $cts_max_skew -max_sink_slew $cts_sink_slew \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
-
-# Clock gates keep the size that the trees were balanced with. Repair took many of them to ICGx8DC,
-# whose larger clock pins then loaded the leaves beyond the slew limit.
-set_dont_touch [get_cells -filter "ref_name=~ICG*" *]
-
-# The builder puts a root buffer of its own under each tap. It takes the tap's place, which saves a
-# stage, and its nets keep the region's name.
-set tap_roots {}
-foreach net $tap_nets {
-  set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
-  set tap [[[$net getFirstOutput] getInst] getName]
-  if {[llength $loads] != 1 || ![string match BUF* [[[$loads getInst] getMaster] getName]]} {
-    dict set tap_roots $tap $tap
-    continue
-  }
-  set tap_inst [[block] findInst $tap]
-  set input [[$tap_inst findITerm A] getNet]
-  $loads disconnect
-  $loads connect $input
-  odb::dbInst_destroy $tap_inst
-  odb::dbNet_destroy $net
-  dict set tap_roots $tap [[$loads getInst] getName]
-}
-
-# SRAM clock pins on leaf buffers of their own
-# Each SRAM clock pin (25 fF, some fifty register pins) gets a buffer beside it, fed from the net that
-# feeds the nearest register leaf buffer, so that it lands with the registers and loads no leaf.
-set buffered [list $clock_net]
-set leaf_inputs {}
-for {set index 0} {$index < [llength $buffered]} {incr index} {
-  set net [lindex $buffered $index]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL"} {
-      continue
-    }
-    lappend buffered $output
-    foreach load [$output getITerms] {
-      set master [[[$load getInst] getMaster] getName]
-      if {![$load isOutputSignal] && ([string match SDF* $master] || [string match DFF* $master])} {
-        lappend leaf_inputs [list $net {*}[$iterm getAvgXY]]
-        break
-      }
-    }
-  }
-}
-set index 0
-set feeds {}
+# SRAM clock pins join the region of the nearest sub-tap
 foreach iterm $sram_clock_pins {
   lassign [$iterm getAvgXY] found x y
-  set best {}
   set nearest 1e18
-  foreach leaf $leaf_inputs {
-    lassign $leaf net ok leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+  foreach key [array names region_net] {
+    lassign [[[$region_net($key) getFirstOutput] getInst] getLocation] place_x place_y
+    set distance [expr {abs($place_x - $x) + abs($place_y - $y)}]
     if {$distance < $nearest} {
       set nearest $distance
-      set best $net
+      set region $key
     }
   }
-  set sram_net [add_clock_buffer clk_sram_$index $cts_sram_buffer [microns $x] [microns $y] $best]
-  $iterm connect $sram_net
-  lappend feeds [$best getName]
-  incr index
+  lappend region_srams($region) $iterm
 }
-puts "SRAM clock pins on [llength $sram_clock_pins] buffers fed from [llength [lsort -unique $feeds]] nets"
 
-# taps evened out
-# The builder balances each tap's tree on its own, and the regions end at different depths. The earlier taps
-# are delayed by buffers ahead of them until their latest registers meet the latest tap's.
-estimate_parasitics -placement
-set tap_latest {}
-dict for {tap root} $tap_roots {
-  set root_net [[[[block] findInst $root] findITerm Y] getNet]
-  dict set tap_latest $root [latest_below [$root_net getName]]
-}
-set target [tcl::mathfunc::max {*}[dict values $tap_latest]]
-dict for {root latest} $tap_latest {
-  set below [expr {$latest - [latest_arrival $root/Y]}]
-  set aim [expr {$target - $below}]
-  set load $root/A
-  set location [lmap value [[[block] findInst $root] getLocation] {microns $value}]
-  for {set count 0} {$count < 4 && [latest_arrival $root/Y] < $aim - $cts_tap_tolerance} {incr count} {
-    set inst [insert_buffer -buffer_cell [lindex $cts_delay_buffers 0] -load_pins [get_pins $load] \
-      -location $location -buffer_name clk_delay_${root}_$count -net_name clknet_delay_${root}_$count]
-    set name [get_full_name $inst]
-    closest_buffer $name $root/Y $aim $cts_delay_buffers
-    set load $name/A
+set level_count {leaf 0 gate 0 sram 0 branch 0}
+set sram_index 0
+foreach key [lsort [array names region_sinks]] {
+  set name [string map {, _} $key]
+  set registers {}
+  set leaf_level {}
+  foreach sink $region_sinks($key) {
+    set iterm [lindex $sink 0]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaf_level $iterm
+      dict incr level_count gate
+    } else {
+      lappend registers $iterm
+    }
   }
-  puts [format "%s: latest register %.1f ps, %d buffers ahead" $root [expr {[latest_arrival $root/Y] + $below}] $count]
+  set index 0
+  foreach group [expr {[llength $registers] > 0 ? [register_groups $registers $cts_leaf_fanout $cts_leaf_span] : {}}] {
+    lappend leaf_level [hang_buffer clk_leaf_${name}_$index [level_master $cts_leaf_buffers [llength $group]] $group $region_net($key)]
+    incr index
+  }
+  dict incr level_count leaf $index
+  if {[info exists region_srams($key)]} {
+    foreach iterm $region_srams($key) {
+      lappend leaf_level [hang_buffer clk_sram_$sram_index $cts_sram_buffer [list $iterm] $region_net($key)]
+      incr sram_index
+      dict incr level_count sram
+    }
+  }
+  set index 0
+  foreach group [register_groups $leaf_level $cts_branch_fanout $cts_branch_span] {
+    hang_buffer clk_branch_${name}_$index [level_master $cts_branch_buffers [llength $group]] $group $region_net($key)
+    incr index
+  }
+  dict incr level_count branch $index
 }
-
-# SRAM buffers sized to land with the registers
-for {set index 0} {$index < [llength $sram_clock_pins]} {incr index} {
-  set pin [get_pins -of_objects [get_nets clknet_sram_$index] -filter "direction==input"]
-  closest_buffer clk_sram_$index [get_full_name $pin] [expr {$target - $cts_tap_tolerance}] $cts_sram_buffers
-}
+puts "levels below the sub-taps: $level_count"
 global_connect
 detailed_placement
+
+# hclk's small tree
+set_wire_rc -clock -layer $cts_wire_layer
+clock_tree_synthesis -clk_nets [[[[block] findBTerm hclk] getNet] getName] -root_buf $cts_root_buffer \
+  -buf_list $cts_buffers -no_inverters -max_skew $cts_max_skew -max_sink_slew $cts_sink_slew \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+
+# Clock gates keep the size that the tree was built with.
+set_dont_touch [get_cells -filter "ref_name=~ICG*" *]
 
 # scan chains in clock order
 # Chain neighbours under different leaves of the tree took nine in ten of the hold buffers of route 04. Each

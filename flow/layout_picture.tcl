@@ -9,19 +9,19 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# trunk to taps, and the builder's trees below them
+# trunk to sub-taps, and the levels below them
 set top_nets {}
 set leaf_nets {}
 foreach net [[block] getNets] {
   set name [$net getName]
-  if {[regexp {^clknet_(trunk|centre|htree|tap)_|^clknet_0_clknet_tap_} $name]} {
+  if {[regexp {^clknet_(trunk|centre|htree|tap|subtap)_} $name]} {
     lappend top_nets $name
   } elseif {[string match clknet_* $name]} {
     lappend leaf_nets $name
   }
 }
 if {$top_nets eq ""} {
-  error "no trunk, centre, H-tree or tap clock nets in $build_dir/6_final.def"
+  error "no trunk, centre, H-tree, tap or sub-tap clock nets in $build_dir/6_final.def"
 }
 
 # cells and macros as outlines, without any layer

@@ -87,34 +87,44 @@ set place_slew_margin 20
 set corner_libraries {slow SS fast FF}
 
 # clock tree
-# Clock buffers are LVT. The trunk and H-tree use the strongest, the tree builder the rest.
+# Clock buffers are LVT. The trunk, H-tree, taps and sub-taps use the strongest, hclk's builder the rest.
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_trunk_buffer BUFx24_ASAP7_75t_L
-set cts_sram_buffer BUFx8_ASAP7_75t_L
+set cts_subtap_buffer BUFx24_ASAP7_75t_L
 
-# An SRAM clock pin loads 25 fF, which left smaller buffers over the 60 ps slew limit.
-set cts_sram_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# An SRAM clock pin loads 25 fF, about fifty register pins.
+set cts_sram_buffer BUFx16f_ASAP7_75t_L
 set cts_wire_layer M5
 set cts_trunk_layers M6-M7
 set cts_max_skew 40
 
-# The sink slew is judged at SS, where 45 ps came to about 31 ps at TT against the 60 ps bar. At 40 ps
-# the builder made the regions a level deeper.
+# hclk's builder judges sink slew at SS, where 45 ps came to about 31 ps at TT against the 60 ps bar.
 set cts_sink_slew 45
-set cts_gate_fanout 16
-set cts_gate_span 20.0
 set cts_cluster_size 20
 set cts_cluster_diameter 25
+
+# A clock gate is copied by location until each copy drives at most this many registers within this span.
+set cts_gate_fanout 16
+set cts_gate_span 12.0
 set cts_gate_cell ICGx5_ASAP7_75t_L
-set cts_tap_tolerance 5
-set cts_delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# The two levels below each sub-tap: fanout and span (um) of a group, and the cell for each fanout up to a bound.
+set cts_leaf_fanout 16
+set cts_leaf_span 14.0
+set cts_leaf_buffers {BUFx8_ASAP7_75t_L 10 BUFx12f_ASAP7_75t_L 16}
+set cts_branch_fanout 16
+set cts_branch_span 32.0
+set cts_branch_buffers {BUFx12f_ASAP7_75t_L 8 BUFx16f_ASAP7_75t_L 16}
 set setup_margin 0
 set hold_margin 5
 
 # Trunk buffers along the south edge from the clk pin, in microns. One more stands at the trunk's corner
-# below the centre buffers, whose place sets the H-tree's, and the regions follow from the registers.
-set trunk_points {{4.0 2.0}}
+# below the centre buffers, whose place sets the H-tree's. At y = 2 the trunk lay on the M6 supply pair at 1.6
+# and 2.0 um and ran its first 38 um on M4 at default width; at 4.32 it runs on M6 between two pairs. The
+# first buffer stands 26 um east of the pin, which shortens the unrepeated leg to the corner buffer to about
+# 112 um, for 45 ps of slew there at TT in place of 64 to 73.
+set trunk_points {{30.0 4.32}}
 
 # routing
 set route_bottom_layer M1

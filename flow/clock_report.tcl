@@ -10,13 +10,9 @@ foreach {name variable} {CLOCK_SKEW_MAX clock_skew_max CLOCK_INSERTION_MAX clock
   }
 }
 
-# Clock gates are no sinks of the tree, so their pins are left out. The macros' pins count.
-set clock_pins {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  if {![string match ICG* [get_name [[$pin instance] cell]]]} {
-    lappend clock_pins $pin
-  }
-}
+# every register and macro clock pin that the tree of clk reaches through buffers and clock gates; the bank
+# register files' write clock pins are no clock pins to all_registers, so the tree is walked instead
+set clock_pins [lindex [clock_tree_pins clk] 1]
 puts "clk reaches [llength $clock_pins] register and macro clock pins"
 
 # late arrival of the rising edge at a clock pin, by corner, in ps

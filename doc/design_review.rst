@@ -1,8 +1,10 @@
 Design review
 =============
 
-Findings DR-1 to DR-13 come from the first review of the plan, R2-1 to R2-6 from the second, and R3-1 to R3-8 from
-the review of the regional clock structure, made before it was built on the frozen design. Each gives the
+Findings DR-1 to DR-13 come from the first review of the plan, R2-1 to R2-6 from the second, R3-1 to R3-8 from
+the review of the regional clock structure, made before it was built on the frozen design, and R4-1 to R4-11 from
+the review of the equal-depth clock structure of release 1.1, worked through on trials D and E of CTS 05 before the
+frozen design was rebuilt with it. Each gives the
 failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A
 ``test=NAME`` entry is a run of the testbench, and the pipeline model is the protocol model ``awa_pipeline``. Runs
 marked as still to come need a database that does not exist yet.
@@ -191,3 +193,79 @@ marked as still to come need a database that does not exist yet.
      - The routed netlist is proved against the synthesized netlist, which is proved against the RTL. Against the
        RTL directly the copies left the registers with no relation, and the proof had no answer.
      - ``make equiv`` on route 08 (99 s)
+   * - R4-1
+     - The densest region at full load (sub-tap 7_1 of trial E, 688 registers): slews at SS are 37.0 ps at the tap,
+       22.9 at the sub-tap, 28.9 to 30.1 at the eight branch inputs, up to 37.9 at leaf-level inputs and 20.0 at
+       the registers. Gated registers arrive about 9 ps after the ungated ones under the same branch, because an
+       ``ICGx5`` takes 32.9 ps against 25.8 for a ``BUFx12f`` leaf.
+     - minor
+     - None; the difference is inside the skew bound.
+     - route 09 (skew 42.1 ps at SS)
+   * - R4-2
+     - The region farthest from the pin (north-east, sub-tap 7_7) arrives at 345.0 ps in trial E; the latest region
+       is in the west, behind the slow west quadrant arms of R4-3.
+     - minor
+     - None beyond R4-3.
+     - route 09 (sub-tap 7_7 at 342.8 ps, latest register 356.0 ps)
+   * - R4-3
+     - Each centre buffer drives two quadrant buffers over about 100 um each, and ``clk_htree_0_1/A`` reaches 65.8 ps
+       of slew at SS, 62.0 at TT and 60.1 at FF (69.6 ps at SS with the kit update); ``clk_htree_0_0/A`` 61.0 ps.
+     - serious
+     - Four centre buffers, one for each quadrant buffer.
+     - CTS 05 trial G, route 09 (quadrant inputs about 40 ps; worst tree pin 52.4 ps at SS, 52.8 ps with the kit
+       update)
+   * - R4-4
+     - An SRAM among registers: the SRAM clock pins arrive 5.8 ps before to 17.6 ps after the mean of the registers
+       within 20 um (``u_bank[12]``), since the ``BUFx16f`` beside the 25 fF pin takes 36.5 ps against about 26 for a
+       leaf buffer. Hold into the SRAMs is thin (6.9 ps at ``u_port_a.u_group_ram``, 8.1 at ``u_bank[5]``); setup
+       has 87.7 ps in and 116.5 ps out.
+     - minor
+     - None; hold repair keeps its 5 ps margin at every SRAM input.
+     - route 09, signoff 06 (hold at FF)
+   * - R4-5
+     - The clock report counts 19,461 clock pins of ``clk``, but the tree reaches 19,477: the 16 ``wclk`` pins of
+       the bank register files are not among the pins it reads.
+     - serious
+     - The clock report walks the tree from the pin and reads every register and macro clock pin that it reaches
+       (19,477), in place of the tool's register list.
+     - route 09 (every figure unchanged with the 16 pins counted)
+   * - R4-6
+     - With the kit update, trial E reads 372.2 ps of insertion at SS (8 ps under the bound) and 69.6 ps of slew at
+       ``clk_htree_0_1/A``.
+     - serious
+     - R4-3.
+     - route 09 (362.9 ps and 52.8 ps with the kit update)
+   * - R4-7
+     - The extraction reads the trunk's resistance at default width (1,533 ohm over 111 um, about 13.8 ohm/um), so
+       the 0.16 um rule counts for nothing in the figures, in either direction.
+     - minor
+     - The budget and the figures count the trunk at default width; the rule stays, as it only lowers real delay.
+     - route 09
+   * - R4-8
+     - Shift mode: with ``scan_en`` at 1 the flow's timing disables the clock gates' ``CLK`` to ``GCLK`` arc, so 10,009
+       of the 19,477 clock pins get no rising clock in the project's own shift timing, and their scan hold is not
+       checked there. 3,648 of 19,411 chain links join flops under different leaves. Tree slews in shift equal
+       functional mode's.
+     - serious
+     - The project's layout check reads shift timing with that gap, which the README lists; sign-off times every
+       register in shift mode, and its hold in shift is the check that stands.
+     - signoff 06 (hold in both modes)
+   * - R4-9
+     - The gate with the most copies (``u_log.g_record[1].u_gate.u_icg``, 29 cells over x = 105 to 185 um) has 14
+       copies that drive one register each; 73 gates in the design drive one register. Enable setup slack is 71.9 ps
+       or more.
+     - minor
+     - None in release 1.1.
+     - route 09
+   * - R4-10
+     - Small regions set the skew: sub-taps 3_3, 6_3, 4_3, 5_3 and 7_3 hold 5 to 23 registers and arrive at 321 to
+       343 ps, against 364.3 for the latest, and sub-taps drive 1 to 16 branches.
+     - minor
+     - None; skew stays inside 60 ps.
+     - route 09 (skew 42.1 ps at SS)
+   * - R4-11
+     - The clock report's skew is the spread of all late arrivals, without pairs or common path, so it says nothing
+       of the local skew that hold sees.
+     - minor
+     - The spread bounds every pair from above; hold is judged path by path by sign-off.
+     - signoff 06

@@ -123,10 +123,10 @@ Clocking
 ``clk`` enters at the south-west pin and reaches every register and SRAM clock pin through the block's own tree,
 which the chip does not rebuild. The Liberty views carry the tree's latency as the delay from the ``clk`` pin to each
 output and the setup and hold of each input, so the chip's clock tree is balanced against the views, not against a
-figure taken from this page. The frozen design's latency from the pin to its latest clock pin is 407.2 ps at SS,
-314.6 ps at TT and 258.3 ps at FF, with the 5% late derate. At SS that is 27 ps over the 380 ps that the
-specification asks for (see the README's open items), and the chip must allow the difference when it balances the
-block's neighbours. The kit update's wires add about 8 ps at SS (414.9 ps), and the ECO keeps the tree. ``hclk`` has its own small tree and is asynchronous to ``clk``, so it needs no balance with
+figure taken from this page. The frozen design's latency from the pin to its latest clock pin is 356.0 ps at SS,
+274.9 ps at TT and 225.8 ps at FF, with the 5% late derate, and its earliest clock pin is 42.1, 31.3 and 25.4 ps
+earlier (route 09, rebuilt by signoff 06). The kit update's wires add about 7 ps at SS (362.9 ps), and the ECO keeps
+the tree. ``hclk`` has its own small tree and is asynchronous to ``clk``, so it needs no balance with
 it. In shift mode both clocks come from the tester at 10 ns.
 
 Hand-off views

@@ -296,56 +296,88 @@ on scan inputs between chain neighbours under different leaves of the clock tree
 after the tree (see Clock plan), route 05 took 1,781: 836 at scan inputs, 459 at SRAM inputs, whose pins all have
 a hold time of 50 ps, 344 at port inputs and 142 between registers.
 
+Hold repair runs at FF with a 5 ps margin and no setup margin, after the tree, on the global routes and on the
+extracted wires after detailed routing, and each time the router's repair puts delay cells on the net that feeds the
+failing loads. The rule for where a delay cell belongs is: on the branch of the endpoint that needs it, after the last
+fork, or on the input of the gate where the short path joins the long one; never on a net through which a path with
+less than 60 ps of setup at SS would then pass; and a cell that a later, more exact stage no longer needs is taken
+out. The repair keeps only the first part. In release 1.0 (route 08), 16 of the 2,251 hold buffers sat on paths with
+less than 60 ps of setup at SS, 987 ps of delay between them, the two worst setup paths among them. On route 08's
+extraction neither needs its buffers where they stand: the pair ahead of a fork on ``pa_gnt_ready`` to
+``u_port_a.u_link.u_completes.count[3]`` is needed by no branch (every branch keeps at least 36.7 ps of hold at FF
+without it, and setup would gain about 76 ps), and the chain of three after the AO32 on ``u_rst_core.stage3`` to
+``u_port_a.command[42]`` belongs on the gate's ``pa_cmd_data[42]`` input, where one ``HB1`` keeps 8.3 ps of hold and
+setup would gain about 164 ps. These figures come from a what-if on the extraction with the removed wires' load put
+back as a lump, not from a rebuilt layout. The flow does not yet move or remove such cells; the README lists it.
+
 Clock plan
 ----------
 
-The ``clk`` pin is at the south-west corner, next to the controller's clock generator. Two strong buffers carry it
-along the south edge and up to a pair of centre buffers that stand in the first free rows east of the die centre,
-between two bank SRAMs. The trunk, the centre buffers' nets and the H-tree are routed on M6 and M7 at 0.16 um, a
-width of the layers' width tables, with 0.072 um spacing. A wider rule that the tables lack is routed at default
-width.
+The ``clk`` pin is at the south-west corner, next to the controller's clock generator. The tree is built by the
+flow's own script, not by a tree builder, so that every register, clock gate and SRAM clock pin sits the same number
+of cells from the pin, and every level of the H-tree has arms of one length. All its cells are LVT, and no repair
+resizes them after the tree is built.
 
-1. Each centre buffer drives the two quadrant buffers of its half, 66 um across and 33 um up and down. One buffer
-   for all four quadrants left their inputs 84 ps of slew at TT.
-2. Each quadrant buffer drives four regional taps. The quadrant is cut at the median x of its registers and each
-   half at its own median y, so that the four regions clock equal counts, and each tap stands at the centre of its
-   sinks. A clock gate counts for the registers behind it.
-3. The tree builder makes the levels below each tap with the same cluster size and diameter in every region. Early
-   regions are delayed by up to four buffers ahead of their taps until their latest registers come within 15 ps of
-   the latest region's.
+1. The first trunk buffer stands 26 um east of the pin, on y = 4.32 um, where the trunk runs on M6 between two of the
+   supply pairs (at y = 2 um it lay on the pair at 1.6 and 2.0 um and ran its first 38 um on M4). It drives about
+   112 um east to the trunk's corner buffer below the die centre.
+2. The corner buffer drives 64 um north to four centre buffers, one for each quadrant, made legal first in the free
+   rows east of the die centre between two bank SRAMs. The H-tree is laid out from where they stand.
+3. Each centre buffer drives its quadrant buffer, 66 um across and 33 um up or down. One buffer for all four
+   quadrants left 84 ps of slew at TT, and one for each half left 65.8 ps at SS.
+4. Each quadrant buffer drives four taps at the centres of its sub-quadrants (arms of 33 um and 16 um), and each tap
+   four sub-taps at the centres of its quarters (16 um and 8 um). A sink belongs to the sub-tap of the eighth of the
+   die width and height that it lies in, and a sub-tap stands only where its eighth holds sinks (64 in the frozen
+   design).
+5. Below each sub-tap there are exactly two levels. Branch buffers (``BUFx12f`` up to 8 loads, ``BUFx16f`` up to 16)
+   each drive at most 16 leaf-level cells within 32 um. The leaf-level cells are leaf buffers (``BUFx8`` up to 10
+   registers, ``BUFx12f`` up to 16) over at most 16 ungated registers within 14 um, the clock gates over their own
+   registers, and a ``BUFx16f`` beside each SRAM clock pin (25 fF). Each level groups the pins below it by halving
+   across the wider side until a group meets the level's fanout and span, and its buffer stands at the group's
+   centre.
 
-Every clock gate drives its registers directly, at leaf level. A gate with more than 16 registers, or with registers
-more than 20 um apart, is copied until each copy meets both bounds, and each copy stands beside its registers with
-the gate's enable and test enable. Before this, one gate of the log clocked 96 registers over 107 x 54 um under a
-tree of its own, and the builder deepened its whole region to match. The SRAM clock pins are taken off the tree and
-given buffers of their own (``BUFx8`` or larger, for the 25 fF pin), fed from the net above the nearest register
-leaf, so that the SRAMs are clocked with the registers around them. Clock buffers and gates are LVT, and no repair
-resizes them after the tree is built. ``hclk`` has a small tree in the control region.
+A clock gate with more than 16 registers, or with registers more than 12 um apart, is copied until each copy meets
+both bounds, and each copy, and the gate itself, stands at the centre of its registers with the gate's enable and test
+enable. A gate's clock pin therefore sits one cell earlier than the registers' pins, like a leaf buffer's input. The
+trunk, centre and quadrant nets carry a rule of 0.16 um width and 0.072 um spacing on M6 and M7, a width of the
+layers' tables; the extraction reads their resistance at default width, so the figures below do not count on it.
+``hclk`` has a small builder-made tree in the control region. No stage balances arrivals: the tree has no delay
+buffers, and the skew that remains comes from the loads and wires of equal-depth paths.
 
 The scan chains are ordered again once the tree exists. Each chain keeps its flops and its two ends and takes the
 flops of one leaf one after another, because chain neighbours under different leaves needed nine in ten of the hold
 buffers of the first routed layouts.
 
-===================================================  ===========
-Latency at SS, before derate                         ps
-===================================================  ===========
-trunk to the centre buffers' inputs                  95
-centre buffers                                       40
-quadrant buffers                                     57
-regional tap                                         30
-builder levels, two or three                         90
-clock gate or leaf wire                              20
-total                                                332
-with the 5% late derate                              349
-with the kit update's wire capacitance, derated      at most 358
-bound from the corner pin                            380
-===================================================  ===========
+The budget below runs stage by stage from the pin to the latest register, at SS with the 5% late derate, and each
+stage counts its cell and the wire into the next. Each stage's budget is the delay that route 09's extraction gave
+its wire length, layer and driver on the latest register's path (``u_port_b.u_slots.state[250]``), rounded up by 1
+to 2 ps, and the total keeps 8 ps for the kit update and 7 ps for sign-off's own extraction and timing. The
+placement estimate reads the same tree 57 ps later (413.2 ps), mostly in the trunk and the H-tree, so a tree that
+meets the budget on estimates meets it once routed.
 
-The kit update raises wire capacitance 8% on M4 to M7 and 12% on M1 to M3. At most half of each stage delay is
-taken to scale with wire capacitance, which gives at most 9 ps in the trunk and H-tree and 7 ps in the leaves, 17 ps
-once derated. Skew over all register and macro clock pins of ``clk`` is held to 60 ps at each corner. The latency
-script reports the routed tree's latency at SS with the derate and with the updated capacitance, and fails above
-380 ps.
+===========================================================  =========  ===========  ========
+Stage at SS, 5% late derate                                  Driver     Budget (ps)  Route 09
+===========================================================  =========  ===========  ========
+pin to the first trunk buffer, 26 um (port drive model)      BUFx4      14           13.1
+first trunk buffer, 112 um of M6 to the corner               BUFx24     49           47.6
+corner buffer, 64 um of M7 to the four centre buffers        BUFx24     50           49.0
+centre buffer, 99 um of M6 and M7 to its quadrant buffer     BUFx24     48           47.3
+quadrant buffer, arms of 33 and 16 um to four taps           BUFx24     46           45.0
+tap, arms of 16 and 8 um to up to four sub-taps              BUFx24     41           39.5
+sub-tap, to up to 16 branch buffers within its eighth        BUFx24     39           38.1
+branch buffer, to up to 16 leaf-level cells within 32 um     BUFx16f    40           39.2
+leaf buffer, gate or SRAM buffer, to its pins within 14 um   BUFx8      38           37.1
+total on the kit's wires                                                365          356.0
+kit update's wire capacitance                                           8            6.9
+room for sign-off's own extraction and timing                           7
+bound from the corner pin                                               380          362.9
+===========================================================  =========  ===========  ========
+
+Skew over all register and macro clock pins of ``clk`` is held to 60 ps at each corner (route 09: 42.1, 31.3 and
+25.4 ps at SS, TT and FF), and slew to 60 ps at every pin of the tree in both modes (route 09: at most 52.4 ps at SS,
+at a leaf buffer's input). The latency script reports the routed tree's latency at SS with the derate and with the
+updated capacitance, and fails above 380 ps; the breakdown script charges each region's latest path to the stages
+above.
 
 Power plan
 ----------
@@ -463,11 +495,11 @@ The ECO's sign-off configuration keeps pins, outline and macro placement in its 
 trial of the ECO on the first routed database counts the banned instances by type and measures the area they add,
 and the floorplan keeps room for it.
 
-The frozen design of route 08 leaves the ECO these margins on the router's extraction: 24.1 ps of setup at SS and
-8.9 ps of hold at FF with the kit's wires, and 2.8 ps of setup at SS and 9.0 ps of hold at FF with the kit update's.
-Its clock tree already misses the insertion bound (414.9 ps with the kit update's wires), which the ECO keeps as
-it is. The ECO stage on the same database replaced 35,234 banned instances with 364.8 um2 (2.50% of the frozen cell
-area), and ended at 9.2 ps of setup at SS and 11.0 ps of hold at FF with the kit update's wires.
+The frozen design of route 09 leaves the ECO these margins on the router's extraction: 41.9 ps of setup at SS and
+8.8 ps of hold at FF with the kit's wires, and 22.5 ps of setup at SS and 8.9 ps of hold at FF with the kit update's.
+Its clock tree meets the insertion bound with the kit update's wires (362.9 ps at SS), and the ECO keeps it as it
+is. The ECO stage on that database (ECO 04) replaced 35,347 banned instances and added 398.5 um2 (2.91% of the frozen
+cell area), and ended at 17.2 ps of setup at SS and 11.2 ps of hold at FF with the kit update's wires.
 
 Resets
 ------

@@ -45,3 +45,6 @@ eco-03,2026-12-25,0f59c9a,eco,18.6,0.0,10.7,,0,14988.7,98465,ECO route from M2; 
 signoff-eco-02,2026-12-25,0f59c9a,signoff,21.7,0.0,3.9,,0,14988.7,98465,whole awa_eco sign-off on eco-03; SIGNOFF PASS (29 checks); kit update's wires at every corner; IR 1.86%; area 1.025 of frozen
 signoff-05,2026-12-25,2c9b215,signoff,35.9,0.0,8.4,0,0,14619.2,94520,make signoff SIGNOFF_ARGS=--release from a clean checkout; SIGNOFF PASS awa (29 passed; record 21 of 21 unchanged); project checks 7 passed with the clock insertion miss listed; 107.5 minutes for both levels
 signoff-eco-03,2026-12-25,2c9b215,signoff,21.7,0.0,3.9,,0,14988.7,98465,release run of awa_eco in the same make call as signoff-05; SIGNOFF PASS (30 passed; record 22 of 22 unchanged); area 1.025 of frozen
+cts-05,2026-12-25,9049c13,cts,9.9,0.0,5.6,,,13666.6,93423,fifth clock attempt: trials A to G of a tree built by location with equal depth on release 1.0's placement; trial G (four centre buffers; 64 sub-taps; branch and leaf levels) adopted; placement estimate 413.2 ps
+route-09,2026-12-25,9049c13,route,41.9,0.0,8.8,0,0,13704.4,93781,trial G routed; insertion 356.0 ps at SS (362.9 ps with the kit update); skew 42.1 ps; worst tree slew 52.4 ps at SS; 1407 hold buffers; reproduced by the clean build of signoff 06
+eco-04,2026-12-25,9049c13,eco,17.2,0.0,11.2,,0,14102.9,98106,ECO stage on route 09 at 4 threads; 35347 banned instances replaced; 398.5 um2 added (2.91%); kit update's wires on the router's extraction

@@ -436,6 +436,11 @@ report_clock_skew -digits 1
 
 # setup and hold repair at both corners
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+
+# Setup repair rebuffered part of the scan enable's tree with a BUFx2 driving 40 scan flops (430 ps of slew at
+# SS in signoff 06), which timing under case analysis does not see, so electrical repair runs again with the
+# test ports freed, as at placement.
+electrical_repair
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

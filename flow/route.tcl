@@ -51,6 +51,7 @@ timing_summary $build_dir/route_global_before.txt
 # repair on the global routes
 global_route -start_incremental
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+electrical_repair
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt
 check_placement -verbose

@@ -127,7 +127,9 @@ set hold_margin 5
 set trunk_points {{30.0 4.32}}
 
 # routing
-set route_bottom_layer M1
+# Wiring starts at M2, as in the ECO: on M1 the router left a pin-access patch over a cell's V0 cut (rule
+# V0.M1.AUX.3 in the kit's deck, one marker in signoff 06, which the router's own check does not know).
+set route_bottom_layer M2
 set route_top_layer M7
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 

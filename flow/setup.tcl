@@ -226,6 +226,17 @@ proc kit_update_layer_rc {} {
   return $commands
 }
 
+# slew, capacitance and fanout repair on every signal net, with the test ports freed from case analysis so
+# that the scan enable's tree is repaired too; the ports are held again afterwards
+proc electrical_repair {} {
+  global test_port_values place_slew_margin
+  unset_case_analysis [get_ports [dict keys $test_port_values]]
+  repair_design -slew_margin $place_slew_margin
+  dict for {port value} $test_port_values {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
 proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb

@@ -221,7 +221,7 @@ marked as still to come need a database that does not exist yet.
        has 87.7 ps in and 116.5 ps out.
      - minor
      - None; hold repair keeps its 5 ps margin at every SRAM input.
-     - route 09, signoff 06 (hold at FF)
+     - route 09, signoff 07 (hold at FF)
    * - R4-5
      - The clock report counts 19,461 clock pins of ``clk``, but the tree reaches 19,477: the 16 ``wclk`` pins of
        the bank register files are not among the pins it reads.
@@ -249,7 +249,7 @@ marked as still to come need a database that does not exist yet.
      - serious
      - The project's layout check reads shift timing with that gap, which the README lists; sign-off times every
        register in shift mode, and its hold in shift is the check that stands.
-     - signoff 06 (hold in both modes)
+     - signoff 07 (hold in both modes)
    * - R4-9
      - The gate with the most copies (``u_log.g_record[1].u_gate.u_icg``, 29 cells over x = 105 to 185 um) has 14
        copies that drive one register each; 73 gates in the design drive one register. Enable setup slack is 71.9 ps
@@ -268,4 +268,4 @@ marked as still to come need a database that does not exist yet.
        of the local skew that hold sees.
      - minor
      - The spread bounds every pair from above; hold is judged path by path by sign-off.
-     - signoff 06
+     - signoff 07

@@ -350,34 +350,35 @@ buffers of the first routed layouts.
 
 The budget below runs stage by stage from the pin to the latest register, at SS with the 5% late derate, and each
 stage counts its cell and the wire into the next. Each stage's budget is the delay that route 09's extraction gave
-its wire length, layer and driver on the latest register's path (``u_port_b.u_slots.state[250]``), rounded up by 1
-to 2 ps, and the total keeps 8 ps for the kit update and 7 ps for sign-off's own extraction and timing. The
-placement estimate reads the same tree 57 ps later (413.2 ps), mostly in the trunk and the H-tree, so a tree that
+its wire length, layer and driver on the latest register's path (``u_port_b.u_slots.state[250]``, 356.0 ps), rounded
+up by 1 to 2 ps, and the total keeps 8 ps for the kit update and 7 ps for sign-off's own extraction and timing. The
+placement estimate reads route 09's tree 57 ps later (413.2 ps), mostly in the trunk and the H-tree, so a tree that
 meets the budget on estimates meets it once routed.
 
 ===========================================================  =========  ===========  ========
-Stage at SS, 5% late derate                                  Driver     Budget (ps)  Route 09
+Stage at SS, 5% late derate                                  Driver     Budget (ps)  Route 10
 ===========================================================  =========  ===========  ========
 pin to the first trunk buffer, 26 um (port drive model)      BUFx4      14           13.1
-first trunk buffer, 112 um of M6 to the corner               BUFx24     49           47.6
-corner buffer, 64 um of M7 to the four centre buffers        BUFx24     50           49.0
-centre buffer, 99 um of M6 and M7 to its quadrant buffer     BUFx24     48           47.3
-quadrant buffer, arms of 33 and 16 um to four taps           BUFx24     46           45.0
-tap, arms of 16 and 8 um to up to four sub-taps              BUFx24     41           39.5
-sub-tap, to up to 16 branch buffers within its eighth        BUFx24     39           38.1
-branch buffer, to up to 16 leaf-level cells within 32 um     BUFx16f    40           39.2
-leaf buffer, gate or SRAM buffer, to its pins within 14 um   BUFx8      38           37.1
-total on the kit's wires                                                365          356.0
-kit update's wire capacitance                                           8            6.9
+first trunk buffer, 112 um of M6 to the corner               BUFx24     49           47.3
+corner buffer, 64 um of M7 to the four centre buffers        BUFx24     50           48.3
+centre buffer, 99 um of M6 and M7 to its quadrant buffer     BUFx24     48           46.8
+quadrant buffer, arms of 33 and 16 um to four taps           BUFx24     46           45.1
+tap, arms of 16 and 8 um to up to four sub-taps              BUFx24     41           39.9
+sub-tap, to up to 16 branch buffers within its eighth        BUFx24     39           38.5
+branch buffer, to up to 16 leaf-level cells within 32 um     BUFx16f    40           39.5
+leaf buffer, gate or SRAM buffer, to its pins within 14 um   BUFx8      38           37.2
+total on the kit's wires                                                365          355.6
+kit update's wire capacitance                                           8            7.0
 room for sign-off's own extraction and timing                           7
-bound from the corner pin                                               380          362.9
+bound from the corner pin                                               380          362.6
 ===========================================================  =========  ===========  ========
 
-Skew over all register and macro clock pins of ``clk`` is held to 60 ps at each corner (route 09: 42.1, 31.3 and
-25.4 ps at SS, TT and FF), and slew to 60 ps at every pin of the tree in both modes (route 09: at most 52.4 ps at SS,
-at a leaf buffer's input). The latency script reports the routed tree's latency at SS with the derate and with the
-updated capacitance, and fails above 380 ps; the breakdown script charges each region's latest path to the stages
-above.
+The last column is route 10, the frozen design as the flow builds it since commit db3d06f, on its latest register
+(``u_port_b.u_slots.state[418]``). Skew over all register and macro clock pins of ``clk`` is held to 60 ps at each
+corner (route 10: 42.5, 31.6 and 27.0 ps at SS, TT and FF, 43.3 ps at SS with the kit update), and slew to 60 ps at
+every pin of the tree in both modes (route 10: at most 53.6 ps at SS, at a leaf buffer's input). The latency script
+reports the routed tree's latency at SS with the derate and with the updated capacitance, and fails above 380 ps;
+the breakdown script charges each region's latest path to the stages above.
 
 Power plan
 ----------
@@ -495,11 +496,11 @@ The ECO's sign-off configuration keeps pins, outline and macro placement in its 
 trial of the ECO on the first routed database counts the banned instances by type and measures the area they add,
 and the floorplan keeps room for it.
 
-The frozen design of route 09 leaves the ECO these margins on the router's extraction: 41.9 ps of setup at SS and
-8.8 ps of hold at FF with the kit's wires, and 22.5 ps of setup at SS and 8.9 ps of hold at FF with the kit update's.
-Its clock tree meets the insertion bound with the kit update's wires (362.9 ps at SS), and the ECO keeps it as it
-is. The ECO stage on that database (ECO 04) replaced 35,347 banned instances and added 398.5 um2 (2.91% of the frozen
-cell area), and ended at 17.2 ps of setup at SS and 11.2 ps of hold at FF with the kit update's wires.
+The frozen design of route 10 leaves the ECO these margins on the router's extraction: 47.7 ps of setup at SS and
+8.9 ps of hold at FF with the kit's wires, and 38.5 ps of setup at SS and 8.9 ps of hold at FF with the kit update's.
+Its clock tree meets the insertion bound with the kit update's wires (362.6 ps at SS), and the ECO keeps it as it
+is. The ECO stage on that database (ECO 05) replaced 35,355 banned instances and added 391.3 um2 (2.85% of the frozen
+cell area), and ended at 19.0 ps of setup at SS and 11.1 ps of hold at FF with the kit update's wires.
 
 Resets
 ------

@@ -48,3 +48,7 @@ signoff-eco-03,2026-12-25,2c9b215,signoff,21.7,0.0,3.9,,0,14988.7,98465,release 
 cts-05,2026-12-25,9049c13,cts,9.9,0.0,5.6,,,13666.6,93423,fifth clock attempt: trials A to G of a tree built by location with equal depth on release 1.0's placement; trial G (four centre buffers; 64 sub-taps; branch and leaf levels) adopted; placement estimate 413.2 ps
 route-09,2026-12-25,9049c13,route,41.9,0.0,8.8,0,0,13704.4,93781,trial G routed; insertion 356.0 ps at SS (362.9 ps with the kit update); skew 42.1 ps; worst tree slew 52.4 ps at SS; 1407 hold buffers; reproduced by the clean build of signoff 06
 eco-04,2026-12-25,9049c13,eco,17.2,0.0,11.2,,0,14102.9,98106,ECO stage on route 09 at 4 threads; 35347 banned instances replaced; 398.5 um2 added (2.91%); kit update's wires on the router's extraction
+signoff-06,2026-12-25,9049c13,signoff,47.9,0.0,7.0,0,1,13704.4,93781,record run of the first build with the new tree in a clean clone; project checks 8 passed; SIGNOFF FAIL awa (26 passed; electrical: 103 scan-enable pins at 430 ps behind a BUFx2; drc: one V0.M1.AUX.3 marker); record not kept
+signoff-eco-04,2026-12-25,9049c13,signoff,,,,,0,14102.9,98106,record run of awa_eco on ECO 04 in the same clone; electrical failed on the same 103 pins; stopped by hand after 19 minutes at IR drop; record not kept
+route-10,2026-12-25,db3d06f,route,47.7,0.0,8.9,0,0,13730.2,94014,route 09 with electrical repair after the timing repairs (test ports freed) and routing from M2; insertion 355.6 ps at SS (362.6 ps with the kit update); skew 42.5 ps; 1457 hold buffers; built by signoff 07
+eco-05,2026-12-25,db3d06f,eco,19.0,0.0,11.1,,0,14121.5,98327,ECO stage on route 10 at 4 threads; 35355 banned instances replaced; 391.3 um2 added (2.85%); kit update's wires on the router's extraction

@@ -52,3 +52,5 @@ signoff-06,2026-12-25,9049c13,signoff,47.9,0.0,7.0,0,1,13704.4,93781,record run 
 signoff-eco-04,2026-12-25,9049c13,signoff,,,,,0,14102.9,98106,record run of awa_eco on ECO 04 in the same clone; electrical failed on the same 103 pins; stopped by hand after 19 minutes at IR drop; record not kept
 route-10,2026-12-25,db3d06f,route,47.7,0.0,8.9,0,0,13730.2,94014,route 09 with electrical repair after the timing repairs (test ports freed) and routing from M2; insertion 355.6 ps at SS (362.6 ps with the kit update); skew 42.5 ps; 1457 hold buffers; built by signoff 07
 eco-05,2026-12-25,db3d06f,eco,19.0,0.0,11.1,,0,14121.5,98327,ECO stage on route 10 at 4 threads; 35355 banned instances replaced; 391.3 um2 added (2.85%); kit update's wires on the router's extraction
+signoff-07,2026-12-25,db3d06f,signoff,51.9,0.0,7.0,0,0,13730.2,94014,make signoff SIGNOFF_ARGS=--record from a clean checkout; project checks 8 passed with none listed; SIGNOFF PASS awa (28 passed); clock 355.6 ps at SS (362.6 ps with the kit update); 86.9 minutes for both levels
+signoff-eco-05,2026-12-25,db3d06f,signoff,31.3,0.0,5.9,,0,14121.5,98327,record run of awa_eco in the same make call as signoff-07; SIGNOFF PASS (29 passed); kit update's wires at every corner; IR 1.86%; area 1.028 of frozen

@@ -8,9 +8,9 @@ SRAM macros and about 80,000 cells, and seven lookup lanes per port.
 
 ![Layout](doc/images/layout.png)
 
-Routed layout of run route-08 at commit 84ee62a, drawn by `make doc/images/layout.png`: the 22 SRAM macros in blue,
-the placed cells in grey, the trunk, centre buffers, H-tree and regional taps of `clk` in red, and the tree
-builder's nets below the taps in yellow. Port A's group table is at the north-west, port B's at the north-east, the
+Routed layout of run route-10 at commit db3d06f, drawn by `make doc/images/layout.png`: the 22 SRAM macros in blue,
+the placed cells in grey, the trunk, centre buffers, H-tree, taps and sub-taps of `clk` in red, and the branch and
+leaf nets below the sub-taps in yellow. Port A's group table is at the north-west, port B's at the north-east, the
 commit log at the north centre, and the sixteen lock-table banks stand in two rows of facing pairs around the
 crossbar channel. Port A's pins are on the west edge, port B's on the east, the back-end link on the north and the
 AHB slave and scan pins on the south, with `clk` at the south-west corner. The routed picture is
@@ -18,13 +18,18 @@ AHB slave and scan pins on the south, with `clk` at the south-west corner. The r
 
 ## Status
 
-Release 1.0 hands over the frozen database (route 08) and the kit-update ECO database (ECO 03), with their views.
-One `make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit 2c9b215 built both levels, ran the project's
-checks and ran `signoff run --release` on each level: **SIGNOFF PASS** on `awa` (29 checks) and on `awa_eco` (30
-checks, with the kit update's wires at every corner), each figure unchanged from the recorded runs (signoff 05). The
-project's own clock check misses the insertion delay of 380 ps at SS (407.2 ps, 414.9 ps with the kit update) and
-the tree pin slew of 60 ps after four attempts; it is the one listed miss, in `signoff/pending` and under Open items,
-and the design is released with it.
+Release 1.0 (commit 2c9b215) is the released design: the frozen database of route 08 and the ECO database of ECO 03,
+with SIGNOFF PASS at both levels in its release run (signoff 05) and one listed miss, the clock insertion delay.
+
+The flow now builds a new clock tree (CTS 05, the fifth attempt), and at commit db3d06f the frozen design (route 10)
+meets every clock target of the specification: insertion 355.6 ps at SS (362.6 ps with the kit update) against
+380 ps, skew 42.5 / 31.6 / 27.0 ps at SS / TT / FF, and no tree pin over 60 ps of slew at any corner in either mode.
+Its record run (signoff 07, `make signoff SIGNOFF_ARGS=--record` on a clean checkout) passed all 8 of the project's
+checks with none listed and gave **SIGNOFF PASS** on `awa` (28 checks); the row of the clock miss has left
+`signoff/pending`. The ECO on it (ECO 05) gave **SIGNOFF PASS** on `awa_eco` (29 checks) in the same run, with 2.85%
+added area and +31.3 ps of setup and +5.9 ps of hold with the kit update's wires. The release run of this commit, which compares every figure with that record, has
+not been made, so release 1.1 is not declared; the first record run of the new tree (signoff 06) failed on two faults
+that db3d06f repairs.
 
 ### Release 1.0
 
@@ -32,7 +37,7 @@ Release 1.0 is commit 2c9b215. `make` at that commit rebuilds the frozen databas
 unchanged since c91b29e) and the ECO database of ECO 03, and writes the hand-off views of both (GDS, LEF, Liberty at
 SS, TT and FF, netlist, SPEF, SDC by mode and the pin order file; see the integration notes). Its release run
 (signoff 05, 107.5 minutes from an empty build folder) gave SIGNOFF PASS at both levels, with the project's checks at
-7 passed, 0 failed and the clock miss listed. The commits after it change records and documents only.
+7 passed, 0 failed and the clock miss listed. Later commits change the clock tree and its repairs (see Status).
 
 ### RTL freeze
 
@@ -46,20 +51,20 @@ response state, and the state now resets from the last stage (see the specificat
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
 | Cells at synthesis | about 80,000 | 80,156 (80,134 by the sign-off count) | c91b29e | route-08, signoff-04 |
-| Cells after layout | at most 160,000 | 94,520 (14,619.2 um2), no taps or fill | c91b29e | route-08, signoff-04 |
+| Cells after layout | at most 160,000 | 94,014 (13,730.2 um2), no taps or fill (release 1.0: 94,520, 14,619.2 um2) | db3d06f | route-10, signoff-07 |
 | Lookup lanes | 3 to 10 | 7 | 6e9ce2a | synthesis-03 |
-| Setup, SS, OCV, routed | no violation | +35.9 ps (sign-off slack check, 36 of 36 items) | c91b29e | signoff-04 |
-| Hold, SS and FF, routed | no violation | +8.4 ps at FF, +30.0 ps at SS, both modes | c91b29e | signoff-04 |
-| Hold buffers | estimate corrected to about 1,800 | 2,251 (8,574 in route-04) | 84ee62a | route-08 |
-| Global-route overflow, router markers | none | 0, 0 | 84ee62a | route-08 |
-| Clock skew over every `clk` register and macro pin | 60 ps at each corner | 52.2 / 39.1 / 32.4 ps at SS / TT / FF (52.5 ps at SS with the kit update); port skew 23.8 ps at SS | c91b29e | signoff-04 |
-| Clock insertion delay from the pin | 380 ps at SS, also with the kit update | **407.2 ps at SS, 414.9 ps with the kit update** (314.6 / 258.3 ps at TT / FF); four attempts, see Open items | c91b29e | signoff-04, clock-eco-01 |
-| Clock slew | 60 ps | register and SRAM pins 35.8 ps at TT (sign-off clocks check: pass); **tree pins 72.8 ps at the trunk corner buffer, 117 pins over at SS** | c91b29e | signoff-04 |
-| SLVT share, clock cells | at most 35%; no SLVT clock cell | 8.8% of cells; flops, 1,326 clock buffers and 2,191 clock gates LVT | c91b29e | signoff-04 |
-| Utilization | 62% at the start | 72.4% final with macros (60.8% beside them) | 84ee62a | route-08 |
+| Setup, SS, OCV, routed | no violation | +51.9 ps (sign-off slack check, 36 of 36 items); release 1.0 +35.9 ps | db3d06f | signoff-07, signoff-04 |
+| Hold, SS and FF, routed | no violation | +7.0 ps at FF, +26.9 ps at SS, both modes; release 1.0 +8.4 ps at FF | db3d06f | signoff-07, signoff-04 |
+| Hold buffers | estimate corrected to about 1,800 | 1,457 (2,251 in route-08, 8,574 in route-04) | db3d06f | route-10 |
+| Global-route overflow, router markers | none | 0, 0 | db3d06f | route-10 |
+| Clock skew over every `clk` register and macro pin | 60 ps at each corner | 42.5 / 31.6 / 27.0 ps at SS / TT / FF over 19,477 pins (43.3 ps at SS with the kit update); port skew 18.1 ps at SS (sign-off) | db3d06f | signoff-07 |
+| Clock insertion delay from the pin | 380 ps at SS, also with the kit update | 355.6 ps at SS, 362.6 ps with the kit update (274.3 / 226.0 ps at TT / FF); release 1.0: 407.2 / 414.9 ps; five attempts, CTS 05 the one that meets it | db3d06f | signoff-07, cts-05 |
+| Clock slew | 60 ps | every tree pin within 60 ps at every corner in both modes: worst 53.6 ps at SS (a leaf buffer's input), 44.5 / 43.0 ps at TT / FF; register and SRAM pins 31.9 ps at SS; sign-off clocks check: pass | db3d06f | signoff-07 |
+| SLVT share, clock cells | at most 35%; no SLVT clock cell | 9.9% of cells; flops, 1,263 clock buffers and 2,265 clock gates LVT | db3d06f | signoff-07 |
+| Utilization | 62% at the start | 69.8% final with macros (57.1% beside them) | db3d06f | route-10 |
 | Outline | 2:1, frozen | core 261.36 x 130.68 um, die 263.52 x 132.84 um | c91b29e | signoff-04 |
-| Static IR drop | 3% per rail | 1.86% on VDD and VSS | c91b29e | signoff-04 |
-| DRC, LVS | clean | clean (DRC 3 of 3, LVS 7 of 7 items) | c91b29e | signoff-04 |
+| Static IR drop | 3% per rail | 1.86% on VDD and VSS | db3d06f | signoff-07 |
+| DRC, LVS | clean | clean (DRC 3 of 3, LVS 7 of 7 items); signoff 06 had one V0.M1.AUX.3 marker | db3d06f | signoff-07, signoff-06 |
 | Lock rate per lane | at least 1.0 | 7 / 7 = 1.0 | c91b29e | signoff-04 |
 | Grant latency | at most 8 cycles | 7 | c91b29e | signoff-04 |
 | Clock-domain crossings | every crossing synchronized or qualified | pass, 10 of 10 items | c91b29e | signoff-04 |
@@ -67,41 +72,48 @@ response state, and the state now resets from the last stage (see the specificat
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | c91b29e | signoff-04 |
 | Scan shift through every chain | pass | pass, 16 chains (2,656 shifts) | c91b29e | signoff-04 |
 | Four-state control outputs after reset | none unknown | none, on the RTL and the synthesized netlist | c91b29e | signoff-04 |
-| Equivalence | equal | synthesized netlist equal to the RTL (71 s), routed netlist equal to the synthesized netlist (99 s) | 97f1384 | route-08 |
+| Equivalence | equal | synthesized netlist equal to the RTL (36 s), routed netlist equal to the synthesized netlist (49 s) | db3d06f | signoff-07 |
 | Protocol models | no error, under 5 minutes | both pass; pipeline model 2.9 million states in about 2.5 minutes at 2 threads | 52f83e9 | Protocol models |
-| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, 100 minutes; release run **SIGNOFF PASS**, 29 checks (record unchanged) | c91b29e, 2c9b215 | signoff-04, signoff-05 |
+| Whole sign-off | SIGNOFF PASS | record run **SIGNOFF PASS**, 28 checks (signoff 06 before it: FAIL on electrical and DRC); release 1.0's release run **SIGNOFF PASS**, 29 checks | db3d06f, 2c9b215 | signoff-07, signoff-06, signoff-05 |
 
-Figures that rest on the SRAMs' typical-only timing views are estimates.
+Figures that rest on the SRAMs' typical-only timing views are estimates. Rows with commit db3d06f are the record
+run's, not yet a release's.
 
 ### Kit-update ECO
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Banned instances left | none | 0 of 35,234 (every xp33 cell; no SLVT scan flop is in the design) | 0f59c9a | eco-03 |
-| Cell area added | at most 4% | 369.5 um2, 2.53% (swaps 151.8, remaps 155.8, recovery -53.1, repair 115.1); sign-off goal 1.025 | 0f59c9a | eco-03, signoff-eco-02 |
-| Macros, pins, outline | unmoved | unmoved (the ECO's own check); pins, pin order, outline and clock tree unchanged (sign-off frozen check) | 0f59c9a | eco-03, signoff-eco-02 |
-| Setup / hold, SS and FF, raised capacitance | no violation | +21.7 ps setup at SS, +3.9 ps hold at FF, both modes (sign-off slack check, 36 of 36 items) | 0f59c9a | signoff-eco-02 |
-| Clock skew, slew, insertion with the raised capacitance | as the frozen design | tree unchanged (frozen check); register slew 41.4 ps at TT, port skew 25.2 ps at SS; **insertion 414.9 ps at SS**, kept with the frozen tree (listed miss) | 0f59c9a | signoff-eco-02, signoff-04 |
-| Static IR drop | 3% per rail | 1.86% | 0f59c9a | signoff-eco-02 |
-| DRC, LVS | clean | clean (DRC 3 of 3, LVS 7 of 7 items); ECO 02 had failed DRC with 12 markers of V0.M1.AUX.3 | 0f59c9a | signoff-eco-02, signoff-eco-01 |
-| Equivalence of the ECO netlist | equal | equal to the synthesized netlist (79 s) | 0f59c9a | eco-03 |
-| Whole sign-off of `awa_eco` | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, 65 minutes (ECO 02 before it: FAIL on DRC alone); release run **SIGNOFF PASS**, 30 checks (record unchanged) | 0f59c9a, 2c9b215 | signoff-eco-02, signoff-eco-01, signoff-05 |
+| Banned instances left | none | 0 of 35,355 (every xp33 cell; no SLVT scan flop is in the design) | db3d06f | eco-05 |
+| Cell area added | at most 4% | 391.3 um2, 2.85% (swaps 152.6, remaps 156.4, recovery -53.0, repair 135.3); sign-off goal 1.028 | db3d06f | eco-05, signoff-eco-05 |
+| Macros, pins, outline | unmoved | unmoved (the ECO's own check); pins, pin order, outline and clock tree unchanged (sign-off frozen check) | db3d06f | signoff-07, signoff-eco-05 |
+| Setup / hold, SS and FF, raised capacitance | no violation | +31.3 ps setup at SS, +5.9 ps hold at FF, both modes (sign-off slack check, 36 of 36 items); release 1.0 +21.7 / +3.9 ps | db3d06f | signoff-eco-05, signoff-eco-02 |
+| Clock skew, slew, insertion with the raised capacitance | as the frozen design | tree unchanged (frozen check); insertion 362.6 ps at SS and skew 43.3 ps with the kit update's wires (project clock report on the frozen tree); register slew 22.8 ps, port skew 19.3 ps at SS (sign-off) | db3d06f | signoff-07, signoff-eco-05 |
+| Static IR drop | 3% per rail | 1.86% | db3d06f | signoff-eco-05 |
+| DRC, LVS | clean | clean (DRC 3 of 3, LVS 7 of 7 items) | db3d06f | signoff-eco-05 |
+| Equivalence of the ECO netlist | equal | equal to the synthesized netlist (56 s) | db3d06f | signoff-07 |
+| Whole sign-off of `awa_eco` | SIGNOFF PASS | record run **SIGNOFF PASS**, 29 checks, 33 minutes; release 1.0's release run **SIGNOFF PASS**, 30 checks | db3d06f, 2c9b215 | signoff-eco-05, signoff-05 |
 
 ## Open items
 
-Each is listed in `signoff/pending` with its figure, where a check reports it.
+Each is listed in `signoff/pending` with its figure, where a check reports it; the list is empty at db3d06f.
 
-- Clock insertion delay at SS misses 380 ps after four attempts at its cause: 392.0 ps in route 05 (gates copied
-  to leaf level, taps by register weight, two centre buffers, SLVT gates), 407.2 ps in route 06 (the trunk's wide
-  rule kept by the router, every gate LVT), 416.4 ps in route 07 (a third trunk buffer and a tighter slew aim), and
-  373.6 ps in clock ECO 01 (the tap delay chains and SRAM clock feeds sized again on extracted wires), which was not
-  adopted because it reads 381.4 ps with the kit update and leaves 3.6 ps of setup margin. The tree builder makes some
-  regions a level deeper than others, the delay buffers that even out the earlier regions are sized on placement
-  estimates that read the trunk and H-tree 23 to 50 ps early, and the SRAM clock pins sit one level below the
-  registers. Skew meets 60 ps at every corner. Clock slew is over 60 ps at the clock pins of large LVT gates (62 to
-  64 ps) and at the trunk's corner buffer (72.8 ps) at SS; every register and SRAM clock pin meets 60 ps at TT.
-- The chip must allow the 27 ps of insertion delay over the specification when it balances the block's neighbours
-  (see the integration notes).
+- Release 1.1 is not declared: the release run of db3d06f (`make signoff SIGNOFF_ARGS=--release` on a clean checkout,
+  about 110 minutes, comparing every figure with signoff 07's record) has not been made. The sign-off command does not
+  take `--record` and `--release` in one run.
+- The clock tree of release 1.0 (route 08) misses the insertion delay (407.2 ps at SS, 414.9 ps with the kit update),
+  and the chip must allow the 27 ps over the specification for as long as release 1.0 is the one in use (see the
+  integration notes, which now give route 10's figures).
+- Hold buffers on setup-critical paths: in release 1.0, 16 of the 2,251 hold buffers sat on paths with less than 60 ps
+  of setup at SS, among them the two worst setup paths, and neither path needs its buffers where they stand (see the
+  specification's note on hold repair, from a what-if on route 08's extraction). The flow does not yet move or remove
+  such cells, the what-if was not rebuilt as a layout, and the paths of route 10 were not searched for the same
+  pattern; what the rule gives back at each level is not measured.
+- The project's own shift-mode timing disables the clock gates' clock arc under `scan_en` = 1, so 10,009 of the 19,477
+  clock pins get no clock there and the layout check's shift hold does not cover them; sign-off's timing, which times
+  them, is the check that stands (design review R4-8).
+- The extraction reads the trunk and H-tree at default width, so the 0.16 um rule counts for nothing in the figures
+  (R4-7). Single-register gate copies (73) and the small sub-tap regions that set the skew are left as they are
+  (R4-9, R4-10).
 - The mutant survivors are answered by argument, not proof: the reset value of port B's slot ``abort`` flag is never
   read, and bank 14's ``~init_we`` term in the release pop cannot act while every release queue is empty (mutants-02).
 - The equivalence proofs hold registers free and keep ``test_mode`` and ``scan_en`` low, so the scan logic is proved
@@ -116,12 +128,12 @@ Each is listed in `signoff/pending` with its figure, where a check reports it.
   (Protocol models).
 - In shift mode the resets are held deasserted by case analysis. A tester that pulses a reset during capture is timed
   in no mode, because the project has no capture mode.
-- The ECO leaves 3.9 ps of hold at FF in sign-off (the router's extraction read 10.7 ps). A chip's flat timing can
-  read hold inside a block a few picoseconds worse than the block alone.
+- The ECO leaves 5.9 ps of hold at FF in sign-off (signoff-eco-05; the router's extraction read 11.1 ps), and the
+  frozen design 7.0 ps. A chip's flat timing can read hold inside a block 4 to 6 ps worse than the block alone.
 - Every SRAM pin carries a 50 ps hold time in the macro views, which sets 459 of the 1,781 hold buffers.
-- The release runs (signoff 05) are the only runs of both levels from one `make signoff`. The DRC deck judges 76 of
-  the die's 378 windows at each level, and the sign-off command does not judge 69,737 (frozen) and 74,795 (ECO)
-  markers in 18 rules that stock blocks also break. The LVS check traces metal and vias to the cells' pins, since the
+- The DRC deck judges 76 of the die's 378 windows at each level, and the sign-off command does not judge 66,104
+  markers of the frozen design in 17 rules that stock blocks also break (signoff 07; 69,737 and 74,795 at the two
+  levels of release 1.0, in 18 rules). The LVS check traces metal and vias to the cells' pins, since the
   kit has no LVS deck.
 
 ## Building and testing
@@ -141,8 +153,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs, at full size and 
   the hand-off views of both databases
 
 A check whose name alone keys a row of `signoff/pending` (a key without a colon, which the sign-off command leaves to the project) is counted as a listed miss, and fails if it passes. The last
-line counts passed checks, failures and listed misses. Each check prints its time. The last local CI, on a clean clone of
-commit 2c9b215 with an empty `HOME`, passed 17 checks with the clock miss listed, in 16 minutes, beside the start of
+line counts passed checks, failures and listed misses. Each check prints its time. CI was not run locally on the
+commits with the new clock tree; the project's checks that it shares ran in signoff 07 (8 passed). The last local CI,
+on a clean clone of commit 2c9b215 with an empty `HOME`, passed 17 checks with the clock miss listed, in 16 minutes, beside the start of
 the release run (signoff 05). On the earlier machine it took 30 minutes alone (commit 60ae2c4), of which the clock
 checks took 23, and 47 minutes beside a sign-off run.
 

@@ -160,37 +160,6 @@ proc clock_tree_pins {clock_nets} {
   return [list $tree_pins $sink_pins]
 }
 
-# latest rising arrival at a pin, derates included, in ps
-proc latest_arrival {pin} {
-  set vertex [lindex [[get_pins $pin] vertices] 0]
-  return [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival] * 1e12}]
-}
-
-proc latest_below {net} {
-  set latest -1e9
-  foreach pin [lindex [clock_tree_pins $net] 1] {
-    set latest [expr {max($latest, [latest_arrival [get_full_name $pin]])}]
-  }
-  return $latest
-}
-
-# the cell of a buffer that brings a pin's arrival nearest to an aim
-proc closest_buffer {inst pin aim masters} {
-  set best {}
-  set best_miss 1e9
-  foreach master $masters {
-    replace_cell $inst $master
-    set miss [expr {abs([latest_arrival $pin] - $aim)}]
-    if {$miss < $best_miss} {
-      set best $master
-      set best_miss $miss
-    }
-  }
-  replace_cell $inst $best
-  return $best
-}
-
-
 # The kit update's rules are the kit's with coupling and fringe capacitance scaled on each
 # metal layer. Resistance tables (RESOVER) keep their values.
 proc scaled_rules {rules scaled} {

@@ -154,7 +154,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs, at full size and 
 
 A check whose name alone keys a row of `signoff/pending` (a key without a colon, which the sign-off command leaves to the project) is counted as a listed miss, and fails if it passes. The last
 line counts passed checks, failures and listed misses. Each check prints its time. The last local CI, on a clean clone
-of commit c5dfecd (the new clock tree) with an empty `HOME`, passed 18 checks with none failed or listed, in 15
+of commit ac36e22 (the new clock tree) with an empty `HOME`, passed 18 checks with none failed or listed, in 17
 minutes. Before it, CI on a clean clone of commit 2c9b215 passed 17 checks with the clock miss listed, in 16 minutes,
 beside the start of the release run (signoff 05). On the earlier machine it took 30 minutes alone (commit 60ae2c4), of which the clock
 checks took 23, and 47 minutes beside a sign-off run.

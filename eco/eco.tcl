@@ -53,125 +53,6 @@ proc area_line {label before} {
   close $summary
 }
 
-# Cells are known by name, master and place, nets by their pins. Pins of a master that keep their shapes
-# from the master before keep their wires.
-proc layout_snapshot {} {
-  set cells {}
-  foreach inst [[block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  set nets {}
-  foreach net [[block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set nets [$net getName] [lsort $pins]
-  }
-  return [list $cells $nets]
-}
-
-proc pin_shapes {master_name} {
-  global shapes_of
-  if {[info exists shapes_of($master_name)]} {
-    return $shapes_of($master_name)
-  }
-  set shapes {}
-  foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  set shapes_of($master_name) [lsort $shapes]
-  return $shapes_of($master_name)
-}
-
-# cells that are new or changed since a snapshot, and the nets whose wires no longer fit
-proc changes_since {snapshot} {
-  lassign $snapshot cells nets
-  set changed {}
-  set moved {}
-  foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {![dict exists $cells $name]} {
-      lappend changed $inst
-      lappend moved $inst
-    } elseif {[dict get $cells $name] ne $now} {
-      lappend changed $inst
-      lassign [dict get $cells $name] master location orient
-      if {$location ne [lindex $now 1] || $orient ne [lindex $now 2] || [pin_shapes $master] ne [pin_shapes [lindex $now 0]]} {
-        lappend moved $inst
-      }
-    }
-  }
-  set touched {}
-  foreach inst $moved {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [[block] getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    if {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] ne [lsort $pins]} {
-      dict set touched [$net getName] $net
-    }
-  }
-  return [list $changed [dict values $touched]]
-}
-
-# Unchanged cells are locked while the legalizer places the changed ones, then the wires of every net
-# that a change reaches are taken off and routed again.
-proc place_and_route_changes {snapshot label} {
-  global build_dir eco_route_bottom_layer route_top_layer
-  lassign [changes_since $snapshot] changed touched
-  set locked {}
-  foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  foreach inst $changed {
-    $inst setPlacementStatus PLACED
-  }
-  detailed_placement
-  foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  check_placement -verbose
-
-  lassign [changes_since $snapshot] changed touched
-  foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-  detailed_route -bottom_routing_layer $eco_route_bottom_layer -top_routing_layer $route_top_layer \
-    -output_drc $build_dir/eco_route_drc_$label.rpt -verbose 1
-
-  set summary [open $build_dir/eco_summary.txt a]
-  puts $summary "$label cells_changed [llength $changed] nets_rerouted [llength $touched]"
-  close $summary
-}
-
 file delete $build_dir/eco_summary.txt
 eco_timing frozen $build_dir/eco_summary.txt
 set frozen_areas [cell_areas]
@@ -269,7 +150,7 @@ dict for {class area} $class_area {
 }
 close $summary
 area_line replacements $frozen_areas
-place_and_route_changes $snapshot replace
+place_and_route_changes $snapshot replace eco
 eco_timing replaced $build_dir/eco_summary.txt
 
 # area recovery on paths with slack
@@ -277,11 +158,11 @@ set before_recovery [cell_areas]
 global_route -start_incremental
 set snapshot [layout_snapshot]
 repair_timing -recover_power $eco_recover_percent -setup_margin $eco_setup_margin -skip_cell_moves
-place_and_route_changes $snapshot recover
+place_and_route_changes $snapshot recover eco
 area_line recovery $before_recovery
 eco_timing recovered $build_dir/eco_summary.txt
 
-# setup and hold repair on wires extracted with the kit update's rules
+# setup and hold repair on wires extracted with the kit update's rules, then the hold rule
 # The clock tree's cells and sinks are locked, so that the repair's legalizer leaves the tree as it was frozen.
 set before_repair [cell_areas]
 set locked {}
@@ -301,6 +182,7 @@ repair_extracted $eco_setup_margin $eco_hold_margin $kit_rules
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+repair_hold_on_wires $eco_hold_margin $kit_rules eco
 area_line repair $before_repair
 
 # fill every row

@@ -37,13 +37,10 @@ set eco_remaps {
 }
 
 # repair
-# Sign-off reads hold at FF several ps below the router's extraction (2.4 ps against 8.1), so hold is
-# repaired to 8 ps rather than the flow's 5.
-set eco_setup_margin 5
-set eco_hold_margin 8
+# Setup is repaired to 25 ps, as in the flow. At 5 ps the ECO on the new frozen design kept 10.9 ps on the
+# router's extraction, against 19.0 in ECO 05, and left most ends under the hold rule's setup floor.
+# Sign-off reads hold at FF up to 5 ps below the router's extraction (5.9 ps against 11.1 in ECO 05), so
+# hold is repaired to 12 ps, for at least release 1.1's 5.9 ps in sign-off.
+set eco_setup_margin 25
+set eco_hold_margin 12
 set eco_recover_percent 50
-
-# incremental route
-# The ECO's wiring starts at M2. On M1 the router left pin-access patches over the V0 cuts of replacement
-# cells (rule V0.M1.AUX.3 in the kit's deck, which the router's own check does not know).
-set eco_route_bottom_layer M2

@@ -31,6 +31,8 @@ proc stage_of {inst} {
   if {[string match ICG* $cell]} {
     return gate
   }
+  # The delay chains (clk_delay_*) and the builder's tap buffers (clkbuf_0_clknet_tap_*) are release 1.0's
+  # tree. Their names stay so that its databases can still be broken down for comparison.
   foreach {pattern stage} {
     clk_centre_* centre clk_trunk_* trunk clk_htree_* quadrant clk_delay_* delay clk_tap_* tap
     clkbuf_0_clknet_tap_* tap clk_subtap_* subtap clk_branch_* branch clk_leaf_* leaf clk_sram_* sram clkbuf_* level

@@ -48,6 +48,18 @@ proc compare_coordinate {index a b} {
   return [expr {[lindex [$a getAvgXY] $index] < [lindex [$b getAvgXY] $index] ? -1 : 1}]
 }
 
+# mean location of a group of pins, in database units
+proc group_centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found load_x load_y
+    set x [expr {$x + $load_x / double([llength $iterms])}]
+    set y [expr {$y + $load_y / double([llength $iterms])}]
+  }
+  return [list $x $y]
+}
+
 set gate_master [[ord::get_db] findMaster $cts_gate_cell]
 set clones 0
 foreach inst [[block] getInsts] {
@@ -60,13 +72,7 @@ foreach inst [[block] getInsts] {
   set groups [register_groups $loads $cts_gate_fanout $cts_gate_span]
 
   # the gate itself moves to the centre of the registers that it keeps
-  set x 0
-  set y 0
-  foreach iterm [lindex $groups 0] {
-    lassign [$iterm getAvgXY] found load_x load_y
-    set x [expr {$x + $load_x / [llength [lindex $groups 0]]}]
-    set y [expr {$y + $load_y / [llength [lindex $groups 0]]}]
-  }
+  lassign [group_centre [lindex $groups 0]] x y
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   foreach group [lrange $groups 1 end] {
     set clone [odb::dbInst_create [block] $gate_master [$inst getName]_copy_$clones]
@@ -76,14 +82,10 @@ foreach inst [[block] getInsts] {
       [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
     }
     [$clone findITerm GCLK] connect $net
-    set x 0
-    set y 0
+    lassign [group_centre $group] x y
     foreach iterm $group {
       $iterm disconnect
       $iterm connect $net
-      lassign [$iterm getAvgXY] found load_x load_y
-      set x [expr {$x + $load_x / [llength $group]}]
-      set y [expr {$y + $load_y / [llength $group]}]
     }
     $clone setLocation [expr {round($x)}] [expr {round($y)}]
     $clone setPlacementStatus PLACED
@@ -231,13 +233,7 @@ foreach net $trunk_nets {
 # halving across the wider side until a group meets the level's fanout and span, and its buffer stands at the
 # group's centre.
 proc hang_buffer {name master loads input} {
-  set x 0.0
-  set y 0.0
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] found load_x load_y
-    set x [expr {$x + $load_x / double([llength $loads])}]
-    set y [expr {$y + $load_y / double([llength $loads])}]
-  }
+  lassign [group_centre $loads] x y
   set output [add_clock_buffer $name $master [microns $x] [microns $y] $input]
   foreach iterm $loads {
     $iterm disconnect
@@ -434,8 +430,9 @@ set_wire_rc -clock -layer $cts_wire_layer
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
-# setup and hold repair at both corners
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+# setup repair at SS, then hold repair at FF by the rule of the setup floor
+repair_timing -setup -setup_margin $setup_margin
+repair_hold_by_rule fast $hold_margin {estimate_parasitics -placement}
 
 # Setup repair rebuffered part of the scan enable's tree with a BUFx2 driving 40 scan flops (430 ps of slew at
 # SS in signoff 06), which timing under case analysis does not see, so electrical repair runs again with the

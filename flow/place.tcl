@@ -2,7 +2,6 @@ source [file dirname [info script]]/setup.tcl
 load_stage 3_1_stitch
 
 # global placement, timed with ideal clocks
-set_dont_use $place_dont_use
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # port buffers and electrical repair
@@ -11,7 +10,10 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 unset_case_analysis [get_ports [dict keys $test_port_values]]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design -slew_margin $place_slew_margin
+dict for {port value} $test_port_values {
+  set_case_analysis $value [get_ports $port]
+}
+electrical_repair
 
 # legalization
 detailed_placement
@@ -19,12 +21,9 @@ optimize_mirroring
 
 # Legalization and mirroring stretch a few nets past their slew limit, so repair runs once more.
 estimate_parasitics -placement
-repair_design -slew_margin $place_slew_margin
+electrical_repair
 detailed_placement
 check_placement -verbose
-dict for {port value} $test_port_values {
-  set_case_analysis $value [get_ports $port]
-}
 estimate_parasitics -placement
 
 # timing at SS

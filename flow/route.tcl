@@ -50,7 +50,8 @@ timing_summary $build_dir/route_global_before.txt
 
 # repair on the global routes
 global_route -start_incremental
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_hold_by_rule fast $hold_margin {estimate_parasitics -global_routing}
 electrical_repair
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt
@@ -82,8 +83,9 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
 
 # repair on extracted wires
 # Hold on the global routes read about 15 ps better than on the first extracted route (scan inputs and
-# SRAM inputs), so hold is repaired again once the wires are real.
-repair_extracted $setup_margin $hold_margin $platform_dir/rcx_patterns.rules
+# SRAM inputs), so hold is repaired again once the wires are real, and the rule then moves what that put in.
+repair_extracted $setup_margin $routed_hold_margin $platform_dir/rcx_patterns.rules
+repair_hold_on_wires $routed_hold_margin $platform_dir/rcx_patterns.rules route_hold
 
 detailed_route -check_only -output_drc $build_dir/route_drc_check.rpt
 set report [open $build_dir/route_drc_check.rpt]

@@ -67,12 +67,11 @@ set scan_excluded {*u_rst_*.stage* *u_sync_*.stage1*}
 # placement
 # Flops and clock gates stay LVT when repair or the tree builder resizes them, and a flop without a scan twin
 # is never chosen.
+# Delay cells are left to hold repair, because setup and electrical repair took them for buffers.
 set dont_use {SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DFFHQx4_* DFFLQx4_*
-  ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL}
+  ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL HB*_ASAP7_75t_*}
 set place_density 0.70
 
-# Delay cells are left to hold repair after the clock tree, because setup repair here took them for buffers.
-set place_dont_use {HB*_ASAP7_75t_*}
 set place_seed 1
 set place_utilization_max 0.75
 
@@ -116,8 +115,34 @@ set cts_leaf_buffers {BUFx8_ASAP7_75t_L 10 BUFx12f_ASAP7_75t_L 16}
 set cts_branch_fanout 16
 set cts_branch_span 32.0
 set cts_branch_buffers {BUFx12f_ASAP7_75t_L 8 BUFx16f_ASAP7_75t_L 16}
-set setup_margin 0
+# Setup repair aims 25 ps past zero on placement and global routes, where it is cheap. With the repair's
+# own delay cells gone, it had stopped at 15 ps there, 33 ps once extracted, 15 below route 10.
+set setup_margin 25
 set hold_margin 5
+
+# Sign-off reads hold at FF about 2 ps below the router's extraction (7.0 ps against 8.9 on route 10), so
+# hold on extracted wires is repaired to 10 ps, for at least release 1.1's 7.0 ps in sign-off.
+set routed_hold_margin 10
+
+# hold repair
+# A delay cell never sits on a path with less setup slack at SS than this floor, in ps.
+set hold_setup_floor 60
+set delay_cell_masters {HB*}
+set delay_cell_names {hold*}
+set hold_rounds 4
+set hold_passes 3
+
+# A cell goes only where the floor and 10 ps more stay, because routing the new cells moves setup by a few ps.
+set hold_setup_guard 10
+
+# Delay cells that hold repair places, smallest first, with their delay in ps at FF (tenth percentile) and
+# at SS (ninetieth), as route 10 gave them.
+set delay_cell_delays {
+  HB1xp67_ASAP7_75t_R {13 56}
+  HB2xp67_ASAP7_75t_R {21 121}
+  HB3xp67_ASAP7_75t_R {29 136}
+  HB4xp67_ASAP7_75t_R {36 167}
+}
 
 # Trunk buffers along the south edge from the clk pin, in microns. One more stands at the trunk's corner
 # below the centre buffers, whose place sets the H-tree's. At y = 2 the trunk lay on the M6 supply pair at 1.6
@@ -127,7 +152,7 @@ set hold_margin 5
 set trunk_points {{30.0 4.32}}
 
 # routing
-# Wiring starts at M2, as in the ECO: on M1 the router left a pin-access patch over a cell's V0 cut (rule
+# Wiring starts at M2, in the ECO too. On M1 the router left pin-access patches over cells' V0 cuts (rule
 # V0.M1.AUX.3 in the kit's deck, one marker in signoff 06, which the router's own check does not know).
 set route_bottom_layer M2
 set route_top_layer M7

@@ -206,6 +206,125 @@ proc electrical_repair {} {
   }
 }
 
+# Cells are known by name, master and place, nets by their pins. Pins of a master that keep their shapes
+# from the master before keep their wires.
+proc layout_snapshot {} {
+  set cells {}
+  foreach inst [[block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+proc pin_shapes {master_name} {
+  global shapes_of
+  if {[info exists shapes_of($master_name)]} {
+    return $shapes_of($master_name)
+  }
+  set shapes {}
+  foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set shapes_of($master_name) [lsort $shapes]
+  return $shapes_of($master_name)
+}
+
+# cells that are new or changed since a snapshot, and the nets whose wires no longer fit
+proc changes_since {snapshot} {
+  lassign $snapshot cells nets
+  set changed {}
+  set moved {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells $name]} {
+      lappend changed $inst
+      lappend moved $inst
+    } elseif {[dict get $cells $name] ne $now} {
+      lappend changed $inst
+      lassign [dict get $cells $name] master location orient
+      if {$location ne [lindex $now 1] || $orient ne [lindex $now 2] || [pin_shapes $master] ne [pin_shapes [lindex $now 0]]} {
+        lappend moved $inst
+      }
+    }
+  }
+  set touched {}
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] ne [lsort $pins]} {
+      dict set touched [$net getName] $net
+    }
+  }
+  return [list $changed [dict values $touched]]
+}
+
+# Unchanged cells are locked while the legalizer places the changed ones, then the wires of every net
+# that a change reaches are taken off and routed again.
+proc place_and_route_changes {snapshot label prefix} {
+  global build_dir route_bottom_layer route_top_layer
+  lassign [changes_since $snapshot] changed touched
+  set locked {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach inst $changed {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  lassign [changes_since $snapshot] changed touched
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build_dir/${prefix}_congestion.rpt
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -output_drc $build_dir/${prefix}_route_drc_$label.rpt -verbose 1
+
+  set summary [open $build_dir/${prefix}_summary.txt a]
+  puts $summary "$label cells_changed [llength $changed] nets_rerouted [llength $touched]"
+  close $summary
+}
+
 proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb
@@ -273,4 +392,198 @@ proc driving_port {net} {
   }
   set port_of_net($net) $source
   return $source
+}
+
+# delay cells of the hold repair, by master or by name
+proc delay_cells {} {
+  global delay_cell_masters delay_cell_names
+  set found {}
+  foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    foreach pattern $delay_cell_masters {
+      if {[string match $pattern $master]} {
+        lappend found $inst
+        break
+      }
+    }
+    if {[lindex $found end] eq $inst} {
+      continue
+    }
+    foreach pattern $delay_cell_names {
+      if {[string match $pattern $name]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc output_pin {inst} {
+  return [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] 0]
+}
+
+proc pin_slack {pin kind} {
+  set slack [get_property $pin slack_$kind]
+  if {$slack eq "" || $slack > 1e6} {
+    return ""
+  }
+  return $slack
+}
+
+# delay of one cell on a path: arrival at its output less arrival at its input
+proc cell_delay_on {path name} {
+  if {$path eq ""} {
+    return 0.0
+  }
+  set previous {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_full_name [$pin instance]] eq $name && [get_property $pin direction] eq "output"} {
+      return [expr {$arrival - $previous}]
+    }
+    set previous $arrival
+  }
+  return 0.0
+}
+
+# Delay cells come out where a path through them has less setup than the floor, and where hold at the
+# fast corner keeps the margin without their delay. Of a chain, only the cells whose driver stays are taken
+# in one pass, because the chain's cells each look spare on their own.
+proc take_out_delay_cells {fast_corner hold_margin} {
+  global hold_setup_floor
+  set floor_cells {}
+  set spare_cells {}
+  foreach inst [delay_cells] {
+    set pin [output_pin $inst]
+    set setup [pin_slack $pin max]
+    set hold [pin_slack $pin min]
+    if {$setup ne "" && $setup < $hold_setup_floor} {
+      lappend floor_cells [$inst getName]
+      continue
+    }
+    set delay 0.0
+    if {$hold ne ""} {
+      set path [lindex [find_timing_paths -path_delay min -through $pin -corner $fast_corner] 0]
+      set delay [cell_delay_on $path [$inst getName]]
+    }
+    if {$hold eq "" || $hold - $delay >= $hold_margin} {
+      lappend spare_cells $inst
+    }
+  }
+  set spare_names {}
+  foreach inst $spare_cells {
+    dict set spare_names [$inst getName] 1
+  }
+  set taken $floor_cells
+  foreach inst $spare_cells {
+    set driver_spare 0
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [dict exists $spare_names [[$iterm getInst] getName]]} {
+        set driver_spare 1
+      }
+    }
+    if {!$driver_spare} {
+      lappend taken [$inst getName]
+    }
+  }
+  if {[llength $taken] > 0} {
+    remove_buffers {*}$taken
+  }
+  puts "delay cells taken out: [llength $floor_cells] under the setup floor, [expr {[llength $taken] - [llength $floor_cells]}] spare"
+  return [llength $taken]
+}
+
+# Each end that misses the hold margin at the fast corner gets a delay cell on the first pin of its shortest
+# path, counted back from the end, through which the slow corner keeps the setup floor with the cell's delay
+# added. The end's own pin lies after the last fork, and a pin further back is the input of the gate where
+# the short path joins the long one.
+proc place_delay_cells {fast_corner hold_margin} {
+  global hold_setup_floor hold_setup_guard delay_cell_delays
+  set chosen {}
+  set unplaced 0
+  foreach path [find_timing_paths -path_delay min -corner $fast_corner -slack_max $hold_margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set missing [expr {$hold_margin - [get_property $path slack]}]
+    set master {}
+    dict for {candidate delays} $delay_cell_delays {
+      set master $candidate
+      if {[lindex $delays 0] >= $missing} {
+        break
+      }
+    }
+    set slow_delay [lindex [dict get $delay_cell_delays $master] 1]
+    set points [get_property $path points]
+    set place {}
+    set widest {}
+    set widest_setup -1e9
+    for {set index [expr {[llength $points] - 1}]} {$index > 0} {incr index -1} {
+      set pin [get_property [lindex $points $index] pin]
+      if {[get_property $pin direction] ne "input" || [get_property $pin is_port] || [info exists ::refused_pins([get_full_name $pin])]} {
+        continue
+      }
+      set setup [pin_slack $pin max]
+      if {$setup eq "" || $setup - $slow_delay >= $hold_setup_floor + $hold_setup_guard} {
+        set place [get_full_name $pin]
+        break
+      }
+      if {$setup > $widest_setup} {
+        set widest [get_full_name $pin]
+        set widest_setup $setup
+      }
+    }
+    if {$place eq ""} {
+      incr unplaced
+      set place $widest
+    }
+    if {$place ne "" && (![dict exists $chosen $place] || [lindex [dict get $delay_cell_delays [dict get $chosen $place]] 0] < [lindex [dict get $delay_cell_delays $master] 0])} {
+      dict set chosen $place $master
+    }
+  }
+  # A pin of a cell under dont_touch (clock gates, the tree) refuses the cell, and the next round passes it by.
+  set placed 0
+  dict for {pin master} $chosen {
+    if {[catch {insert_buffer -buffer_cell $master -load_pins [get_pins $pin] -buffer_name hold -net_name hold_net}]} {
+      set ::refused_pins($pin) 1
+    } else {
+      incr placed
+    }
+  }
+  puts "delay cells placed: $placed, $unplaced of them on the widest pin below the setup floor, [expr {[dict size $chosen] - $placed}] refused"
+  return [dict size $chosen]
+}
+
+# hold repair by the rule above: take out, then place in rounds, with timing updated by the given command
+proc repair_hold_by_rule {fast_corner hold_margin update} {
+  global hold_rounds
+  set changes [take_out_delay_cells $fast_corner $hold_margin]
+  eval $update
+  for {set round 1} {$round <= $hold_rounds} {incr round} {
+    set placed [place_delay_cells $fast_corner $hold_margin]
+    if {$placed == 0} {
+      break
+    }
+    incr changes $placed
+    eval $update
+  }
+  return $changes
+}
+
+# The rule on extracted wires, in passes that each route and extract the cells that they change, until a
+# pass changes nothing.
+proc repair_hold_on_wires {hold_margin rules prefix} {
+  global hold_passes
+  for {set pass 1} {$pass <= $hold_passes} {incr pass} {
+    extract_parasitics -for_timing -ext_model_file $rules
+    global_route -start_incremental
+    set snapshot [layout_snapshot]
+    if {[repair_hold_by_rule fast $hold_margin {}] == 0} {
+      global_route -end_incremental
+      break
+    }
+    place_and_route_changes $snapshot hold$pass $prefix
+  }
+  extract_parasitics -for_timing -ext_model_file $rules
 }

@@ -26,6 +26,7 @@ check layout make final gds
 # checks of the routed layout, side by side
 if [ "$(cat "$log/layout.result")" = pass ]; then
   check layout-check make check-layout check-layout-selftest &
+  check hold-rule make check-hold-rule check-hold-rule-selftest &
   check clocks make -k clock-report clock-slew &
   check clock-selftests make clock-report-selftest clock-slew-selftest &
   check design-figures make design-figures &
@@ -34,11 +35,12 @@ if [ "$(cat "$log/layout.result")" = pass ]; then
   check equivalence make equiv equiv-selftest &
   (
     check eco make eco eco-check eco-check-selftest
+    check eco-hold-rule make eco-hold-rule
     check eco-equivalence make eco-equiv
     check views make views eco-views
   ) &
 fi
 wait
 
-expected="function four-state models synthesis placement early floorplan layout layout-check clocks clock-selftests design-figures design-figures-selftest scan-shift equivalence eco eco-equivalence views"
+expected="function four-state models synthesis placement early floorplan layout layout-check hold-rule clocks clock-selftests design-figures design-figures-selftest scan-shift equivalence eco eco-hold-rule eco-equivalence views"
 tally $expected

@@ -14,6 +14,7 @@ source scripts/checks.sh
 # side by side in two rounds of about 15 threads each
 # the frozen layout
 check layout-check make check-layout &
+check hold-rule make check-hold-rule &
 check clocks make -k clock-report clock-slew &
 check equivalence make equiv &
 wait
@@ -22,11 +23,12 @@ check scan-shift make scan-shift &
 check four-state make four-state &
 # the ECO layout: banned cells, macros, pins and area, and the routed netlist against the RTL
 check eco make eco-check &
+check eco-hold-rule make eco-hold-rule &
 check eco-equivalence make eco-equiv &
 wait
 
 checks=0
-tally layout-check clocks design-figures scan-shift four-state equivalence eco eco-equivalence || checks=1
+tally layout-check hold-rule clocks design-figures scan-shift four-state equivalence eco eco-hold-rule eco-equivalence || checks=1
 
 # the sign-off command, one level at a time
 verdicts=0

@@ -22,10 +22,10 @@ rcx = "build/eco/kit_update.rules"
 name = "FF"
 rcx = "build/eco/kit_update.rules"
 
-# cell area at most 4% over the frozen design's 13,730.2 um2 (route 10, the tree of release 1.1)
+# cell area at most 4% over the frozen design's 13,818.5 um2 (route 11, the hold repair of release 1.2)
 [[goal]]
 figure = "eco_cell_area_ratio"
-value = "cell_area_um2 / 13730.2"
+value = "cell_area_um2 / 13818.5"
 max = 1.04
 
 # Banned cells are swapped or remapped, so logic, placement and the netlist change, while the clock

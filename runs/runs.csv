@@ -54,3 +54,5 @@ route-10,2026-12-25,db3d06f,route,47.7,0.0,8.9,0,0,13730.2,94014,route 09 with e
 eco-05,2026-12-25,db3d06f,eco,19.0,0.0,11.1,,0,14121.5,98327,ECO stage on route 10 at 4 threads; 35355 banned instances replaced; 391.3 um2 added (2.85%); kit update's wires on the router's extraction
 signoff-07,2026-12-25,db3d06f,signoff,51.9,0.0,7.0,0,0,13730.2,94014,make signoff SIGNOFF_ARGS=--record from a clean checkout; project checks 8 passed with none listed; SIGNOFF PASS awa (28 passed); clock 355.6 ps at SS (362.6 ps with the kit update); 86.9 minutes for both levels
 signoff-eco-05,2026-12-25,db3d06f,signoff,31.3,0.0,5.9,,0,14121.5,98327,record run of awa_eco in the same make call as signoff-07; SIGNOFF PASS (29 passed); kit update's wires at every corner; IR 1.86%; area 1.028 of frozen
+signoff-08,2026-12-26,b01278b,signoff,51.9,0.0,7.0,0,0,13730.2,94014,make signoff SIGNOFF_ARGS=--release from a clean checkout; project checks 8 passed with none listed; SIGNOFF PASS awa (29 passed; every figure of signoff 07's record matched); 89.8 minutes for both levels; release 1.1
+signoff-eco-06,2026-12-26,b01278b,signoff,31.3,0.0,5.9,,0,14121.5,98327,release run of awa_eco in the same make call as signoff-08; SIGNOFF PASS (30 passed; every figure of signoff-eco-05's record matched); area 1.028 of frozen; release 1.1

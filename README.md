@@ -18,26 +18,34 @@ AHB slave and scan pins on the south, with `clk` at the south-west corner. The r
 
 ## Status
 
-Release 1.0 (commit 2c9b215) is the released design: the frozen database of route 08 and the ECO database of ECO 03,
-with SIGNOFF PASS at both levels in its release run (signoff 05) and one listed miss, the clock insertion delay.
+Release 1.1 (commit b01278b) is the released design: the frozen database of route 10, with the clock tree built by
+location (CTS 05), and the ECO database of ECO 05. Its release run (signoff 08, `make signoff SIGNOFF_ARGS=--release`
+on a clean checkout) passed all 8 of the project's checks with none listed and gave **SIGNOFF PASS** on `awa`
+(29 checks) and on `awa_eco` (30 checks), every figure matching the record of signoff 07. It meets every clock target
+of the specification: insertion 355.6 ps at SS (362.6 ps with the kit update) against 380 ps, skew 42.5 / 31.6 /
+27.0 ps at SS / TT / FF, and no tree pin over 60 ps of slew at any corner in either mode. The ECO adds 2.85% of cell
+area and keeps +31.3 ps of setup and +5.9 ps of hold with the kit update's wires.
 
-The flow now builds a new clock tree (CTS 05, the fifth attempt), and at commit db3d06f the frozen design (route 10)
-meets every clock target of the specification: insertion 355.6 ps at SS (362.6 ps with the kit update) against
-380 ps, skew 42.5 / 31.6 / 27.0 ps at SS / TT / FF, and no tree pin over 60 ps of slew at any corner in either mode.
-Its record run (signoff 07, `make signoff SIGNOFF_ARGS=--record` on a clean checkout) passed all 8 of the project's
-checks with none listed and gave **SIGNOFF PASS** on `awa` (28 checks); the row of the clock miss has left
-`signoff/pending`. The ECO on it (ECO 05) gave **SIGNOFF PASS** on `awa_eco` (29 checks) in the same run, with 2.85%
-added area and +31.3 ps of setup and +5.9 ps of hold with the kit update's wires. The release run of this commit, which compares every figure with that record, has
-not been made, so release 1.1 is not declared; the first record run of the new tree (signoff 06) failed on two faults
-that db3d06f repairs.
+Main holds changes after release 1.1 that are not yet signed off: hold repair by the specification's setup-floor
+rule at every stage and at the ECO (commit 253093e, with the hold-rule check of both layouts), which a record run and
+a release run must confirm before they make release 1.2.
+
+### Release 1.1
+
+Release 1.1 is commit b01278b. `make` at that commit rebuilds the frozen database of route 10 and the ECO database of
+ECO 05 (the layout stages are those of db3d06f), and writes the hand-off views of both (GDS, LEF, Liberty at SS, TT
+and FF, netlist, SPEF, SDC by mode and the pin order file; see the integration notes). Its release run (signoff 08,
+89.8 minutes from an empty build folder) gave SIGNOFF PASS at both levels with the project's checks at 8 passed,
+0 failed and none listed.
 
 ### Release 1.0
 
-Release 1.0 is commit 2c9b215. `make` at that commit rebuilds the frozen database of route 08 (the layout stages are
+Release 1.0, the previous release, is commit 2c9b215. `make` at that commit rebuilds the frozen database of route 08 (the layout stages are
 unchanged since c91b29e) and the ECO database of ECO 03, and writes the hand-off views of both (GDS, LEF, Liberty at
 SS, TT and FF, netlist, SPEF, SDC by mode and the pin order file; see the integration notes). Its release run
 (signoff 05, 107.5 minutes from an empty build folder) gave SIGNOFF PASS at both levels, with the project's checks at
-7 passed, 0 failed and the clock miss listed. Later commits change the clock tree and its repairs (see Status).
+7 passed, 0 failed and the clock miss listed: its clock insertion is 407.2 ps at SS (414.9 ps with the kit update)
+against 380 ps, which release 1.1 repairs.
 
 ### RTL freeze
 
@@ -74,10 +82,10 @@ response state, and the state now resets from the last stage (see the specificat
 | Four-state control outputs after reset | none unknown | none, on the RTL and the synthesized netlist | c91b29e | signoff-04 |
 | Equivalence | equal | synthesized netlist equal to the RTL (36 s), routed netlist equal to the synthesized netlist (49 s) | db3d06f | signoff-07 |
 | Protocol models | no error, under 5 minutes | both pass; pipeline model 2.9 million states in about 2.5 minutes at 2 threads | 52f83e9 | Protocol models |
-| Whole sign-off | SIGNOFF PASS | record run **SIGNOFF PASS**, 28 checks (signoff 06 before it: FAIL on electrical and DRC); release 1.0's release run **SIGNOFF PASS**, 29 checks | db3d06f, 2c9b215 | signoff-07, signoff-06, signoff-05 |
+| Whole sign-off | SIGNOFF PASS | release run **SIGNOFF PASS**, 29 checks; record run **SIGNOFF PASS**, 28 checks (signoff 06 before it: FAIL on electrical and DRC); release 1.0's release run **SIGNOFF PASS**, 29 checks | b01278b, db3d06f, 2c9b215 | signoff-08, signoff-07, signoff-06, signoff-05 |
 
-Figures that rest on the SRAMs' typical-only timing views are estimates. Rows with commit db3d06f are the record
-run's, not yet a release's.
+Figures that rest on the SRAMs' typical-only timing views are estimates. Rows with commit db3d06f are release 1.1's
+layout, recorded by signoff 07 and matched by its release run, signoff 08, at commit b01278b.
 
 ### Kit-update ECO
 
@@ -91,23 +99,19 @@ run's, not yet a release's.
 | Static IR drop | 3% per rail | 1.86% | db3d06f | signoff-eco-05 |
 | DRC, LVS | clean | clean (DRC 3 of 3, LVS 7 of 7 items) | db3d06f | signoff-eco-05 |
 | Equivalence of the ECO netlist | equal | equal to the synthesized netlist (56 s) | db3d06f | signoff-07 |
-| Whole sign-off of `awa_eco` | SIGNOFF PASS | record run **SIGNOFF PASS**, 29 checks, 33 minutes; release 1.0's release run **SIGNOFF PASS**, 30 checks | db3d06f, 2c9b215 | signoff-eco-05, signoff-05 |
+| Whole sign-off of `awa_eco` | SIGNOFF PASS | release run **SIGNOFF PASS**, 30 checks; record run **SIGNOFF PASS**, 29 checks, 33 minutes; release 1.0's release run **SIGNOFF PASS**, 30 checks | b01278b, db3d06f, 2c9b215 | signoff-eco-06, signoff-eco-05, signoff-05 |
 
 ## Open items
 
-Each is listed in `signoff/pending` with its figure, where a check reports it; the list is empty at db3d06f.
+Each is listed in `signoff/pending` with its figure, where a check reports it; the list is empty at release 1.1.
 
-- Release 1.1 is not declared: the release run of db3d06f (`make signoff SIGNOFF_ARGS=--release` on a clean checkout,
-  about 110 minutes, comparing every figure with signoff 07's record) has not been made. The sign-off command does not
-  take `--record` and `--release` in one run.
 - The clock tree of release 1.0 (route 08) misses the insertion delay (407.2 ps at SS, 414.9 ps with the kit update),
-  and the chip must allow the 27 ps over the specification for as long as release 1.0 is the one in use (see the
-  integration notes, which now give route 10's figures).
-- Hold buffers on setup-critical paths: in release 1.0, 16 of the 2,251 hold buffers sat on paths with less than 60 ps
-  of setup at SS, among them the two worst setup paths, and neither path needs its buffers where they stand (see the
-  specification's note on hold repair, from a what-if on route 08's extraction). The flow does not yet move or remove
-  such cells, the what-if was not rebuilt as a layout, and the paths of route 10 were not searched for the same
-  pattern; what the rule gives back at each level is not measured.
+  and a chip that still uses release 1.0 must allow the 27 ps over the specification (the integration notes give
+  release 1.1's figures).
+- Delay cells on setup-critical paths: in release 1.1, one delay cell sits on a path with less than 60 ps of setup at
+  SS on the frozen design (put in by setup repair, 49.4 ps of its delay there) and 332 on the ECO (24.1 ns of their
+  delay, 293 of them setup repair's small buffers), on the router's extraction (hold 01). The rule is built into the
+  flow after release 1.1 and is not yet signed off (see Status).
 - The project's own shift-mode timing disables the clock gates' clock arc under `scan_en` = 1, so 10,009 of the 19,477
   clock pins get no clock there and the layout check's shift hold does not cover them; sign-off's timing, which times
   them, is the check that stands (design review R4-8).

@@ -296,19 +296,44 @@ on scan inputs between chain neighbours under different leaves of the clock tree
 after the tree (see Clock plan), route 05 took 1,781: 836 at scan inputs, 459 at SRAM inputs, whose pins all have
 a hold time of 50 ps, 344 at port inputs and 142 between registers.
 
-Hold repair runs at FF with a 5 ps margin and no setup margin, after the tree, on the global routes and on the
-extracted wires after detailed routing, and each time the router's repair puts delay cells on the net that feeds the
-failing loads. The rule for where a delay cell belongs is: on the branch of the endpoint that needs it, after the last
-fork, or on the input of the gate where the short path joins the long one; never on a net through which a path with
-less than 60 ps of setup at SS would then pass; and a cell that a later, more exact stage no longer needs is taken
-out. The repair keeps only the first part. In release 1.0 (route 08), 16 of the 2,251 hold buffers sat on paths with
-less than 60 ps of setup at SS, 987 ps of delay between them, the two worst setup paths among them. On route 08's
-extraction neither needs its buffers where they stand: the pair ahead of a fork on ``pa_gnt_ready`` to
-``u_port_a.u_link.u_completes.count[3]`` is needed by no branch (every branch keeps at least 36.7 ps of hold at FF
-without it, and setup would gain about 76 ps), and the chain of three after the AO32 on ``u_rst_core.stage3`` to
-``u_port_a.command[42]`` belongs on the gate's ``pa_cmd_data[42]`` input, where one ``HB1`` keeps 8.3 ps of hold and
-setup would gain about 164 ps. These figures come from a what-if on the extraction with the removed wires' load put
-back as a lump, not from a rebuilt layout. The flow does not yet move or remove such cells; the README lists it.
+Hold repair follows one rule for where a delay cell belongs: on the branch of the end that needs it, after the last
+fork, or on the input of the gate where the short path joins the long one, and never on a net through which a path
+with less than 60 ps of setup at SS passes. A cell that a later, more exact stage no longer needs is taken out.
+Setup and electrical repair never use the delay cells (``HB*``), so every delay cell is the hold repair's. After the
+tree, on the global routes, on the extracted wires after detailed routing and, at the ECO, on the kit update's wires,
+the flow repairs setup first and then hold in three steps:
+
+1. Every delay cell through which a path has less than 60 ps of setup at SS is taken out, and so is every one whose
+   hold slack at FF, less its own delay there, keeps the stage's hold margin. Of a chain, only the first such cell
+   goes in one pass.
+2. For each end that misses the hold margin at FF, the shortest path is read back from the end, and one delay cell,
+   sized for the missing hold, goes before the first input pin through which setup at SS keeps 70 ps with the cell's
+   delay added (the floor and 10 ps for the wires that the cell will get). The end's own pin is after the last fork,
+   and a pin further back is the input of the gate where the short path joins the long one. Rounds repeat with the
+   timing updated until no end misses.
+3. On extracted wires, the router's own repair runs first. The two steps then run in passes, each of which routes and
+   extracts what it changed, until a pass changes nothing (three at most).
+
+The hold margin is 5 ps after the tree and on the global routes, 10 ps on the frozen design's extracted wires and 12 ps
+at the ECO, because sign-off reads hold at FF 2 to 5 ps below the router's extraction. Setup is repaired to 25 ps at
+every stage and at the ECO, so that the delay cells find room under the floor. An end whose path has no pin with room
+gets its cell on the pin with the most setup, and the flow's log counts such ends. The project's hold-rule check reads
+every delay cell of both final layouts in both modes.
+
+=============================================  ======================  ======================
+Figure, router's extraction                    release 1.1             route 11 / ECO 06
+=============================================  ======================  ======================
+frozen setup SS / hold FF                      47.7 / 8.9 ps           61.4 / 10.0 ps
+frozen delay cells, under the floor            3,281, 1                1,629, 0
+frozen cell area                               13,730.2 um2            13,818.5 um2
+ECO setup SS / hold FF, kit update's wires     19.0 / 11.1 ps          35.9 / 12.0 ps
+ECO delay cells, under the floor               5,575, 332              3,145, 0
+ECO added area                                 391.3 um2, 2.85%        428.7 um2, 3.10%
+=============================================  ======================  ======================
+
+Release 1.1's delay cells include 1,617 that setup repair used as small buffers (hold 01). In release 1.0 (route 08),
+16 of the 2,251 hold buffers sat on paths with less than 60 ps of setup at SS on sign-off's extraction, the two worst
+setup paths among them.
 
 Clock plan
 ----------

@@ -56,3 +56,6 @@ signoff-07,2026-12-25,db3d06f,signoff,51.9,0.0,7.0,0,0,13730.2,94014,make signof
 signoff-eco-05,2026-12-25,db3d06f,signoff,31.3,0.0,5.9,,0,14121.5,98327,record run of awa_eco in the same make call as signoff-07; SIGNOFF PASS (29 passed); kit update's wires at every corner; IR 1.86%; area 1.028 of frozen
 signoff-08,2026-12-26,b01278b,signoff,51.9,0.0,7.0,0,0,13730.2,94014,make signoff SIGNOFF_ARGS=--release from a clean checkout; project checks 8 passed with none listed; SIGNOFF PASS awa (29 passed; every figure of signoff 07's record matched); 89.8 minutes for both levels; release 1.1
 signoff-eco-06,2026-12-26,b01278b,signoff,31.3,0.0,5.9,,0,14121.5,98327,release run of awa_eco in the same make call as signoff-08; SIGNOFF PASS (30 passed; every figure of signoff-eco-05's record matched); area 1.028 of frozen; release 1.1
+hold-01,2026-12-26,db3d06f,hold,47.7,,8.9,,,13730.2,94014,delay cells of route 10 and ECO 05 against a 60 ps setup floor at SS: 1 under it on route 10 and 332 on ECO 05 (router's extraction); made with the check of 253093e
+route-11,2026-12-26,253093e,route,61.4,0.0,10.0,0,0,13818.5,94391,hold repair by the setup-floor rule at every stage; setup margin 25 ps; 1629 delay cells and none under the floor; insertion 356.1 ps at SS (363.1 ps with the kit update); skew 43.1 ps; built by local CI
+eco-06,2026-12-26,253093e,eco,35.9,0.0,12.0,,0,14247.2,98156,ECO stage on route 11 at 4 threads with the hold rule; setup margin 25 ps; 428.7 um2 added (3.10%); 3145 delay cells and none under the floor; built by local CI

@@ -153,13 +153,15 @@ The test command is `make ci`, which `.ci/run` calls. It runs, at full size and 
   `signoff/pending`), the clock skew, insertion and slew checks, the SLVT and utilization figures, the scan shift
   simulation, and equivalence of the synthesized netlist with the RTL and of the routed netlist with the synthesized
   one, each with its self-test
-- the kit-update ECO on the routed database with its checks and their self-tests, the ECO netlist's equivalence, and
-  the hand-off views of both databases
+- the hold-rule check of the routed layout in both modes (no delay cell on a path with less than 60 ps of setup at
+  SS), with its self-test
+- the kit-update ECO on the routed database with its checks and their self-tests, the hold-rule check of the ECO
+  layout, the ECO netlist's equivalence, and the hand-off views of both databases
 
 A check whose name alone keys a row of `signoff/pending` (a key without a colon, which the sign-off command leaves to the project) is counted as a listed miss, and fails if it passes. The last
 line counts passed checks, failures and listed misses. Each check prints its time. The last local CI, on a clean clone
-of commit ac36e22 (the new clock tree) with an empty `HOME`, passed 18 checks with none failed or listed, in 17
-minutes. Before it, CI on a clean clone of commit 2c9b215 passed 17 checks with the clock miss listed, in 16 minutes,
+of commit 253093e (the hold rule) with an empty `HOME`, passed 20 checks with none failed or listed, in 19 minutes.
+Before it, CI on a clean clone of ac36e22 (the new clock tree) passed 18 checks in 17 minutes. Earlier, CI on a clean clone of commit 2c9b215 passed 17 checks with the clock miss listed, in 16 minutes,
 beside the start of the release run (signoff 05). On the earlier machine it took 30 minutes alone (commit 60ae2c4), of which the clock
 checks took 23, and 47 minutes beside a sign-off run.
 
@@ -170,6 +172,7 @@ checks took 23, and 47 minutes beside a sign-off run.
 | `make synth` | netlist, summary and post-synthesis paths in `build/synth/` |
 | `make floorplan`, `place`, `cts`, `route`, `final`, `gds` | databases and DEF of each stage in `build/flow/` |
 | `make check-layout`, `clock-report`, `clock-slew`, `design-figures` | the project's checks of the routed layout, each with a `-selftest` target |
+| `make check-hold-rule`, `check-hold-rule-selftest`, `eco-hold-rule` | every delay cell of the routed and the ECO layout against the 60 ps setup floor at SS in both modes, and the check's failure on a copy with a delay cell put back on the worst setup path |
 | `make scan-shift`, `four-state`, `equiv`, `coverage` | scan shift, four-state, equivalence and coverage, each with a self-test but coverage |
 | `make check-floorplan`, `check-floorplan-selftest` | the floorplan and scan check, and its failure on two bad copies |
 | `make eco-trial` | the banned cells of the kit update in the routed design |

@@ -60,6 +60,12 @@ ECO_VIEWS_DIR := $(ECO_DIR)/views
 eco-views: $(addprefix $(ECO_VIEWS_DIR)/,$(VIEWS_FILES))
 $(eval $(call views_rules,$(ECO_VIEWS_DIR),$(ECO_DIR)/awa_eco.odb,$(ECO_DIR)/awa_eco.gds,$(ECO_DIR)/kit_update.rules,$(FLOW_COMMON) $(ECO_DIR)/kit_update.rules))
 
+# hold at FF of the ECO database, on its views' parasitics
+.PHONY: eco-clock-input-hold
+eco-clock-input-hold: $(ECO_DIR)/clock_input_hold.txt
+	cat $<
+$(eval $(call clock_input_hold_rule,$(ECO_DIR)/clock_input_hold.txt,$(ECO_DIR)/awa_eco.odb,$(ECO_VIEWS_DIR)/awa.spef,$(ECO_VIEWS_DIR)/awa_FF.lib))
+
 # the ECO's routed netlist against the synthesized one, which equiv-synth proves against the RTL, with the scan
 # outputs left out on both sides as for the frozen layout
 .PHONY: eco-equiv

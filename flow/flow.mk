@@ -171,6 +171,20 @@ check-hold-rule-selftest: $(FLOW_DIR)/6_final.odb
 # hand-off views, SLVT share and utilization
 include flow/views.mk
 
+# hold at FF: register to register against the transition at the clk pin, the clock arrival at the port
+# registers against the port budgets' mean, and the input ports' hold against the FF view's
+# $(1) report, $(2) database, $(3) parasitics, $(4) FF view
+.PHONY: clock-input-hold
+define clock_input_hold_rule
+$(1): $(2) $(3) $(4) flow/clock_input_hold.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+	FLOW_BUILD=$(dir $(1)) FLOW_THREADS=4 FLOW_SDC=$(FLOW_SDC) HOLD_DEF=$(basename $(2)).def HOLD_SPEF=$(3) HOLD_LIBERTY=$(4) \
+	  HOLD_REPORT=$(1) $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/clock_input_hold.tcl > $(basename $(1)).log 2>&1 || (tail -20 $(basename $(1)).log; exit 1)
+endef
+
+clock-input-hold: $(FLOW_DIR)/clock_input_hold.txt
+	cat $<
+$(eval $(call clock_input_hold_rule,$(FLOW_DIR)/clock_input_hold.txt,$(FLOW_DIR)/6_final.odb,$(FLOW_DIR)/6_final.spef,$(VIEWS_DIR)/awa_FF.lib))
+
 # the README's picture of the routed layout
 doc/images/final.png: $(FLOW_DIR)/final.png
 	convert $< -resize 800x -colors 64 $@

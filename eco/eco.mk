@@ -58,7 +58,12 @@ eco-check-selftest: $(ECO_DIR)/awa_eco.odb
 .PHONY: eco-views
 ECO_VIEWS_DIR := $(ECO_DIR)/views
 eco-views: $(addprefix $(ECO_VIEWS_DIR)/,$(VIEWS_FILES))
-$(eval $(call views_rules,$(ECO_VIEWS_DIR),$(ECO_DIR)/awa_eco.odb,$(ECO_DIR)/awa_eco.gds,$(ECO_DIR)/kit_update.rules,$(FLOW_COMMON) $(ECO_DIR)/kit_update.rules))
+# the ECO database extracted as the frozen one, of which the kit update's parasitics are taken
+$(ECO_DIR)/extract/6_final_kit_update.spef: $(ECO_DIR)/awa_eco.odb flow/extract.tcl $(FLOW_COMMON)
+	mkdir -p $(ECO_DIR)/extract
+	FLOW_BUILD=$(ECO_DIR)/extract CLOCK_DEF=$(ECO_DIR)/awa_eco.def FLOW_SDC=$(FLOW_SDC) $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl > $(ECO_DIR)/extract/extract.log 2>&1 || (tail -20 $(ECO_DIR)/extract/extract.log; exit 1)
+
+$(eval $(call views_rules,$(ECO_VIEWS_DIR),$(ECO_DIR)/awa_eco.odb,$(ECO_DIR)/awa_eco.gds,$(ECO_DIR)/extract/6_final_kit_update.spef,$(FLOW_COMMON)))
 
 # hold at FF of the ECO database, on its views' parasitics
 .PHONY: eco-clock-input-hold

@@ -8,16 +8,22 @@ FIGURES_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=$(PNR_THREADS) FLOW_SDC=$(FLOW
 .PHONY: views design-figures design-figures-selftest
 
 # the hand-off views of one database
-# $(1) folder, $(2) database, $(3) GDS, $(4) extraction rules, $(5) further inputs
+# $(1) folder, $(2) database, $(3) GDS, $(4) parasitics, $(5) further inputs
+# The parasitics are those of the clock checks. The router's own extraction of the database read a centre buffer's
+# clock net at 430 ohm against 1401, and the Liberty's input hold then came out up to 28 ps short at FF.
 define views_rules
 $(1)/awa.gds: $(3)
 	mkdir -p $(1)
 	cp $$< $$@
 
-# abstract, netlist, pin order and parasitics
-$(addprefix $(1)/,awa.lef awa.v awa_pins.tsv awa.spef) &: $(2) flow/views.tcl $(5)
+$(1)/awa.spef: $(4)
 	mkdir -p $(1)
-	FLOW_BUILD=$(dir $(2)) FLOW_THREADS=$(PNR_THREADS) VIEWS_DIR=$(1) VIEWS_DB=$(2) VIEWS_RULES=$(4) $(PNR_RUN) flow/views.tcl > $(1)/views.log 2>&1 || (tail -20 $(1)/views.log; exit 1)
+	cp $$< $$@
+
+# abstract, netlist and pin order
+$(addprefix $(1)/,awa.lef awa.v awa_pins.tsv) &: $(2) flow/views.tcl $(5)
+	mkdir -p $(1)
+	FLOW_BUILD=$(dir $(2)) FLOW_THREADS=$(PNR_THREADS) VIEWS_DIR=$(1) VIEWS_DB=$(2) $(PNR_RUN) flow/views.tcl > $(1)/views.log 2>&1 || (tail -20 $(1)/views.log; exit 1)
 
 # one session a corner
 $(1)/awa_%.lib: $(1)/awa.spef flow/views_liberty.tcl $(FLOW_SDC) $(wildcard constraints/*.sdc) $(FLOW_COMMON)
@@ -29,7 +35,7 @@ $(1)/awa_%.sdc: constraints/%.sdc $(1)/awa.spef flow/views_sdc.tcl $(wildcard co
 endef
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
-$(eval $(call views_rules,$(VIEWS_DIR),$(FLOW_DIR)/6_final.odb,$(FLOW_DIR)/6_final.gds,$(FLOW_PLATFORM)/rcx_patterns.rules,$(FLOW_COMMON)))
+$(eval $(call views_rules,$(VIEWS_DIR),$(FLOW_DIR)/6_final.odb,$(FLOW_DIR)/6_final.gds,$(FLOW_DIR)/6_final.spef,$(FLOW_COMMON)))
 
 # SLVT share and utilization of the final database
 design-figures: $(FLOW_DIR)/6_final.odb

@@ -48,11 +48,3 @@ foreach row [lsort -integer -index 0 [lsort -real -index 1 $rows]] {
 }
 close $pins
 puts "pin order: [llength $rows] ports"
-
-# parasitics
-# Extraction runs last, because it drops the router's patches from the database in memory.
-# The ECO database is extracted with the kit update's rules (VIEWS_RULES).
-set rules [expr {[info exists ::env(VIEWS_RULES)] ? $::env(VIEWS_RULES) : "$platform_dir/rcx_patterns.rules"}]
-puts "extraction rules: $rules"
-extract_parasitics -ext_model_file $rules
-write_spef $views_dir/awa.spef

@@ -63,8 +63,8 @@ DRC markers judged / not judged        0 / 66,104            0 / 72,025         
 
 The ECO level reads every corner with the kit update's wires. Against release 1.0, the new tree gives 16.0 ps more
 setup margin on the frozen design and 9.6 ps more on the ECO, and costs 1.4 ps of hold margin on the frozen design
-while giving 2.0 ps back on the ECO. The ECO's 5.9 ps of hold at FF covers the 4 to 6 ps by which a chip's flat
-timing can read hold inside a block worse, all but its upper end. The clock figures of this table are the sign-off
-command's own (mean arrival and skew over the registers it times); the project's clock report gives the latest pin.
+while giving 2.0 ps back on the ECO. The margin that the chip needs for hold is derived in the integration notes
+(Hold at the chip). An earlier text here cited 4 to 6 ps from flat timing, which no run of the project measured.
+The clock figures of this table are the sign-off command's own (mean arrival and skew over the registers it times); the project's clock report gives the latest pin.
 
-This is a record run; the release run of db3d06f, which compares its figures with this record, has not been made.
+This is a record run. Its release run, on commit b01278b with the same layout, is signoff 08.

@@ -133,7 +133,9 @@ Each is listed in `signoff/pending` with its figure, where a check reports it; t
 - In shift mode the resets are held deasserted by case analysis. A tester that pulses a reset during capture is timed
   in no mode, because the project has no capture mode.
 - The ECO leaves 5.9 ps of hold at FF in sign-off (signoff-eco-05; the router's extraction read 11.1 ps), and the
-  frozen design 7.0 ps. A chip's flat timing can read hold inside a block 4 to 6 ps worse than the block alone.
+  frozen design 7.0 ps. The chip needs no hold margin inside the block, but release 1.1's Liberty views read the
+  input ports' hold up to 28 ps short at FF, so a chip that uses them must keep that margin at the input ports
+  (integration notes, Hold at the chip).
 - Every SRAM pin carries a 50 ps hold time in the macro views, which sets 459 of the 1,781 hold buffers.
 - The DRC deck judges 76 of the die's 378 windows at each level, and the sign-off command does not judge 66,104
   markers of the frozen design in 17 rules that stock blocks also break (signoff 07; 69,737 and 74,795 at the two

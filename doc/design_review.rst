@@ -247,9 +247,10 @@ marked as still to come need a database that does not exist yet.
        checked there. 3,648 of 19,411 chain links join flops under different leaves. Tree slews in shift equal
        functional mode's.
      - serious
-     - The project's layout check reads shift timing with that gap, which the README lists; sign-off times every
-       register in shift mode, and its hold in shift is the check that stands.
-     - signoff 07 (hold in both modes)
+     - Repaired in 2fd6dc8: the shift constraints hold ``scan_en`` at the scan flops' enable pins, not at the port,
+       so the clock gates' test enables stay free and every clock pin gets the clock in the project's timing and in
+       the handed-off shift SDC.
+     - route 10 with the new constraints (all 19,546 sinks clocked, 19,489 scan inputs hold-checked)
    * - R4-9
      - The gate with the most copies (``u_log.g_record[1].u_gate.u_icg``, 29 cells over x = 105 to 185 um) has 14
        copies that drive one register each; 73 gates in the design drive one register. Enable setup slack is 71.9 ps

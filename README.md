@@ -112,9 +112,9 @@ Each is listed in `signoff/pending` with its figure, where a check reports it; t
   SS on the frozen design (put in by setup repair, 49.4 ps of its delay there) and 332 on the ECO (24.1 ns of their
   delay, 293 of them setup repair's small buffers), on the router's extraction (hold 01). The rule is built into the
   flow after release 1.1 and is not yet signed off (see Status).
-- The project's own shift-mode timing disables the clock gates' clock arc under `scan_en` = 1, so 10,009 of the 19,477
-  clock pins get no clock there and the layout check's shift hold does not cover them; sign-off's timing, which times
-  them, is the check that stands (design review R4-8).
+- The shift constraints hold `scan_en` at the scan flops' enable pins since 2fd6dc8, so the project's own shift timing
+  clocks all 19,477 clock pins (design review R4-8). Sign-off's timing of them is unchanged, but two of the recorded
+  figures (timed and excepted endpoints) move beyond the record's 2%, so release 1.2 needs a new record run.
 - The extraction reads the trunk and H-tree at default width, so the 0.16 um rule counts for nothing in the figures
   (R4-7). Single-register gate copies (73) and the small sub-tap regions that set the skew are left as they are
   (R4-9, R4-10).

@@ -315,7 +315,10 @@ the flow repairs setup first and then hold in three steps:
    extracts what it changed, until a pass changes nothing (three at most).
 
 The hold margin is 5 ps after the tree and on the global routes, 10 ps on the frozen design's extracted wires and 12 ps
-at the ECO, because sign-off reads hold at FF 2 to 5 ps below the router's extraction. Setup is repaired to 25 ps at
+at the ECO, because sign-off read hold at FF 1.9 ps (route 10) and 5.2 ps (ECO 05) below the router's extraction. On
+route 11 and ECO 06 it read 6.2 ps and 7.9 ps below, which leaves them at 3.85 ps and 4.09 ps in sign-off, under
+release 1.1's 7.0 ps and 5.9 ps (hold 02). Larger margins cost thousands of delay cells, so the repairs on extracted
+wires are to read the clock checks' parasitics instead. Setup is repaired to 25 ps at
 every stage and at the ECO, so that the delay cells find room under the floor. An end whose path has no pin with room
 gets its cell on the pin with the most setup, and the flow's log counts such ends. The project's hold-rule check reads
 every delay cell of both final layouts in both modes.

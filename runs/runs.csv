@@ -59,3 +59,4 @@ signoff-eco-06,2026-12-26,b01278b,signoff,31.3,0.0,5.9,,0,14121.5,98327,release 
 hold-01,2026-12-26,db3d06f,hold,47.7,,8.9,,,13730.2,94014,delay cells of route 10 and ECO 05 against a 60 ps setup floor at SS: 1 under it on route 10 and 332 on ECO 05 (router's extraction); made with the check of 253093e
 route-11,2026-12-26,253093e,route,61.4,0.0,10.0,0,0,13818.5,94391,hold repair by the setup-floor rule at every stage; setup margin 25 ps; 1629 delay cells and none under the floor; insertion 356.1 ps at SS (363.1 ps with the kit update); skew 43.1 ps; built by local CI
 eco-06,2026-12-26,253093e,eco,35.9,0.0,12.0,,0,14247.2,98156,ECO stage on route 11 at 4 threads with the hold rule; setup margin 25 ps; 428.7 um2 added (3.10%); 3145 delay cells and none under the floor; built by local CI
+hold-02,2026-12-26,253093e,signoff,69.7,,3.9,,,13818.5,94391,signoff run --only slack on route 11 (ECO 06: setup 44.2 ps and hold 4.09 ps); hold under release 1.1's; routed hold margins of 13 and 16 ps tried from route 11's tree and not kept (6.02 and 10.22 ps at FF on the clock checks' extraction for 237 and 896 um2 more)

@@ -311,17 +311,16 @@ the flow repairs setup first and then hold in three steps:
    delay added (the floor and 10 ps for the wires that the cell will get). The end's own pin is after the last fork,
    and a pin further back is the input of the gate where the short path joins the long one. Rounds repeat with the
    timing updated until no end misses.
-3. On extracted wires, the router's own repair runs first. The two steps then run in passes, each of which routes and
-   extracts what it changed, until a pass changes nothing (three at most).
+3. On extracted wires, the router's own repair runs first. The two steps then run in passes, each of which routes what
+   it changed, until a pass changes nothing (three at most). Each pass times the layout on the clock checks'
+   extraction, made in a session of its own and read back, because the router's own extraction read hold at FF 6 to
+   8 ps better than sign-off on route 11 and ECO 06, most of it on the clock nets (hold 02).
 
-The hold margin is 5 ps after the tree and on the global routes, 10 ps on the frozen design's extracted wires and 12 ps
-at the ECO, because sign-off read hold at FF 1.9 ps (route 10) and 5.2 ps (ECO 05) below the router's extraction. On
-route 11 and ECO 06 it read 6.2 ps and 7.9 ps below, which leaves them at 3.85 ps and 4.09 ps in sign-off, under
-release 1.1's 7.0 ps and 5.9 ps (hold 02). Larger margins cost thousands of delay cells, so the repairs on extracted
-wires are to read the clock checks' parasitics instead. Setup is repaired to 25 ps at
-every stage and at the ECO, so that the delay cells find room under the floor. An end whose path has no pin with room
-gets its cell on the pin with the most setup, and the flow's log counts such ends. The project's hold-rule check reads
-every delay cell of both final layouts in both modes.
+The hold margin is 5 ps after the tree and on the global routes, 8 ps on the frozen design's extracted wires and 7 ps
+at the ECO, 1 ps above release 1.1's sign-off hold at each level. Setup is repaired to 25 ps at every stage and at
+the ECO, so that the delay cells find room under the floor. An end whose path has no pin with room gets its cell on
+the pin with the most setup, and the flow's log counts such ends. The project's hold-rule check reads every delay
+cell of both final layouts in both modes, on the clock checks' extraction.
 
 =============================================  ======================  ======================
 Figure, router's extraction                    release 1.1             route 11 / ECO 06

@@ -83,11 +83,12 @@ $(ECO_EQUIV_NETLIST): $(ECO_DIR)/awa_eco.odb verify/equiv_netlist.tcl
 eco-equiv: $(ECO_EQUIV_NETLIST) $(SYNTH_DIR)/awa.v
 	$(EQUIV_CHECK) --out $(EQUIV_DIR)/eco --netlist $< --golden-netlist $(SYNTH_DIR)/awa.v --drop-port scan_out
 
-# delay cells of the hold repair against the setup floor, on the ECO layout with the kit update's wires
+# delay cells of the hold repair against the setup floor, on the ECO layout with the kit update's wires, extracted
+# as for the clock checks
 .PHONY: eco-hold-rule
-eco-hold-rule: $(ECO_DIR)/awa_eco.odb $(ECO_DIR)/kit_update.rules
+eco-hold-rule: $(ECO_DIR)/awa_eco.odb $(ECO_DIR)/extract/6_final_kit_update.spef
 	@for mode in $(LAYOUT_MODES); do \
 	  FLOW_BUILD=$(ECO_DIR) FLOW_THREADS=4 FLOW_SDC=constraints/$$mode.sdc CHECK_MODE=$$mode CHECK_ODB=$(ECO_DIR)/awa_eco.odb \
-	    CHECK_RULES=$(ECO_DIR)/kit_update.rules $(PNR) -no_init -no_splash -exit -threads 4 flow/check_hold_rule.tcl > $(ECO_DIR)/hold_rule_$$mode.log 2>&1 & \
+	    CHECK_SPEF=$(ECO_DIR)/extract/6_final_kit_update.spef $(PNR) -no_init -no_splash -exit -threads 4 flow/check_hold_rule.tcl > $(ECO_DIR)/hold_rule_$$mode.log 2>&1 & \
 	done; wait
 	python3 flow/check_hold_rule.py signoff/pending $(foreach mode,$(LAYOUT_MODES),$(ECO_DIR)/hold_rule_$(mode).log)

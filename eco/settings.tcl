@@ -39,8 +39,8 @@ set eco_remaps {
 # repair
 # Setup is repaired to 25 ps, as in the flow. At 5 ps the ECO on the new frozen design kept 10.9 ps on the
 # router's extraction, against 19.0 in ECO 05, and left most ends under the hold rule's setup floor.
-# Sign-off read hold at FF 5.2 ps below the router's extraction on ECO 05 (5.9 ps against 11.1), hence 12 ps. On
-# ECO 06 it read 7.9 ps below (4.09 ps against 12.0), so this margin does not keep release 1.1's 5.9 ps.
+# Hold is read on the clock checks' parasitics, as in the flow, and repaired to 7 ps, for at least release 1.1's
+# 5.9 ps in sign-off.
 set eco_setup_margin 25
-set eco_hold_margin 12
+set eco_hold_margin 7
 set eco_recover_percent 50

@@ -6,7 +6,7 @@ read_corners {SS SS FF FF}
 read_db $::env(CHECK_ODB)
 set ::clock_tree_built 1
 read_constraints
-extract_parasitics -for_timing -ext_model_file $::env(CHECK_RULES)
+read_spef $::env(CHECK_SPEF)
 
 set delay_cell_set {}
 foreach inst [delay_cells] {

@@ -146,22 +146,23 @@ check-layout-selftest: $(FLOW_DIR)/6_final.odb
 	done
 	@echo "selftest layout: failed as expected"; grep '^FAIL' $(FLOW_DIR)/selftest/layout_verdict.txt
 
-# delay cells of the hold repair against the setup floor, on the routed layout in each mode
-check-hold-rule: $(FLOW_DIR)/6_final.odb
+# delay cells of the hold repair against the setup floor, on the routed layout in each mode with the clock checks'
+# parasitics
+check-hold-rule: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef
 	@for mode in $(LAYOUT_MODES); do \
 	  FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=4 FLOW_SDC=constraints/$$mode.sdc CHECK_MODE=$$mode CHECK_ODB=$(FLOW_DIR)/6_final.odb \
-	    CHECK_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules $(PNR) -no_init -no_splash -exit -threads 4 flow/check_hold_rule.tcl > $(FLOW_DIR)/hold_rule_$$mode.log 2>&1 & \
+	    CHECK_SPEF=$(FLOW_DIR)/6_final.spef $(PNR) -no_init -no_splash -exit -threads 4 flow/check_hold_rule.tcl > $(FLOW_DIR)/hold_rule_$$mode.log 2>&1 & \
 	done; wait
 	python3 flow/check_hold_rule.py signoff/pending $(foreach mode,$(LAYOUT_MODES),$(FLOW_DIR)/hold_rule_$(mode).log)
 
 # The check must fail on a copy with a delay cell put back before the end of the worst setup path.
 check-hold-rule-selftest: PNR_THREADS := 4
-check-hold-rule-selftest: $(FLOW_DIR)/6_final.odb
+check-hold-rule-selftest: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef
 	mkdir -p $(FLOW_DIR)/selftest
 	FLOW_BUILD=$(FLOW_DIR) FLOW_SDC=constraints/func.sdc CHECK_COPY=$(FLOW_DIR)/selftest/6_final_delay.odb \
 	  $(PNR_RUN) flow/check_hold_rule_mutate.tcl > $(FLOW_DIR)/selftest/hold_rule_mutate.log 2>&1 || { tail -5 $(FLOW_DIR)/selftest/hold_rule_mutate.log; exit 1; }
 	FLOW_BUILD=$(FLOW_DIR) FLOW_SDC=constraints/func.sdc CHECK_MODE=func CHECK_ODB=$(FLOW_DIR)/selftest/6_final_delay.odb \
-	  CHECK_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules $(PNR_RUN) flow/check_hold_rule.tcl > $(FLOW_DIR)/selftest/hold_rule_func.log 2>&1 || true
+	  CHECK_SPEF=$(FLOW_DIR)/6_final.spef $(PNR_RUN) flow/check_hold_rule.tcl > $(FLOW_DIR)/selftest/hold_rule_func.log 2>&1 || true
 	@if python3 flow/check_hold_rule.py /dev/null $(FLOW_DIR)/selftest/hold_rule_func.log > $(FLOW_DIR)/selftest/hold_rule_verdict.txt; then \
 	  echo "selftest hold rule: the check passed a bad layout"; exit 1; \
 	fi

@@ -120,10 +120,9 @@ set cts_branch_buffers {BUFx12f_ASAP7_75t_L 8 BUFx16f_ASAP7_75t_L 16}
 set setup_margin 25
 set hold_margin 5
 
-# Sign-off read hold at FF 1.9 ps below the router's extraction on route 10 (7.0 ps against 8.9), hence 10 ps on
-# extracted wires. On route 11 it read 6.2 ps below (3.85 ps against 10.0), where the two extractions part most on
-# the clock nets, so this margin does not keep release 1.1's 7.0 ps.
-set routed_hold_margin 10
+# Hold on extracted wires is read on the clock checks' parasitics, which gave release 1.1's sign-off hold to 0.1 ps,
+# and repaired to 8 ps there, for at least release 1.1's 7.0 ps in sign-off.
+set routed_hold_margin 8
 
 # hold repair
 # A delay cell never sits on a path with less setup slack at SS than this floor, in ps.

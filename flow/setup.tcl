@@ -571,12 +571,22 @@ proc repair_hold_by_rule {fast_corner hold_margin update} {
   return $changes
 }
 
+# The layout as it stands, extracted in a session of its own as for the clock checks and read back. The router's
+# own extraction read hold at FF 6 to 8 ps better than sign-off on route 11 and ECO 06, most of it on the clock nets.
+proc read_clock_check_parasitics {rules} {
+  global build_dir flow_dir
+  write_def $build_dir/hold_pass.def
+  exec env CLOCK_DEF=$build_dir/hold_pass.def EXTRACT_RULES=$rules EXTRACT_SPEF=$build_dir/hold_pass.spef \
+    openroad -no_init -no_splash -exit $flow_dir/extract_def.tcl > $build_dir/hold_pass_extract.log 2>@1
+  read_spef $build_dir/hold_pass.spef
+}
+
 # The rule on extracted wires, in passes that each route and extract the cells that they change, until a
 # pass changes nothing.
 proc repair_hold_on_wires {hold_margin rules prefix} {
   global hold_passes
   for {set pass 1} {$pass <= $hold_passes} {incr pass} {
-    extract_parasitics -for_timing -ext_model_file $rules
+    read_clock_check_parasitics $rules
     global_route -start_incremental
     set snapshot [layout_snapshot]
     if {[repair_hold_by_rule fast $hold_margin {}] == 0} {
@@ -585,5 +595,5 @@ proc repair_hold_on_wires {hold_margin rules prefix} {
     }
     place_and_route_changes $snapshot hold$pass $prefix
   }
-  extract_parasitics -for_timing -ext_model_file $rules
+  read_clock_check_parasitics $rules
 }

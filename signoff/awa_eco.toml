@@ -22,10 +22,10 @@ rcx = "build/eco/kit_update.rules"
 name = "FF"
 rcx = "build/eco/kit_update.rules"
 
-# cell area at most 4% over the frozen design's 13,818.5 um2 (route 11, the hold repair of release 1.2)
+# cell area at most 4% over the frozen design's 13,779.4 um2 (route 12, hold repair on the clock checks' parasitics)
 [[goal]]
 figure = "eco_cell_area_ratio"
-value = "cell_area_um2 / 13818.5"
+value = "cell_area_um2 / 13779.4"
 max = 1.04
 
 # Banned cells are swapped or remapped, so logic, placement and the netlist change, while the clock

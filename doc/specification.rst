@@ -323,17 +323,18 @@ the pin with the most setup, and the flow's log counts such ends. The project's 
 cell of both final layouts in both modes, on the clock checks' extraction.
 
 =============================================  ======================  ======================
-Figure, router's extraction                    release 1.1             route 11 / ECO 06
+Figure (sign-off's slack check)                release 1.1             route 12 / ECO 07
 =============================================  ======================  ======================
-frozen setup SS / hold FF                      47.7 / 8.9 ps           61.4 / 10.0 ps
-frozen delay cells, under the floor            3,281, 1                1,629, 0
-frozen cell area                               13,730.2 um2            13,818.5 um2
-ECO setup SS / hold FF, kit update's wires     19.0 / 11.1 ps          35.9 / 12.0 ps
-ECO delay cells, under the floor               5,575, 332              3,145, 0
-ECO added area                                 391.3 um2, 2.85%        428.7 um2, 3.10%
+frozen setup SS / hold FF                      +51.9 / +7.0 ps         +69.1 / +8.06 ps
+frozen delay cells, under the floor            3,281, 1                1,087, 0
+frozen cell area                               13,730.2 um2            13,779.4 um2
+ECO setup SS / hold FF, kit update's wires     +31.3 / +5.9 ps         +33.6 / +6.50 ps
+ECO delay cells, under the floor               5,575, 332              1,629, 0
+ECO added area                                 391.3 um2, 2.85%        354.3 um2, 2.57%
 =============================================  ======================  ======================
 
-Release 1.1's delay cells include 1,617 that setup repair used as small buffers (hold 01). In release 1.0 (route 08),
+The delay-cell counts are read on the router's extraction for release 1.1 (hold 01) and on the clock checks'
+extraction for route 12 and ECO 07. Release 1.1's delay cells include 1,617 that setup repair used as small buffers (hold 01). In release 1.0 (route 08),
 16 of the 2,251 hold buffers sat on paths with less than 60 ps of setup at SS on sign-off's extraction, the two worst
 setup paths among them.
 

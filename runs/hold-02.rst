@@ -34,6 +34,7 @@ extraction reads at default width (design review R4-7); that this is the whole c
 
 Raising the margin buys hold in sign-off at a steep price, because thousands of scan and port ends sit between 10 and
 16 ps: 13 ps adds 3,236 cells and 237 um2 and still leaves the frozen design at 6.02 ps, and 16 ps adds 12,237 cells
-and 896 um2. Neither trial is kept. The flow stays at route 11's margins, and the fix to make next is to let the
-repairs on extracted wires read the clock checks' parasitics, so that the margin need not cover the difference
-between the extractions.
+and 896 um2. Neither trial is kept. Instead, commit b07d788 lets the hold rule's passes on extracted wires read the clock checks'
+parasitics, so that the margin need not cover the difference between the extractions, and sets the margins to 8 ps
+and 7 ps, 1 ps above release 1.1's sign-off hold. Its build (route 12, ECO 07) reads +8.06 ps of hold at FF in
+sign-off on the frozen design with 542 fewer delay cells than route 11 (records route 12 and ECO 07).

@@ -60,3 +60,5 @@ hold-01,2026-12-26,db3d06f,hold,47.7,,8.9,,,13730.2,94014,delay cells of route 1
 route-11,2026-12-26,253093e,route,61.4,0.0,10.0,0,0,13818.5,94391,hold repair by the setup-floor rule at every stage; setup margin 25 ps; 1629 delay cells and none under the floor; insertion 356.1 ps at SS (363.1 ps with the kit update); skew 43.1 ps; built by local CI
 eco-06,2026-12-26,253093e,eco,35.9,0.0,12.0,,0,14247.2,98156,ECO stage on route 11 at 4 threads with the hold rule; setup margin 25 ps; 428.7 um2 added (3.10%); 3145 delay cells and none under the floor; built by local CI
 hold-02,2026-12-26,253093e,signoff,69.7,,3.9,,,13818.5,94391,signoff run --only slack on route 11 (ECO 06: setup 44.2 ps and hold 4.09 ps); hold under release 1.1's; routed hold margins of 13 and 16 ps tried from route 11's tree and not kept (6.02 and 10.22 ps at FF on the clock checks' extraction for 237 and 896 um2 more)
+route-12,2026-12-26,b07d788,route,69.1,0.0,8.1,0,0,13779.4,93849,hold rule on the clock checks' parasitics (routed margin 8 ps); 1087 delay cells and none under the floor; sign-off slack check +69.1 / +8.06 ps; insertion 356.0 ps at SS (363.0 ps with the kit update); built by local CI
+eco-07,2026-12-26,b07d788,eco,33.6,0.0,6.5,,0,14133.6,96638,ECO on route 12 with the hold rule on the clock checks' parasitics (margin 7 ps); 354.3 um2 added (2.57%); 1629 delay cells and none under the floor; sign-off slack check +33.6 / +6.50 ps; built by local CI

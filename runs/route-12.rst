@@ -1,0 +1,33 @@
+Route 12: hold repair on the clock checks' parasitics
+=====================================================
+
+Route 12 is the frozen design of commit b07d788, built by the local CI run on a clean clone of that commit at the
+flow's thread counts; the trial before the commit, from route 11's tree, gave the same cell count and area. It is
+route 11's flow with one change on the extracted wires: each pass of the hold rule times the layout on the clock
+checks' extraction, made in a session of its own and read back, and repairs hold to 8 ps there (route 11: the
+router's own extraction and 10 ps). The stages before detailed routing are route 11's.
+
+======================================  ======================  ======================  ======================
+Figure                                  route 10 (release 1.1)  route 11                route 12
+======================================  ======================  ======================  ======================
+setup / hold, global routes (ps)        32.3 / 0.3              57.8 / 5.0              57.8 / 5.0
+setup SS / hold FF after the passes     47.7 / 8.9 (router's)   61.4 / 10.0 (router's)  68.6 / 8.1 (clock
+                                                                                        checks' extraction)
+delay cells                             3,281                   1,629                   1,087
+of them under 60 ps of setup at SS      1                       0                       0 (both modes)
+cells / cell area                       94,014 / 13,730.2 um2   94,391 / 13,818.5 um2   93,849 / 13,779.4 um2
+overflow, router violations             0, 0                    0, 0                    0, 0
+======================================  ======================  ======================  ======================
+
+The router's repair on extracted wires put in about 1,700 cells, of which the first pass took out 1,663 whose hold
+kept the margin without them and placed 31 by the rule. The second pass took out 65 and placed 2, and the third
+changed nothing. Of the 1,087 delay cells, 604 are the router's buffers (``BUFx2``, ``BUFx4``) and 483 delay masters
+placed by the rule. Each pass adds about two minutes for the extraction, and the layout stage of CI took 10 minutes in
+place of 4.
+
+Sign-off's slack check (``signoff run signoff/awa.toml --only slack`` on that build) gives +69.1 ps of setup at SS and
++8.06 ps of hold at FF (release 1.1: +51.9 / +7.0; route 11: +69.7 / +3.85). The clock report of the same build:
+insertion 356.0 ps at SS (363.0 ps with the kit update), skew 43.1 / 32.3 / 27.4 ps at SS / TT / FF, and the worst
+tree slew 52.5 ps at SS, 44.0 ps at TT and 42.4 ps at FF in both modes. No end has less than 60 ps of setup on the
+clock checks' extraction, so no path under the floor carries a delay cell. A whole sign-off has not been run on
+route 12.

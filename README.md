@@ -29,16 +29,19 @@ area and keeps +31.3 ps of setup and +5.9 ps of hold with the kit update's wires
 Main holds changes after release 1.1 that are not yet signed off, and release 1.2 is not declared:
 
 - Hold repair by the specification's setup-floor rule at every stage and at the ECO (253093e), with the hold-rule
-  check of both layouts in CI and `make signoff`. On its build (route 11, ECO 06) no delay cell sits on a path under
-  60 ps of setup at SS, and sign-off's slack check gives +69.7 ps of setup and +3.85 ps of hold at FF on the frozen
-  design (release 1.1: +51.9 / +7.0) and +44.2 / +4.09 ps on the ECO (+31.3 / +5.9), 3.10% added. Hold is below
-  release 1.1's because the router's extraction, on which the repairs decide, now reads hold 6 to 8 ps better than
-  sign-off (hold 02).
+  check of both layouts in CI and `make signoff`; on extracted wires the rule reads the clock checks' parasitics
+  (b07d788), because the router's own extraction read hold at FF 6 to 8 ps better than sign-off (hold 02). On the
+  build of b07d788 (route 12, ECO 07) no delay cell sits on a path under 60 ps of setup at SS in either mode, and
+  sign-off's slack check gives +69.1 ps of setup and +8.06 ps of hold at FF on the frozen design (release 1.1:
+  +51.9 / +7.0) and +33.6 / +6.50 ps on the ECO (+31.3 / +5.9). The frozen design has 1,087 delay cells
+  (release 1.1: 3,281) and 13,779.4 um2 of cells, the ECO adds 2.57%, and the clock figures stay within their
+  targets (356.0 ps at SS, 363.0 ps with the kit update, skew 43.1 ps).
 - The hand-off views take the clock checks' parasitics (98b8849): release 1.1's FF Liberty reads the input ports'
   hold up to 28 ps short, which the integration notes now state with the chip's hold margin.
 - The shift constraints clock every register in the project's timing (2fd6dc8).
 
-No whole sign-off has run on these commits; `signoff/pending` stays empty.
+No whole sign-off has run on these commits, and release 1.2 needs a record run and then a release run of them;
+`signoff/pending` stays empty.
 
 ### Release 1.1
 
@@ -119,10 +122,8 @@ Each is listed in `signoff/pending` with its figure, where a check reports it; t
   and a chip that still uses release 1.0 must allow the 27 ps over the specification (the integration notes give
   release 1.1's figures).
 - Delay cells on setup-critical paths: in release 1.1, one delay cell sits on a path with less than 60 ps of setup at
-  SS on the frozen design (put in by setup repair) and 332 on the ECO, on the router's extraction (hold 01). Route 11
-  and ECO 06 have none, but their hold at FF in sign-off (3.85 ps and 4.09 ps) is below release 1.1's, because the
-  repairs on extracted wires read the router's extraction, which differs from sign-off's most on the clock nets.
-  Larger margins were tried and not kept (hold 02); the repairs are to read the clock checks' parasitics instead.
+  SS on the frozen design (put in by setup repair) and 332 on the ECO, on the router's extraction (hold 01). Main
+  repairs this (see Status); its record and release runs have not been made.
 - The shift constraints hold `scan_en` at the scan flops' enable pins since 2fd6dc8, so the project's own shift timing
   clocks all 19,477 clock pins (design review R4-8). Sign-off's timing of them is unchanged, but two of the recorded
   figures (timed and excepted endpoints) move beyond the record's 2%, so release 1.2 needs a new record run.

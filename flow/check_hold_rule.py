@@ -1,31 +1,11 @@
 # usage: check_hold_rule.py PENDING LOG [LOG ...]
+# A cell is listed in PENDING by a row keyed PREFIX:hold_rule:MODE/CELL, as the layout check's items are.
 
-import fnmatch
 import re
 import sys
 from collections import Counter
 
-
-def pending_items(path):
-    items = []
-    with open(path) as stream:
-        for line in stream:
-            line = line.strip()
-            if not line or line.startswith("#"):
-                continue
-            parts = line.split()[0].split(":", 2)
-            if parts[0] == "hold_rule" and len(parts) == 3:
-                items.append((parts[1], parts[2]))
-    return items
-
-
-def section(lines, name):
-    try:
-        start = lines.index(f"== {name} begin")
-        end = lines.index(f"== {name} end")
-    except ValueError:
-        return None
-    return lines[start + 1:end]
+from check_layout import listed, pending_items, section
 
 
 def number(text):
@@ -80,8 +60,7 @@ def judge(log, pending):
 
     failures = 0
     for row in under:
-        on_list = any(fnmatch.fnmatchcase(mode, item_mode) and fnmatch.fnmatchcase(row[0], item_cell)
-                      for item_mode, item_cell in pending)
+        on_list = listed(pending, "hold_rule", f"{mode}/{row[0]}")
         if on_list:
             print(f"PASS {name}/{row[0]}: setup {row[2]:.1f} ps through it (listed as pending)")
         else:

@@ -8,8 +8,9 @@ set ::clock_tree_built 1
 read_constraints
 read_spef $::env(CHECK_SPEF)
 
+set cells [delay_cells]
 set delay_cell_set {}
-foreach inst [delay_cells] {
+foreach inst $cells {
   dict set delay_cell_set [$inst getName] 1
 }
 
@@ -35,7 +36,7 @@ worst_slack -min
 
 puts "FLOOR $hold_setup_floor"
 puts "== cells begin"
-foreach inst [delay_cells] {
+foreach inst $cells {
   set name [$inst getName]
   set output [output_pin $inst]
   set setup [pin_slack $output max]

@@ -582,7 +582,7 @@ proc read_clock_check_parasitics {rules} {
 }
 
 # The rule on extracted wires, in passes that each route and extract the cells that they change, until a
-# pass changes nothing.
+# pass changes nothing. The session then holds the parasitics of the layout as it stands.
 proc repair_hold_on_wires {hold_margin rules prefix} {
   global hold_passes
   for {set pass 1} {$pass <= $hold_passes} {incr pass} {
@@ -591,7 +591,7 @@ proc repair_hold_on_wires {hold_margin rules prefix} {
     set snapshot [layout_snapshot]
     if {[repair_hold_by_rule fast $hold_margin {}] == 0} {
       global_route -end_incremental
-      break
+      return
     }
     place_and_route_changes $snapshot hold$pass $prefix
   }

@@ -174,8 +174,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs, at full size and 
 
 A check whose name alone keys a row of `signoff/pending` (a key without a colon, which the sign-off command leaves to the project) is counted as a listed miss, and fails if it passes. The last
 line counts passed checks, failures and listed misses. Each check prints its time. The last local CI, on a clean clone
-of commit b00087a (the hold rule on the clock checks' parasitics) with an empty `HOME`, passed 20 checks with none
-failed or listed, in 33 minutes; the layout stage now takes 13 of them. Before it, CI on 253093e passed 20 checks in
+of commit 2500862 with an empty `HOME`, passed 20 checks with none failed or listed, in 30 minutes, and rebuilt
+route 12 and ECO 07 exactly; the layout stage now takes about 10 of them. CI on b00087a had passed in 33 minutes. Before it, CI on 253093e passed 20 checks in
 19 minutes, and on ac36e22 (the new clock tree) 18 checks in 17 minutes. Earlier, CI on a clean clone of commit 2c9b215 passed 17 checks with the clock miss listed, in 16 minutes,
 beside the start of the release run (signoff 05). On the earlier machine it took 30 minutes alone (commit 60ae2c4), of which the clock
 checks took 23, and 47 minutes beside a sign-off run.

@@ -20,6 +20,14 @@ SIGNOFF_ARGS ?=
 signoff: all
 	bash scripts/signoff.sh $(SIGNOFF_ARGS)
 
+# A report for the run records, not a check: the two worst setup paths at SS in the last sign-off run of each
+# level, with the delay cells that each still carries
+.PHONY: signoff-paths
+signoff-paths:
+	for level in awa awa_eco; do \
+	  python3 flow/signoff_paths.py 2 build/signoff/$$level/timing/func/SS/setup.rpt build/signoff/$$level/timing/shift/SS/setup.rpt || exit 1; \
+	done
+
 .PHONY: synth
 synth: $(SYNTH_DIR)/paths.txt
 

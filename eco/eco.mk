@@ -83,6 +83,11 @@ $(ECO_EQUIV_NETLIST): $(ECO_DIR)/awa_eco.odb verify/equiv_netlist.tcl
 eco-equiv: $(ECO_EQUIV_NETLIST) $(SYNTH_DIR)/awa.v
 	$(EQUIV_CHECK) --out $(EQUIV_DIR)/eco --netlist $< --golden-netlist $(SYNTH_DIR)/awa.v --drop-port scan_out
 
+# the delay cells and the worst setup paths of the ECO layout, with the kit update's wires
+.PHONY: eco-delay-cell-report
+eco-delay-cell-report: $(ECO_DIR)/awa_eco.odb $(ECO_DIR)/extract/6_final_kit_update.spef
+	$(call delay_cell_report,$(ECO_DIR)/awa_eco.odb,$(ECO_DIR)/extract/6_final_kit_update.spef,$(ECO_DIR))
+
 # delay cells of the hold repair against the setup floor, on the ECO layout with the kit update's wires, extracted
 # as for the clock checks
 .PHONY: eco-hold-rule

@@ -169,6 +169,22 @@ check-hold-rule-selftest: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef
 	@grep -q "^FAIL hold_rule/func/bad_delay" $(FLOW_DIR)/selftest/hold_rule_verdict.txt || { echo "selftest hold rule: no FAIL for the cell put back"; cat $(FLOW_DIR)/selftest/hold_rule_verdict.txt; exit 1; }
 	@echo "selftest hold rule: failed as expected"; grep '^FAIL' $(FLOW_DIR)/selftest/hold_rule_verdict.txt
 
+# A report, not a check: the delay cells by master with their area, and the two worst setup paths at SS in each
+# mode with the delay cells that they carry, on the clock checks' extraction. $(1) database, $(2) parasitics,
+# $(3) output folder
+define delay_cell_report
+	@for mode in $(LAYOUT_MODES); do \
+	  FLOW_BUILD=$(3) FLOW_THREADS=4 FLOW_SDC=constraints/$$mode.sdc REPORT_MODE=$$mode REPORT_ODB=$(1) REPORT_SPEF=$(2) \
+	    $(PNR) -no_init -no_splash -exit -threads 4 flow/delay_cell_report.tcl > $(3)/delay_cells_$$mode.log 2>&1 \
+	    || { tail -5 $(3)/delay_cells_$$mode.log; exit 1; }; \
+	  grep -E '^(DELAY_CELLS|MASTER|PATH|  )' $(3)/delay_cells_$$mode.log; \
+	done
+endef
+
+.PHONY: delay-cell-report
+delay-cell-report: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef
+	$(call delay_cell_report,$(FLOW_DIR)/6_final.odb,$(FLOW_DIR)/6_final.spef,$(FLOW_DIR))
+
 # hand-off views, SLVT share and utilization
 include flow/views.mk
 

@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+"""The worst setup paths of the sign-off command's path reports, with the delay cells that each carries.
+
+A report for the run records, not a check. Usage:
+
+    signoff_paths.py COUNT REPORT [REPORT ...]
+
+Each REPORT is a setup path report of one mode and corner (timing/MODE/CORNER/setup.rpt in the sign-off
+command's output folder). The COUNT worst paths over all of them, one an endpoint, are printed with the cells
+of their data path; a cell is a delay cell by the flow settings' rule (master HB*, or an instance named hold*).
+A report without a path, or a path without a slack line, stops the script with an error.
+"""
+import fnmatch
+import re
+import sys
+
+DELAY_MASTERS = ["HB*"]
+DELAY_NAMES = ["hold*"]
+
+POINT = re.compile(r"^\s*(?:\d+\s+[\d.]+\s+)?[\d.]+\s+(-?[\d.]+)\s+(-?[\d.]+)\s+[v^]\s+(\S+)\s+\((\S+)\)\s*$")
+
+
+def is_delay_cell(instance, master):
+    return any(fnmatch.fnmatch(master, p) for p in DELAY_MASTERS) or any(
+        fnmatch.fnmatch(instance, p) for p in DELAY_NAMES)
+
+
+def paths_of(report):
+    text = open(report).read()
+    blocks = text.split("Startpoint: ")[1:]
+    if not blocks:
+        sys.exit(f"error: no path in {report}")
+    for block in blocks:
+        lines = block.splitlines()
+        start = lines[0].split()[0]
+        end = next((l.split()[1] for l in lines if l.startswith("Endpoint: ")), None)
+        slack = next((float(l.split()[0]) for l in lines if l.strip().endswith(("slack (MET)", "slack (VIOLATED)"))), None)
+        if end is None or slack is None:
+            sys.exit(f"error: a path without an endpoint or slack in {report}")
+        # the data path starts after the external delay or the launch clock pin, and ends at the arrival line
+        cells = []
+        in_data = False
+        for line in lines:
+            if "data arrival time" in line:
+                break
+            if "external delay" in line or "clock network delay" in line:
+                in_data = True
+                continue
+            match = POINT.match(line)
+            if not match:
+                continue
+            delay, _, pin, master = match.groups()
+            if "/" not in pin:
+                continue
+            instance, pin_name = pin.rsplit("/", 1)
+            if instance == start.rsplit("/", 1)[0] and pin_name in ("QN", "Q"):
+                in_data = True
+            if in_data and pin_name in ("Y", "QN", "Q", "GCLK", "CON", "SN"):
+                cells.append((instance, master, float(delay) * 1000.0))
+        yield slack * 1000.0, start, end, cells
+
+
+def main():
+    if len(sys.argv) < 3:
+        sys.exit(__doc__)
+    count = int(sys.argv[1])
+    found = {}
+    for report in sys.argv[2:]:
+        for slack, start, end, cells in paths_of(report):
+            if end not in found or slack < found[end][0]:
+                found[end] = (slack, start, cells, report)
+    for rank, (end, (slack, start, cells, report)) in enumerate(sorted(found.items(), key=lambda item: item[1][0])[:count], 1):
+        print(f"PATH {rank} slack {slack:.1f} ps from {start} to {end} ({report})")
+        carried = [(i, m, d) for i, m, d in cells if is_delay_cell(i, m)]
+        for instance, master, delay in cells:
+            mark = "DELAY_CELL" if is_delay_cell(instance, master) else "CELL"
+            print(f"  {mark} {instance} {master} {delay:.1f}")
+        print(f"  CARRIES {len(carried)} delay cells, {sum(d for _, _, d in carried):.1f} ps, over {len(cells)} cells")
+
+
+if __name__ == "__main__":
+    main()

@@ -8,13 +8,15 @@ SRAM macros and about 80,000 cells, and seven lookup lanes per port.
 
 ![Layout](doc/images/layout.png)
 
-Routed layout of run route-10 at commit db3d06f, drawn by `make doc/images/layout.png`: the 22 SRAM macros in blue,
+Routed layout of run route-12 at commit b07d788, drawn by `make doc/images/layout.png`: the 22 SRAM macros in blue,
 the placed cells in grey, the trunk, centre buffers, H-tree, taps and sub-taps of `clk` in red, and the branch and
 leaf nets below the sub-taps in yellow. Port A's group table is at the north-west, port B's at the north-east, the
 commit log at the north centre, and the sixteen lock-table banks stand in two rows of facing pairs around the
 crossbar channel. Port A's pins are on the west edge, port B's on the east, the back-end link on the north and the
-AHB slave and scan pins on the south, with `clk` at the south-west corner. The routed picture is
-[doc/images/final.png](doc/images/final.png).
+AHB slave and scan pins on the south, with `clk` at the south-west corner. The routed picture of the same run,
+drawn by `make doc/images/final.png`, is [doc/images/final.png](doc/images/final.png). Both pictures were scaled
+from the build of the local CI run on a clean clone of commit 2500862, whose route 12 is byte-identical to that
+of b07d788.
 
 ## Status
 
@@ -188,6 +190,8 @@ checks took 23, and 47 minutes beside a sign-off run.
 | `make floorplan`, `place`, `cts`, `route`, `final`, `gds` | databases and DEF of each stage in `build/flow/` |
 | `make check-layout`, `clock-report`, `clock-slew`, `design-figures` | the project's checks of the routed layout, each with a `-selftest` target |
 | `make check-hold-rule`, `check-hold-rule-selftest`, `eco-hold-rule` | every delay cell of the routed and the ECO layout against the 60 ps setup floor at SS in both modes, and the check's failure on a copy with a delay cell put back on the worst setup path |
+| `make delay-cell-report`, `eco-delay-cell-report` | a report, not a check: the delay cells of the routed and the ECO layout by master with their area, and the two worst setup paths at SS in each mode with the delay cells that they carry, on the clock checks' parasitics |
+| `make signoff-paths` | a report, not a check: the two worst setup paths at SS in the last sign-off run of each level (its own path reports), with the delay cells that each carries |
 | `make scan-shift`, `four-state`, `equiv`, `coverage` | scan shift, four-state, equivalence and coverage, each with a self-test but coverage |
 | `make check-floorplan`, `check-floorplan-selftest` | the floorplan and scan check, and its failure on two bad copies |
 | `make eco-trial` | the banned cells of the kit update in the routed design |

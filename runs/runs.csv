@@ -62,3 +62,5 @@ eco-06,2026-12-26,253093e,eco,35.9,0.0,12.0,,0,14247.2,98156,ECO stage on route 
 hold-02,2026-12-26,253093e,signoff,69.7,,3.9,,,13818.5,94391,signoff run --only slack on route 11 (ECO 06: setup 44.2 ps and hold 4.09 ps); hold under release 1.1's; routed hold margins of 13 and 16 ps tried from route 11's tree and not kept (6.02 and 10.22 ps at FF on the clock checks' extraction for 237 and 896 um2 more)
 route-12,2026-12-26,b07d788,route,69.1,0.0,8.1,0,0,13779.4,93849,hold rule on the clock checks' parasitics (routed margin 8 ps); 1087 delay cells and none under the floor; sign-off slack check +69.1 / +8.06 ps; insertion 356.0 ps at SS (363.0 ps with the kit update); built by local CI
 eco-07,2026-12-26,b07d788,eco,33.6,0.0,6.5,,0,14133.6,96638,ECO on route 12 with the hold rule on the clock checks' parasitics (margin 7 ps); 354.3 um2 added (2.57%); 1629 delay cells and none under the floor; sign-off slack check +33.6 / +6.50 ps; built by local CI
+signoff-09,2026-12-26,2166ed9,signoff,69.1,0.0,8.1,0,0,13779.4,93849,make signoff SIGNOFF_ARGS=--record from a clean checkout; project checks 10 passed with none listed (hold rule of both layouts included); SIGNOFF PASS awa (28 passed); route 12 rebuilt byte for byte; new record for the shift constraints (timed endpoints 90050; excepted 664); 115.4 minutes for both levels
+signoff-eco-07,2026-12-26,2166ed9,signoff,33.6,0.0,6.5,,0,14133.6,96638,record run of awa_eco in the same make call as signoff-09; SIGNOFF PASS (29 passed); ECO 07 rebuilt byte for byte; kit update's wires at every corner; IR 1.86%; area 1.026 of frozen

@@ -134,17 +134,19 @@ Hold at the chip
 
 The chip needs no hold margin inside the block. Common path pessimism removal takes out what a slower or faster
 clock edge at the ``clk`` pin changes on the tree's shared part, so the worst register-to-register hold at FF stays
-the same to 0.01 ps with the pin's rising transition anywhere from 6 to 61 ps: 8.69 ps on release 1.1's frozen design
-and 9.08 ps on its ECO with sign-off's parasitics, and 5.17 ps and 4.09 ps on route 11 and ECO 06 with the clock
-checks' parasitics (``make clock-input-hold`` and ``eco-clock-input-hold``).
+the same to 0.01 ps with the pin's rising transition anywhere from 6 to 63 ps: 8.69 ps on release 1.1's frozen design
+and 9.08 ps on its ECO with sign-off's parasitics, and 8.06 ps and 6.50 ps on route 12 and ECO 07 with the clock
+checks' parasitics (the script of ``make clock-input-hold`` and ``eco-clock-input-hold``, run on the build of
+signoff 09, the record run of commit 2166ed9).
 
 At the input ports the Liberty views carry the hold that the chip must meet, each at the clock latency of its own
 capture register, so the spread of those registers' arrival around the port budgets' reference (at FF, 180 to 217 ps
-against 209 ps on route 11) needs no margin on top. Release 1.1's views were written from the router's own
+against 209 ps on route 12, and 184 to 222 ps against 213 ps on ECO 07) needs no margin on top. Release 1.1's views were written from the router's own
 extraction, which reads the clock nets lighter than sign-off does, and their input hold at FF is short by up to
 28.0 ps (27.2 ps on the ECO) against the block's own timing. A chip that uses release 1.1's views must keep 28 ps of
-hold at the block's input ports at FF. Later views take the clock checks' parasitics, and on route 11 and ECO 06
-every input's hold in the FF view is at or above the block's own, by 1.9 ps at the least.
+hold at the block's input ports at FF. Later views take the clock checks' parasitics, and on route 12 and ECO 07
+every input's hold in the FF view is at or above the block's own, by 1.74 ps at the least (``hclk`` inputs of
+route 12; 1.88 ps on its ``clk`` inputs, 1.93 and 1.80 ps on ECO 07's), in the same runs.
 
 Hand-off views
 --------------

@@ -31,3 +31,36 @@ insertion 356.0 ps at SS (363.0 ps with the kit update), skew 43.1 / 32.3 / 27.4
 tree slew 52.5 ps at SS, 44.0 ps at TT and 42.4 ps at FF in both modes. No end has less than 60 ps of setup on the
 clock checks' extraction, so no path under the floor carries a delay cell. A whole sign-off has not been run on
 route 12.
+
+Delay cells and the worst setup paths
+-------------------------------------
+
+Added after signoff 09, the record run of commit 2166ed9, which rebuilt route 12 byte for byte (its DEF is identical
+to that of the local CI run of 2500862). The delay cells by master with their area come from ``make delay-cell-report``
+(its script run on signoff 09's build, and on route 10's database from release 1.1's release run, signoff 08); the
+paths are the sign-off command's own, from its setup path reports at SS in both modes (the script of ``make
+signoff-paths`` on the reports of signoff 09 and of signoff 08), each cell of the data path checked against the flow settings' delay-cell rule
+(master ``HB*`` or an instance named ``hold*``).
+
+==============================  ==========================================  ==========================================
+Figure                          route 10 (release 1.1, signoff 08)          route 12 (signoff 09)
+==============================  ==========================================  ==========================================
+delay cells                     3,281                                       1,087
+their area                      198.64 um2, 1.45% of the cell area          77.39 um2, 0.56% of the cell area
+by master                       HB1 2,949, HB2 191, HB3 110, HB4 29,        HB1 369, HB2 60, HB3 40, HB4 14,
+                                BUFx2 named hold 2                          BUFx2 517 and BUFx4 87 named hold
+worst setup path at SS (func)   +51.9 ps, ``done_seen_drain[10]`` to        +69.1 ps, ``u_port_b.u_overflow.read_pointer[4]``
+                                ``drain_count[17]`` of port A's release     to the address of port B's group table SRAM
+                                unit, 22 cells, no delay cell               (``addr_in``), 16 cells, one delay cell:
+                                                                            ``hold25172`` (HB1xp67, 82.3 ps)
+second worst path at SS (func)  +52.7 ps, the same start to                 +82.1 ps, ``done_seen_drain[14]`` to
+                                ``drain_count[16]``, 22 cells, no delay     ``drain_count[8]`` of port A's release
+                                cell                                        unit, 25 cells, no delay cell
+worst setup path at SS (shift)  +6,501.1 ps, no delay cell                  +5,214.8 ps (``scan_en`` to a clock gate's
+                                                                            enable), no delay cell
+==============================  ==========================================  ==========================================
+
+The one delay cell on route 12's worst path is the last cell before the SRAM's address pin, whose view asks 50 ps
+of hold at every corner; with it the path keeps 9.1 ps over the 60 ps setup floor, so the rule allows it. Release
+1.1's two worst paths carried none, and its only delay cell under the floor lay on another path (hold 01). The clock checks' extraction
+(``make delay-cell-report``) finds the same two paths at +68.6 and +82.1 ps.

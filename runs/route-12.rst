@@ -29,8 +29,8 @@ Sign-off's slack check (``signoff run signoff/awa.toml --only slack`` on that bu
 +8.06 ps of hold at FF (release 1.1: +51.9 / +7.0; route 11: +69.7 / +3.85). The clock report of the same build:
 insertion 356.0 ps at SS (363.0 ps with the kit update), skew 43.1 / 32.3 / 27.4 ps at SS / TT / FF, and the worst
 tree slew 52.5 ps at SS, 44.0 ps at TT and 42.4 ps at FF in both modes. No end has less than 60 ps of setup on the
-clock checks' extraction, so no path under the floor carries a delay cell. A whole sign-off has not been run on
-route 12.
+clock checks' extraction, so no path under the floor carries a delay cell. A whole sign-off ran later on the same layout: signoff 09, the record run of
+2166ed9, gave SIGNOFF PASS with the same slack figures.
 
 Delay cells and the worst setup paths
 -------------------------------------

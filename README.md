@@ -28,22 +28,21 @@ of the specification: insertion 355.6 ps at SS (362.6 ps with the kit update) ag
 27.0 ps at SS / TT / FF, and no tree pin over 60 ps of slew at any corner in either mode. The ECO adds 2.85% of cell
 area and keeps +31.3 ps of setup and +5.9 ps of hold with the kit update's wires.
 
-Main holds changes after release 1.1 that are not yet signed off, and release 1.2 is not declared:
+Main holds release 1.2's design, whose record run has passed and whose release run has not yet been made:
 
 - Hold repair by the specification's setup-floor rule at every stage and at the ECO (253093e), with the hold-rule
   check of both layouts in CI and `make signoff`; on extracted wires the rule reads the clock checks' parasitics
-  (b07d788), because the router's own extraction read hold at FF 6 to 8 ps better than sign-off (hold 02). On the
-  build of b07d788 (route 12, ECO 07) no delay cell sits on a path under 60 ps of setup at SS in either mode, and
-  sign-off's slack check gives +69.1 ps of setup and +8.06 ps of hold at FF on the frozen design (release 1.1:
-  +51.9 / +7.0) and +33.6 / +6.50 ps on the ECO (+31.3 / +5.9). The frozen design has 1,087 delay cells
-  (release 1.1: 3,281) and 13,779.4 um2 of cells, the ECO adds 2.57%, and the clock figures stay within their
-  targets (356.0 ps at SS, 363.0 ps with the kit update, skew 43.1 ps).
+  (b07d788), because the router's own extraction read hold at FF 6 to 8 ps better than sign-off (hold 02).
 - The hand-off views take the clock checks' parasitics (98b8849): release 1.1's FF Liberty reads the input ports'
-  hold up to 28 ps short, which the integration notes now state with the chip's hold margin.
+  hold up to 28 ps short, which the integration notes state with the chip's hold margin.
 - The shift constraints clock every register in the project's timing (2fd6dc8).
 
-No whole sign-off has run on these commits, and release 1.2 needs a record run and then a release run of them;
-`signoff/pending` stays empty.
+Signoff 09, `make signoff SIGNOFF_ARGS=--record` on a clean checkout of 2166ed9 (115.4 minutes), passed the project's
+10 checks with none listed and gave **SIGNOFF PASS** on `awa` (28 checks) and `awa_eco` (29 checks) for route 12 and
+ECO 07: setup +69.1 ps at SS and hold +8.06 ps at FF on the frozen design (release 1.1: +51.9 / +7.0), +33.6 / +6.50 ps
+on the ECO (+31.3 / +5.9), 1,087 and 1,629 delay cells with none on a path under 60 ps of setup at SS, 13,779.4 um2
+of cells with 2.57% added by the ECO, and the clock within its targets (356.0 ps at SS, 363.0 ps with the kit update,
+skew 43.1 ps). The tables below give signoff 09's figures; its release run, signoff 10, follows on commit 08f7943.
 
 ### Release 1.1
 
@@ -73,62 +72,71 @@ response state, and the state now resets from the last stage (see the specificat
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Cells at synthesis | about 80,000 | 80,156 (80,134 by the sign-off count) | c91b29e | route-08, signoff-04 |
-| Cells after layout | at most 160,000 | 94,014 (13,730.2 um2), no taps or fill (release 1.0: 94,520, 14,619.2 um2) | db3d06f | route-10, signoff-07 |
-| Lookup lanes | 3 to 10 | 7 | 6e9ce2a | synthesis-03 |
-| Setup, SS, OCV, routed | no violation | +51.9 ps (sign-off slack check, 36 of 36 items); release 1.0 +35.9 ps | db3d06f | signoff-07, signoff-04 |
-| Hold, SS and FF, routed | no violation | +7.0 ps at FF, +26.9 ps at SS, both modes; release 1.0 +8.4 ps at FF | db3d06f | signoff-07, signoff-04 |
-| Hold buffers | estimate corrected to about 1,800 | 1,457 (2,251 in route-08, 8,574 in route-04) | db3d06f | route-10 |
-| Global-route overflow, router markers | none | 0, 0 | db3d06f | route-10 |
-| Clock skew over every `clk` register and macro pin | 60 ps at each corner | 42.5 / 31.6 / 27.0 ps at SS / TT / FF over 19,477 pins (43.3 ps at SS with the kit update); port skew 18.1 ps at SS (sign-off) | db3d06f | signoff-07 |
-| Clock insertion delay from the pin | 380 ps at SS, also with the kit update | 355.6 ps at SS, 362.6 ps with the kit update (274.3 / 226.0 ps at TT / FF); release 1.0: 407.2 / 414.9 ps; five attempts, CTS 05 the one that meets it | db3d06f | signoff-07, cts-05 |
-| Clock slew | 60 ps | every tree pin within 60 ps at every corner in both modes: worst 53.6 ps at SS (a leaf buffer's input), 44.5 / 43.0 ps at TT / FF; register and SRAM pins 31.9 ps at SS; sign-off clocks check: pass | db3d06f | signoff-07 |
-| SLVT share, clock cells | at most 35%; no SLVT clock cell | 9.9% of cells; flops, 1,263 clock buffers and 2,265 clock gates LVT | db3d06f | signoff-07 |
-| Utilization | 62% at the start | 69.8% final with macros (57.1% beside them) | db3d06f | route-10 |
-| Outline | 2:1, frozen | core 261.36 x 130.68 um, die 263.52 x 132.84 um | c91b29e | signoff-04 |
-| Static IR drop | 3% per rail | 1.86% on VDD and VSS | db3d06f | signoff-07 |
-| DRC, LVS | clean | clean (DRC 3 of 3, LVS 7 of 7 items); signoff 06 had one V0.M1.AUX.3 marker | db3d06f | signoff-07, signoff-06 |
-| Lock rate per lane | at least 1.0 | 7 / 7 = 1.0 | c91b29e | signoff-04 |
-| Grant latency | at most 8 cycles | 7 | c91b29e | signoff-04 |
-| Clock-domain crossings | every crossing synchronized or qualified | pass, 10 of 10 items | c91b29e | signoff-04 |
-| Coverage | 90% of lines and branches | 100% of 1,155 lines and 440 branches | d9ad749 | AHB reset change |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | c91b29e | signoff-04 |
-| Scan shift through every chain | pass | pass, 16 chains (2,656 shifts) | c91b29e | signoff-04 |
-| Four-state control outputs after reset | none unknown | none, on the RTL and the synthesized netlist | c91b29e | signoff-04 |
-| Equivalence | equal | synthesized netlist equal to the RTL (36 s), routed netlist equal to the synthesized netlist (49 s) | db3d06f | signoff-07 |
+| Cells at synthesis | about 80,000 | 80,134 standard cells by the sign-off count (80,156 with the 22 macros in the synthesis summary) | 2166ed9 | signoff-09 |
+| Cells after layout | at most 160,000 | 93,849 (13,779.4 um2), no taps or fill (release 1.1: 94,014, 13,730.2 um2; release 1.0: 94,520, 14,619.2 um2) | 2166ed9 | route-12, signoff-09 |
+| Lookup lanes | 3 to 10 | 7 | 2166ed9 | signoff-09 (bench) |
+| Setup, SS, OCV, routed | no violation | +69.1 ps (sign-off slack check, 36 of 36 items); release 1.1 +51.9 ps, release 1.0 +35.9 ps | 2166ed9 | signoff-09, signoff-07, signoff-04 |
+| Hold, SS and FF, routed | no violation | +8.06 ps at FF, +28.6 ps at SS, both modes; release 1.1 +7.0 ps at FF, release 1.0 +8.4 ps | 2166ed9 | signoff-09, signoff-07, signoff-04 |
+| Hold buffers | estimate corrected to about 1,800 | 1,087 delay cells, 77.4 um2 (HB masters and the router's buffers named `hold`), none on a path with less than 60 ps of setup at SS in either mode (project hold-rule check); release 1.1: 3,281, 198.6 um2, one under the floor | 2166ed9 | route-12, signoff-09, hold-01 |
+| Global-route overflow, router markers | none | 0, 0 | b07d788 | route-12 |
+| Clock skew over every `clk` register and macro pin | 60 ps at each corner | 43.1 / 32.3 / 27.4 ps at SS / TT / FF over 19,477 pins (43.9 ps at SS with the kit update); port skew 18.0 ps at SS (sign-off) | 2166ed9 | signoff-09 |
+| Clock insertion delay from the pin | 380 ps at SS, also with the kit update | 356.0 ps at SS, 363.0 ps with the kit update (274.8 / 226.5 ps at TT / FF); release 1.1: 355.6 / 362.6 ps; release 1.0: 407.2 / 414.9 ps | 2166ed9 | signoff-09, signoff-07, cts-05 |
+| Clock slew | 60 ps | every tree pin within 60 ps at every corner in both modes: worst 52.5 ps at SS (a leaf buffer's input), 44.0 / 42.4 ps at TT / FF; register and SRAM pins 32.0 ps at SS; sign-off clocks check: pass | 2166ed9 | signoff-09 |
+| SLVT share, clock cells | at most 35%; no SLVT clock cell | 11.4% of cells; 19,508 flops, 1,263 clock buffers and 2,265 clock gates LVT | 2166ed9 | signoff-09 |
+| Utilization | 62% at the start | 70.0% final with macros (70.5% with the taps, as sign-off counts it; 57.3% beside the macros) | 2166ed9 | signoff-09 |
+| Outline | 2:1, frozen | core 261.36 x 130.68 um, die 263.52 x 132.84 um | 2166ed9 | signoff-09 |
+| Static IR drop | 3% per rail | 1.86% on VDD and VSS | 2166ed9 | signoff-09 |
+| DRC, LVS | clean | clean (DRC 3 of 3, LVS 7 of 7 items); signoff 06 had one V0.M1.AUX.3 marker | 2166ed9 | signoff-09, signoff-06 |
+| Lock rate per lane | at least 1.0 | 7 / 7 = 1.0 | 2166ed9 | signoff-09 |
+| Grant latency | at most 8 cycles | 7 | 2166ed9 | signoff-09 |
+| Clock-domain crossings | every crossing synchronized or qualified | pass, 10 of 10 items (671 crossings) | 2166ed9 | signoff-09 |
+| Coverage | 90% of lines and branches | 100% of 1,155 lines and 440 branches | 2166ed9 | signoff-09 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 2166ed9 | signoff-09 |
+| Scan shift through every chain | pass | pass, 16 chains (2,656 shifts) | 2166ed9 | signoff-09 (project check) |
+| Four-state control outputs after reset | none unknown | none, on the RTL and the synthesized netlist | 2166ed9 | signoff-09 (project check) |
+| Equivalence | equal | synthesized netlist equal to the RTL (41 s), routed netlist equal to the synthesized netlist (58 s) | 2166ed9 | signoff-09 (project check) |
 | Protocol models | no error, under 5 minutes | both pass; pipeline model 2.9 million states in about 2.5 minutes at 2 threads | 52f83e9 | Protocol models |
-| Whole sign-off | SIGNOFF PASS | release run **SIGNOFF PASS**, 29 checks; record run **SIGNOFF PASS**, 28 checks (signoff 06 before it: FAIL on electrical and DRC); release 1.0's release run **SIGNOFF PASS**, 29 checks | b01278b, db3d06f, 2c9b215 | signoff-08, signoff-07, signoff-06, signoff-05 |
+| Whole sign-off | SIGNOFF PASS | record run **SIGNOFF PASS**, 28 checks; release 1.1's release run **SIGNOFF PASS**, 29 checks; release 1.0's release run **SIGNOFF PASS**, 29 checks | 2166ed9, b01278b, 2c9b215 | signoff-09, signoff-08, signoff-05 |
 
-Figures that rest on the SRAMs' typical-only timing views are estimates. Rows with commit db3d06f are release 1.1's
-layout, recorded by signoff 07 and matched by its release run, signoff 08, at commit b01278b.
+Figures that rest on the SRAMs' typical-only timing views are estimates. Rows with commit 2166ed9 were measured by
+signoff 09, the record run of that commit from an empty build folder; its layout stages are those of b07d788, and it
+rebuilt route 12 and ECO 07 byte for byte. Rows that name a project check come from the project's checks in the same
+run, the rest from the sign-off command.
 
 ### Kit-update ECO
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Banned instances left | none | 0 of 35,355 (every xp33 cell; no SLVT scan flop is in the design) | db3d06f | eco-05 |
-| Cell area added | at most 4% | 391.3 um2, 2.85% (swaps 152.6, remaps 156.4, recovery -53.0, repair 135.3); sign-off goal 1.028 | db3d06f | eco-05, signoff-eco-05 |
-| Macros, pins, outline | unmoved | unmoved (the ECO's own check); pins, pin order, outline and clock tree unchanged (sign-off frozen check) | db3d06f | signoff-07, signoff-eco-05 |
-| Setup / hold, SS and FF, raised capacitance | no violation | +31.3 ps setup at SS, +5.9 ps hold at FF, both modes (sign-off slack check, 36 of 36 items); release 1.0 +21.7 / +3.9 ps | db3d06f | signoff-eco-05, signoff-eco-02 |
-| Clock skew, slew, insertion with the raised capacitance | as the frozen design | tree unchanged (frozen check); insertion 362.6 ps at SS and skew 43.3 ps with the kit update's wires (project clock report on the frozen tree); register slew 22.8 ps, port skew 19.3 ps at SS (sign-off) | db3d06f | signoff-07, signoff-eco-05 |
-| Static IR drop | 3% per rail | 1.86% | db3d06f | signoff-eco-05 |
-| DRC, LVS | clean | clean (DRC 3 of 3, LVS 7 of 7 items) | db3d06f | signoff-eco-05 |
-| Equivalence of the ECO netlist | equal | equal to the synthesized netlist (56 s) | db3d06f | signoff-07 |
-| Whole sign-off of `awa_eco` | SIGNOFF PASS | release run **SIGNOFF PASS**, 30 checks; record run **SIGNOFF PASS**, 29 checks, 33 minutes; release 1.0's release run **SIGNOFF PASS**, 30 checks | b01278b, db3d06f, 2c9b215 | signoff-eco-06, signoff-eco-05, signoff-05 |
+| Banned instances left | none | 0 of 35,868 (every xp33 cell; no SLVT scan flop is in the design) | 2166ed9 | eco-07, signoff-09 (project check) |
+| Cell area added | at most 4% | 354.3 um2, 2.57% (swaps 150.7, remaps 155.9, recovery 0.0, repair 47.7); sign-off goal 1.026; release 1.1: 391.3 um2, 2.85% | 2166ed9 | eco-07, signoff-eco-07 |
+| Macros, pins, outline | unmoved | unmoved (the ECO's own check); pins, pin order, outline and clock tree unchanged (sign-off frozen check) | 2166ed9 | signoff-09, signoff-eco-07 |
+| Setup / hold, SS and FF, raised capacitance | no violation | +33.6 ps setup at SS, +6.50 ps hold at FF, both modes (sign-off slack check, 36 of 36 items); release 1.1 +31.3 / +5.9 ps, release 1.0 +21.7 / +3.9 ps | 2166ed9 | signoff-eco-07, signoff-eco-05, signoff-eco-02 |
+| Delay cells on setup-critical paths | none under 60 ps of setup at SS | 1,629 delay cells, 123.9 um2, none under the floor in either mode (project hold-rule check); release 1.1: 5,575, 342.4 um2, 332 under the floor | 2166ed9 | eco-07, signoff-09, hold-01 |
+| Clock skew, slew, insertion with the raised capacitance | as the frozen design | tree unchanged (frozen check); insertion 363.0 ps at SS and skew 43.9 ps with the kit update's wires (project clock report on the frozen tree); register slew 22.9 ps at TT, port skew 18.7 ps at SS (sign-off) | 2166ed9 | signoff-09, signoff-eco-07 |
+| Static IR drop | 3% per rail | 1.86% | 2166ed9 | signoff-eco-07 |
+| DRC, LVS | clean | clean (DRC 3 of 3, LVS 7 of 7 items) | 2166ed9 | signoff-eco-07 |
+| Equivalence of the ECO netlist | equal | equal to the synthesized netlist (63 s) | 2166ed9 | signoff-09 (project check) |
+| Whole sign-off of `awa_eco` | SIGNOFF PASS | record run **SIGNOFF PASS**, 29 checks; release 1.1's release run **SIGNOFF PASS**, 30 checks; release 1.0's release run **SIGNOFF PASS**, 30 checks | 2166ed9, b01278b, 2c9b215 | signoff-eco-07, signoff-eco-06, signoff-05 |
 
 ## Open items
 
-Each is listed in `signoff/pending` with its figure, where a check reports it; the list is empty at release 1.1.
+Each is listed in `signoff/pending` with its figure, where a check reports it; the list is empty at release 1.1 and
+at signoff 09.
 
 - The clock tree of release 1.0 (route 08) misses the insertion delay (407.2 ps at SS, 414.9 ps with the kit update),
   and a chip that still uses release 1.0 must allow the 27 ps over the specification (the integration notes give
   release 1.1's figures).
-- Delay cells on setup-critical paths: in release 1.1, one delay cell sits on a path with less than 60 ps of setup at
-  SS on the frozen design (put in by setup repair) and 332 on the ECO, on the router's extraction (hold 01). Main
-  repairs this (see Status); its record and release runs have not been made.
+- Closed by route 12 and ECO 07 (signoff 09): delay cells on setup-critical paths. Release 1.1 has one delay cell on a
+  path with less than 60 ps of setup at SS on the frozen design (put in by setup repair) and 332 on the ECO, on the
+  router's extraction (hold 01). Route 12 has 1,087 delay cells (77.4 um2, against 3,281 and 198.6 um2) and ECO 07
+  1,629 (123.9 um2, against 5,575 and 342.4 um2), none of them on a path under the floor in either mode by the
+  project's hold-rule check, which runs in CI and in `make signoff`. Route 12's worst setup path (+69.1 ps) still
+  carries one delay cell of 82.3 ps ahead of an SRAM address pin; ECO 07's two worst carry none (the records of
+  route 12 and ECO 07).
 - The shift constraints hold `scan_en` at the scan flops' enable pins since 2fd6dc8, so the project's own shift timing
-  clocks all 19,477 clock pins (design review R4-8). Sign-off's timing of them is unchanged, but two of the recorded
-  figures (timed and excepted endpoints) move beyond the record's 2%, so release 1.2 needs a new record run.
+  clocks all 19,477 clock pins (design review R4-8). The case analysis finds those pins by the scan flops' names
+  (`SDF*` masters); a scan flop of another master would be left unheld, and no check looks for one. Signoff 09
+  recorded the figures that moved (90,050 timed and 664 excepted endpoints, against 87,785 and 652).
 - The extraction reads the trunk and H-tree at default width, so the 0.16 um rule counts for nothing in the figures
   (R4-7). Single-register gate copies (73) and the small sub-tap regions that set the skew are left as they are
   (R4-9, R4-10).
@@ -146,14 +154,18 @@ Each is listed in `signoff/pending` with its figure, where a check reports it; t
   (Protocol models).
 - In shift mode the resets are held deasserted by case analysis. A tester that pulses a reset during capture is timed
   in no mode, because the project has no capture mode.
-- The ECO leaves 5.9 ps of hold at FF in sign-off (signoff-eco-05; the router's extraction read 11.1 ps), and the
-  frozen design 7.0 ps. The chip needs no hold margin inside the block, but release 1.1's Liberty views read the
-  input ports' hold up to 28 ps short at FF, so a chip that uses them must keep that margin at the input ports
-  (integration notes, Hold at the chip).
-- Every SRAM pin carries a 50 ps hold time in the macro views, which sets 459 of the 1,781 hold buffers.
-- The DRC deck judges 76 of the die's 378 windows at each level, and the sign-off command does not judge 66,104
-  markers of the frozen design in 17 rules that stock blocks also break (signoff 07; 69,737 and 74,795 at the two
-  levels of release 1.0, in 18 rules). The LVS check traces metal and vias to the cells' pins, since the
+- The ECO leaves 6.50 ps of hold at FF in sign-off and the frozen design 8.06 ps (signoff 09; release 1.1: 5.9 and
+  7.0 ps). The chip needs no hold margin inside the block, but release 1.1's Liberty views read the input ports' hold
+  up to 28 ps short at FF, so a chip that uses them must keep that margin at the input ports. The views of route 12
+  and ECO 07 take the clock checks' parasitics and read every input's hold at or above the block's own (integration
+  notes, Hold at the chip).
+- The router's repair on extracted wires puts in about 1,700 buffers on the frozen layout, which the hold rule's first
+  pass then takes out as spare; the passes' extractions take the layout stage from about 4 to 10 minutes.
+- Every SRAM pin carries a 50 ps hold time in the macro views, which set 459 of the 1,781 hold buffers of route 05
+  (not counted since); route 12's worst setup path carries a delay cell for one.
+- The DRC deck judges 76 of the die's 378 windows at each level, and the sign-off command does not judge 66,117
+  markers of the frozen design and 68,914 of the ECO in 14 rules that stock blocks also break (signoff 09; 66,104 and
+  72,025 in signoff 07; 69,737 and 74,795 at the two levels of release 1.0, in 18 rules). The LVS check traces metal and vias to the cells' pins, since the
   kit has no LVS deck.
 
 ## Building and testing

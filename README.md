@@ -42,7 +42,7 @@ Signoff 09, `make signoff SIGNOFF_ARGS=--record` on a clean checkout of 2166ed9 
 ECO 07: setup +69.1 ps at SS and hold +8.06 ps at FF on the frozen design (release 1.1: +51.9 / +7.0), +33.6 / +6.50 ps
 on the ECO (+31.3 / +5.9), 1,087 and 1,629 delay cells with none on a path under 60 ps of setup at SS, 13,779.4 um2
 of cells with 2.57% added by the ECO, and the clock within its targets (356.0 ps at SS, 363.0 ps with the kit update,
-skew 43.1 ps). The tables below give signoff 09's figures; its release run, signoff 10, follows on commit 08f7943.
+skew 43.1 ps). The tables below give signoff 09's figures; its release run, signoff 10, is still to be made.
 
 ### Release 1.1
 

@@ -64,3 +64,5 @@ route-12,2026-12-26,b07d788,route,69.1,0.0,8.1,0,0,13779.4,93849,hold rule on th
 eco-07,2026-12-26,b07d788,eco,33.6,0.0,6.5,,0,14133.6,96638,ECO on route 12 with the hold rule on the clock checks' parasitics (margin 7 ps); 354.3 um2 added (2.57%); 1629 delay cells and none under the floor; sign-off slack check +33.6 / +6.50 ps; built by local CI
 signoff-09,2026-12-26,2166ed9,signoff,69.1,0.0,8.1,0,0,13779.4,93849,make signoff SIGNOFF_ARGS=--record from a clean checkout; project checks 10 passed with none listed (hold rule of both layouts included); SIGNOFF PASS awa (28 passed); route 12 rebuilt byte for byte; new record for the shift constraints (timed endpoints 90050; excepted 664); 115.4 minutes for both levels
 signoff-eco-07,2026-12-26,2166ed9,signoff,33.6,0.0,6.5,,0,14133.6,96638,record run of awa_eco in the same make call as signoff-09; SIGNOFF PASS (29 passed); ECO 07 rebuilt byte for byte; kit update's wires at every corner; IR 1.86%; area 1.026 of frozen
+signoff-10,2026-12-26,99bdae0,signoff,69.1,0.0,8.1,0,0,13779.4,93849,make signoff SIGNOFF_ARGS=--release from a clean checkout; project checks 10 passed with none listed; SIGNOFF PASS awa (29 passed; every figure of signoff 09's record matched); route 12 rebuilt byte for byte; 97.3 minutes for both levels; a first start on 08f7943 stopped when the disk filled; release 1.2
+signoff-eco-08,2026-12-26,99bdae0,signoff,33.6,0.0,6.5,,0,14133.6,96638,release run of awa_eco in the same make call as signoff-10; SIGNOFF PASS (30 passed; every figure of signoff-eco-07's record matched); area 1.026 of frozen; release 1.2

@@ -20,33 +20,51 @@ of b07d788.
 
 ## Status
 
-Release 1.1 (commit b01278b) is the released design: the frozen database of route 10, with the clock tree built by
-location (CTS 05), and the ECO database of ECO 05. Its release run (signoff 08, `make signoff SIGNOFF_ARGS=--release`
-on a clean checkout) passed all 8 of the project's checks with none listed and gave **SIGNOFF PASS** on `awa`
-(29 checks) and on `awa_eco` (30 checks), every figure matching the record of signoff 07. It meets every clock target
-of the specification: insertion 355.6 ps at SS (362.6 ps with the kit update) against 380 ps, skew 42.5 / 31.6 /
-27.0 ps at SS / TT / FF, and no tree pin over 60 ps of slew at any corner in either mode. The ECO adds 2.85% of cell
-area and keeps +31.3 ps of setup and +5.9 ps of hold with the kit update's wires.
+Release 1.2 (commit 99bdae0) is the released design: the frozen database of route 12 and the ECO database of ECO 07,
+whose layout stages are those of b07d788. Its release run (signoff 10, `make signoff SIGNOFF_ARGS=--release` on a
+clean checkout, 97.3 minutes) passed all 10 of the project's checks with none listed and gave **SIGNOFF PASS** on
+`awa` (29 checks) and on `awa_eco` (30 checks), every figure matching the record of signoff 09; `signoff/pending` is
+empty. It meets every target of the specification that release 1.1 meets: setup +69.1 ps at SS and
+hold +8.06 ps at FF on the frozen design, +33.6 ps and +6.50 ps on the ECO with the kit update's wires, no delay cell
+on a path with less than 60 ps of setup at SS in either mode at either level, insertion 356.0 ps at SS (363.0 ps with
+the kit update) against 380 ps, skew 43.1 / 32.3 / 27.4 ps at SS / TT / FF, and 2.57% of cell area added by the ECO.
+Release 1.1 (b01278b) is the previous release, and release 1.0 (2c9b215), whose clock insertion misses the
+specification's 380 ps by 27 ps, the one before it.
 
-Main holds release 1.2's design, whose record run has passed and whose release run has not yet been made:
+What changed from release 1.1, and what each change gained:
 
-- Hold repair by the specification's setup-floor rule at every stage and at the ECO (253093e), with the hold-rule
-  check of both layouts in CI and `make signoff`; on extracted wires the rule reads the clock checks' parasitics
-  (b07d788), because the router's own extraction read hold at FF 6 to 8 ps better than sign-off (hold 02).
-- The hand-off views take the clock checks' parasitics (98b8849): release 1.1's FF Liberty reads the input ports'
-  hold up to 28 ps short, which the integration notes state with the chip's hold margin.
-- The shift constraints clock every register in the project's timing (2fd6dc8).
+| Change | Commits | Gain | Runs |
+|---|---|---|---|
+| Hold repair by the specification's setup-floor rule: delay cells barred outside hold repair; after the tree and on the global routes, setup repair first, then the flow takes out delay cells under the floor or spare and places new ones by the rule; on extracted wires, up to three such passes after the router's repair (margins: setup 25 ps, hold 8 ps routed and 7 ps at the ECO); the hold-rule check of both layouts in CI and `make signoff` | 253093e, b07d788, 2500862 | delay cells on paths under 60 ps of setup at SS: none at either level (release 1.1: 1 frozen, 332 on the ECO); delay cells 1,087 and 77.4 um2 frozen (3,281, 198.6 um2), 1,629 and 123.9 um2 on the ECO (5,575, 342.4 um2); setup at SS +69.1 ps frozen (+51.9) and +33.6 ps on the ECO (+31.3); cell area added by the ECO 2.57% (2.85%) | hold-01, route-12, eco-07, signoff-09, signoff-10 |
+| The hold passes on extracted wires time the clock checks' parasitics, since the router's own extraction read hold at FF 6 to 8 ps better than sign-off | b07d788 | hold at FF +8.06 ps frozen (+7.0) and +6.50 ps on the ECO (+5.9); route 11, on the router's extraction, had +3.85 ps | hold-02, route-12, signoff-09, signoff-10 |
+| Hand-off views from the clock checks' parasitics | 98b8849 | the FF Liberty's input hold, up to 28 ps short in release 1.1's views, is at or above the block's own by 1.74 ps at the least | integration notes (Hold at the chip), on signoff 09's build |
+| Shift constraints hold `scan_en` at the scan flops' enable pins | 2fd6dc8 | every one of the 19,546 clock sinks has a clock in shift in the project's timing, as in the handed-off shift constraints; sign-off times 90,050 endpoints (87,785) with 664 excepted (652) | signoff-09, signoff-10 |
 
-Signoff 09, `make signoff SIGNOFF_ARGS=--record` on a clean checkout of 2166ed9 (115.4 minutes), passed the project's
-10 checks with none listed and gave **SIGNOFF PASS** on `awa` (28 checks) and `awa_eco` (29 checks) for route 12 and
-ECO 07: setup +69.1 ps at SS and hold +8.06 ps at FF on the frozen design (release 1.1: +51.9 / +7.0), +33.6 / +6.50 ps
-on the ECO (+31.3 / +5.9), 1,087 and 1,629 delay cells with none on a path under 60 ps of setup at SS, 13,779.4 um2
-of cells with 2.57% added by the ECO, and the clock within its targets (356.0 ps at SS, 363.0 ps with the kit update,
-skew 43.1 ps). The tables below give signoff 09's figures; its release run, signoff 10, is still to be made.
+| Figure (sign-off command unless named) | Release 1.1 (signoff 08) | Release 1.2 (signoff 10) |
+|---|---|---|
+| Setup at SS, frozen / ECO | +51.9 / +31.3 ps | +69.1 / +33.6 ps |
+| Hold at FF, frozen / ECO | +7.0 / +5.9 ps | +8.06 / +6.50 ps |
+| Cells, cell area (frozen) | 94,014, 13,730.2 um2 | 93,849, 13,779.4 um2 |
+| Cell area added by the ECO | 391.3 um2, 2.85% | 354.3 um2, 2.57% |
+| Delay cells under the setup floor, frozen / ECO (project check) | 1 / 332 (hold 01, on the router's extraction) | 0 / 0 |
+| Clock insertion at SS, with the kit update (project clock report) | 355.6, 362.6 ps | 356.0, 363.0 ps |
+| Clock skew at SS / TT / FF (project clock report) | 42.5 / 31.6 / 27.0 ps | 43.1 / 32.3 / 27.4 ps |
+| Power at the workload, frozen / ECO | 217.6 / 218.2 mW | 217.8 / 218.6 mW |
+| Static IR drop | 1.86% | 1.86% |
+| DRC markers judged, LVS | 0, clean | 0, clean |
+| Sign-off checks passed, awa / awa_eco | 29 / 30 | 29 / 30 |
+
+### Release 1.2
+
+Release 1.2 is commit 99bdae0. `make` at that commit rebuilds the frozen database of route 12 and the ECO database of
+ECO 07 (the layout stages are those of b07d788), and writes the hand-off views of both (GDS, LEF, Liberty at SS, TT
+and FF, netlist, SPEF, SDC by mode and the pin order file; see the integration notes). Its record run (signoff 09, on
+2166ed9, 115.4 minutes) and its release run (signoff 10, 97.3 minutes), each from an empty build folder, gave
+SIGNOFF PASS at both levels with the project's checks at 10 passed, 0 failed and none listed.
 
 ### Release 1.1
 
-Release 1.1 is commit b01278b. `make` at that commit rebuilds the frozen database of route 10 and the ECO database of
+Release 1.1, the previous release, is commit b01278b. `make` at that commit rebuilds the frozen database of route 10 and the ECO database of
 ECO 05 (the layout stages are those of db3d06f), and writes the hand-off views of both (GDS, LEF, Liberty at SS, TT
 and FF, netlist, SPEF, SDC by mode and the pin order file; see the integration notes). Its release run (signoff 08,
 89.8 minutes from an empty build folder) gave SIGNOFF PASS at both levels with the project's checks at 8 passed,
@@ -54,7 +72,7 @@ and FF, netlist, SPEF, SDC by mode and the pin order file; see the integration n
 
 ### Release 1.0
 
-Release 1.0, the previous release, is commit 2c9b215. `make` at that commit rebuilds the frozen database of route 08 (the layout stages are
+Release 1.0, the release before 1.1, is commit 2c9b215. `make` at that commit rebuilds the frozen database of route 08 (the layout stages are
 unchanged since c91b29e) and the ECO database of ECO 03, and writes the hand-off views of both (GDS, LEF, Liberty at
 SS, TT and FF, netlist, SPEF, SDC by mode and the pin order file; see the integration notes). Its release run
 (signoff 05, 107.5 minutes from an empty build folder) gave SIGNOFF PASS at both levels, with the project's checks at
@@ -96,11 +114,12 @@ response state, and the state now resets from the last stage (see the specificat
 | Four-state control outputs after reset | none unknown | none, on the RTL and the synthesized netlist | 2166ed9 | signoff-09 (project check) |
 | Equivalence | equal | synthesized netlist equal to the RTL (41 s), routed netlist equal to the synthesized netlist (58 s) | 2166ed9 | signoff-09 (project check) |
 | Protocol models | no error, under 5 minutes | both pass; pipeline model 2.9 million states in about 2.5 minutes at 2 threads | 52f83e9 | Protocol models |
-| Whole sign-off | SIGNOFF PASS | record run **SIGNOFF PASS**, 28 checks; release 1.1's release run **SIGNOFF PASS**, 29 checks; release 1.0's release run **SIGNOFF PASS**, 29 checks | 2166ed9, b01278b, 2c9b215 | signoff-09, signoff-08, signoff-05 |
+| Whole sign-off | SIGNOFF PASS | release run **SIGNOFF PASS**, 29 checks; record run **SIGNOFF PASS**, 28 checks; release 1.1's release run **SIGNOFF PASS**, 29 checks; release 1.0's **SIGNOFF PASS**, 29 checks | 99bdae0, 2166ed9, b01278b, 2c9b215 | signoff-10, signoff-09, signoff-08, signoff-05 |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates. Rows with commit 2166ed9 were measured by
 signoff 09, the record run of that commit from an empty build folder; its layout stages are those of b07d788, and it
-rebuilt route 12 and ECO 07 byte for byte. Rows that name a project check come from the project's checks in the same
+rebuilt route 12 and ECO 07 byte for byte. Signoff 10, the release run of 99bdae0 (release 1.2), rebuilt the same
+layouts byte for byte and matched every recorded figure. Rows that name a project check come from the project's checks in the same
 run, the rest from the sign-off command.
 
 ### Kit-update ECO
@@ -116,17 +135,17 @@ run, the rest from the sign-off command.
 | Static IR drop | 3% per rail | 1.86% | 2166ed9 | signoff-eco-07 |
 | DRC, LVS | clean | clean (DRC 3 of 3, LVS 7 of 7 items) | 2166ed9 | signoff-eco-07 |
 | Equivalence of the ECO netlist | equal | equal to the synthesized netlist (63 s) | 2166ed9 | signoff-09 (project check) |
-| Whole sign-off of `awa_eco` | SIGNOFF PASS | record run **SIGNOFF PASS**, 29 checks; release 1.1's release run **SIGNOFF PASS**, 30 checks; release 1.0's release run **SIGNOFF PASS**, 30 checks | 2166ed9, b01278b, 2c9b215 | signoff-eco-07, signoff-eco-06, signoff-05 |
+| Whole sign-off of `awa_eco` | SIGNOFF PASS | release run **SIGNOFF PASS**, 30 checks; record run **SIGNOFF PASS**, 29 checks; release 1.1's release run **SIGNOFF PASS**, 30 checks; release 1.0's **SIGNOFF PASS**, 30 checks | 99bdae0, 2166ed9, b01278b, 2c9b215 | signoff-eco-08, signoff-eco-07, signoff-eco-06, signoff-05 |
 
 ## Open items
 
 Each is listed in `signoff/pending` with its figure, where a check reports it; the list is empty at release 1.1 and
-at signoff 09.
+at release 1.2.
 
 - The clock tree of release 1.0 (route 08) misses the insertion delay (407.2 ps at SS, 414.9 ps with the kit update),
   and a chip that still uses release 1.0 must allow the 27 ps over the specification (the integration notes give
   release 1.1's figures).
-- Closed by route 12 and ECO 07 (signoff 09): delay cells on setup-critical paths. Release 1.1 has one delay cell on a
+- Closed in release 1.2 (route 12 and ECO 07, signoff 09 and 10): delay cells on setup-critical paths. Release 1.1 has one delay cell on a
   path with less than 60 ps of setup at SS on the frozen design (put in by setup repair) and 332 on the ECO, on the
   router's extraction (hold 01). Route 12 has 1,087 delay cells (77.4 um2, against 3,281 and 198.6 um2) and ECO 07
   1,629 (123.9 um2, against 5,575 and 342.4 um2), none of them on a path under the floor in either mode by the
@@ -188,8 +207,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs, at full size and 
 
 A check whose name alone keys a row of `signoff/pending` (a key without a colon, which the sign-off command leaves to the project) is counted as a listed miss, and fails if it passes. The last
 line counts passed checks, failures and listed misses. Each check prints its time. The last local CI, on a clean clone
-of commit 2500862 with an empty `HOME`, passed 20 checks with none failed or listed, in 30 minutes, and rebuilt
-route 12 and ECO 07 exactly; the layout stage now takes about 10 of them. CI on b00087a had passed in 33 minutes. Before it, CI on 253093e passed 20 checks in
+of commit 99bdae0 (release 1.2) with an empty `HOME`, passed 20 checks with none failed or listed, in 32 minutes,
+beside the sign-off phase of that commit's release run (signoff 10). CI on 2500862 had passed in 30 minutes alone and
+rebuilt route 12 and ECO 07 exactly; the layout stage takes about 10 minutes. CI on b00087a had passed in 33 minutes. Before it, CI on 253093e passed 20 checks in
 19 minutes, and on ac36e22 (the new clock tree) 18 checks in 17 minutes. Earlier, CI on a clean clone of commit 2c9b215 passed 17 checks with the clock miss listed, in 16 minutes,
 beside the start of the release run (signoff 05). On the earlier machine it took 30 minutes alone (commit 60ae2c4), of which the clock
 checks took 23, and 47 minutes beside a sign-off run.

@@ -132,4 +132,5 @@ scan flops' enable pins and so clock every register in shift.
 The two worst setup paths at SS of each level, from the sign-off command's path reports of this run, and the delay
 cells of both layouts with their area, are in the records of route 12 and ECO 07.
 
-This is a record run. Its release run, on the commit that commits this record, is signoff 10.
+This is a record run. Its release run, signoff 10, ran on commit 99bdae0, which carries this record, and matched
+every figure.

@@ -181,7 +181,7 @@ at release 1.2.
 - The router's repair on extracted wires puts in about 1,700 buffers on the frozen layout, which the hold rule's first
   pass then takes out as spare; the passes' extractions take the layout stage from about 4 to 10 minutes.
 - Every SRAM pin carries a 50 ps hold time in the macro views, which set 459 of the 1,781 hold buffers of route 05
-  (not counted since); route 12's worst setup path carries a delay cell for one.
+  (not counted since); route 12's worst setup path ends at an SRAM address pin behind a delay cell of 82.3 ps.
 - The DRC deck judges 76 of the die's 378 windows at each level, and the sign-off command does not judge 66,117
   markers of the frozen design and 68,914 of the ECO in 14 rules that stock blocks also break (signoff 09; 66,104 and
   72,025 in signoff 07; 69,737 and 74,795 at the two levels of release 1.0, in 18 rules). The LVS check traces metal and vias to the cells' pins, since the

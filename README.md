@@ -208,7 +208,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs, at full size and 
 A check whose name alone keys a row of `signoff/pending` (a key without a colon, which the sign-off command leaves to the project) is counted as a listed miss, and fails if it passes. The last
 line counts passed checks, failures and listed misses. Each check prints its time. The last local CI, on a clean clone
 of commit 99bdae0 (release 1.2) with an empty `HOME`, passed 20 checks with none failed or listed, in 32 minutes,
-beside the sign-off phase of that commit's release run (signoff 10). CI on 2500862 had passed in 30 minutes alone and
+beside the sign-off phase of that commit's release run (signoff 10); CI on 8395c8f, which adds only documents and
+records to it, passed the same 20 checks alone in 25 minutes. CI on 2500862 had passed in 30 minutes alone and
 rebuilt route 12 and ECO 07 exactly; the layout stage takes about 10 minutes. CI on b00087a had passed in 33 minutes. Before it, CI on 253093e passed 20 checks in
 19 minutes, and on ac36e22 (the new clock tree) 18 checks in 17 minutes. Earlier, CI on a clean clone of commit 2c9b215 passed 17 checks with the clock miss listed, in 16 minutes,
 beside the start of the release run (signoff 05). On the earlier machine it took 30 minutes alone (commit 60ae2c4), of which the clock

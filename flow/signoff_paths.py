@@ -7,22 +7,37 @@ A report for the run records, not a check. Usage:
 
 Each REPORT is a setup path report of one mode and corner (timing/MODE/CORNER/setup.rpt in the sign-off
 command's output folder). The COUNT worst paths over all of them, one an endpoint, are printed with the cells
-of their data path; a cell is a delay cell by the flow settings' rule (master HB*, or an instance named hold*).
-A report without a path, or a path without a slack line, stops the script with an error.
+of their data path; a cell is a delay cell by the rule of the flow settings (delay_cell_masters and
+delay_cell_names, read from them). A report without a path, a path without a slack line, or settings without the
+rule stop the script with an error.
 """
 import fnmatch
+import os
 import re
 import sys
 
-DELAY_MASTERS = ["HB*"]
-DELAY_NAMES = ["hold*"]
+SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "settings.tcl")
 
-POINT = re.compile(r"^\s*(?:\d+\s+[\d.]+\s+)?[\d.]+\s+(-?[\d.]+)\s+(-?[\d.]+)\s+[v^]\s+(\S+)\s+\((\S+)\)\s*$")
+# A point of the path. A driver pin's line carries the net's fanout and load ahead of slew, delay and time.
+POINT = re.compile(r"^\s*(\d+\s+[\d.]+\s+)?[\d.]+\s+(-?[\d.]+)\s+-?[\d.]+\s+[v^]\s+(\S+)\s+\((\S+)\)\s*$")
+
+
+def delay_cell_rule():
+    text = open(SETTINGS).read()
+    rule = []
+    for name in ("delay_cell_masters", "delay_cell_names"):
+        match = re.search(r"^set " + name + r" \{([^}]*)\}", text, re.M)
+        if not match:
+            sys.exit(f"error: no {name} in {SETTINGS}")
+        rule.append(match.group(1).split())
+    return rule
+
+
+MASTERS, NAMES = delay_cell_rule()
 
 
 def is_delay_cell(instance, master):
-    return any(fnmatch.fnmatch(master, p) for p in DELAY_MASTERS) or any(
-        fnmatch.fnmatch(instance, p) for p in DELAY_NAMES)
+    return any(fnmatch.fnmatch(master, p) for p in MASTERS) or any(fnmatch.fnmatch(instance, p) for p in NAMES)
 
 
 def paths_of(report):
@@ -37,7 +52,8 @@ def paths_of(report):
         slack = next((float(l.split()[0]) for l in lines if l.strip().endswith(("slack (MET)", "slack (VIOLATED)"))), None)
         if end is None or slack is None:
             sys.exit(f"error: a path without an endpoint or slack in {report}")
-        # the data path starts after the external delay or the launch clock pin, and ends at the arrival line
+        # The data path starts after the external delay or at the start instance's first pin, and ends at the
+        # arrival line; each driver pin on it stands for its cell.
         cells = []
         in_data = False
         for line in lines:
@@ -49,14 +65,14 @@ def paths_of(report):
             match = POINT.match(line)
             if not match:
                 continue
-            delay, _, pin, master = match.groups()
+            driver, delay, pin, master = match.groups()
             if "/" not in pin:
                 continue
-            instance, pin_name = pin.rsplit("/", 1)
-            if instance == start.rsplit("/", 1)[0] and pin_name in ("QN", "Q"):
+            instance = pin.rsplit("/", 1)[0]
+            if instance == start:
                 in_data = True
-            if in_data and pin_name in ("Y", "QN", "Q", "GCLK", "CON", "SN"):
-                cells.append((instance, master, float(delay) * 1000.0))
+            if in_data and driver:
+                cells.append((instance, master, float(delay) * 1000.0, is_delay_cell(instance, master)))
         yield slack * 1000.0, start, end, cells
 
 
@@ -71,11 +87,10 @@ def main():
                 found[end] = (slack, start, cells, report)
     for rank, (end, (slack, start, cells, report)) in enumerate(sorted(found.items(), key=lambda item: item[1][0])[:count], 1):
         print(f"PATH {rank} slack {slack:.1f} ps from {start} to {end} ({report})")
-        carried = [(i, m, d) for i, m, d in cells if is_delay_cell(i, m)]
-        for instance, master, delay in cells:
-            mark = "DELAY_CELL" if is_delay_cell(instance, master) else "CELL"
-            print(f"  {mark} {instance} {master} {delay:.1f}")
-        print(f"  CARRIES {len(carried)} delay cells, {sum(d for _, _, d in carried):.1f} ps, over {len(cells)} cells")
+        carried = [delay for _, _, delay, marked in cells if marked]
+        for instance, master, delay, marked in cells:
+            print(f"  {'DELAY_CELL' if marked else 'CELL'} {instance} {master} {delay:.1f}")
+        print(f"  CARRIES {len(carried)} delay cells, {sum(carried):.1f} ps, over {len(cells)} cells")
 
 
 if __name__ == "__main__":

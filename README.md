@@ -144,7 +144,7 @@ at release 1.2.
 
 - The clock tree of release 1.0 (route 08) misses the insertion delay (407.2 ps at SS, 414.9 ps with the kit update),
   and a chip that still uses release 1.0 must allow the 27 ps over the specification (the integration notes give
-  release 1.1's figures).
+  release 1.2's figures, with release 1.1's beside them).
 - Closed in release 1.2 (route 12 and ECO 07, signoff 09 and 10): delay cells on setup-critical paths. Release 1.1 has one delay cell on a
   path with less than 60 ps of setup at SS on the frozen design (put in by setup repair) and 332 on the ECO, on the
   router's extraction (hold 01). Route 12 has 1,087 delay cells (77.4 um2, against 3,281 and 198.6 um2) and ECO 07

@@ -97,3 +97,9 @@ eco-hold-rule: $(ECO_DIR)/awa_eco.odb $(ECO_DIR)/extract/6_final_kit_update.spef
 	    CHECK_SPEF=$(ECO_DIR)/extract/6_final_kit_update.spef $(PNR) -no_init -no_splash -exit -threads 4 flow/check_hold_rule.tcl > $(ECO_DIR)/hold_rule_$$mode.log 2>&1 & \
 	done; wait
 	python3 flow/check_hold_rule.py signoff/pending $(foreach mode,$(LAYOUT_MODES),$(ECO_DIR)/hold_rule_$(mode).log)
+
+# the sign-off power of the ECO level by class, kind and unit, as power-breakdown gives it for the frozen one
+.PHONY: eco-power-breakdown
+eco-power-breakdown: private PNR_THREADS := 4
+eco-power-breakdown:
+	$(call power_breakdown,$(or $(POWER_DIR),build/signoff/awa_eco),$(or $(POWER_OUT),$(or $(POWER_DIR),build/signoff/awa_eco)/power))

@@ -209,3 +209,19 @@ doc/images/final.png: $(FLOW_DIR)/final.png
 # the README's picture of the macros, cells and upper clock tree
 doc/images/layout.png: $(FLOW_DIR)/layout.png
 	convert $< -resize 800x -colors 64 $@
+
+# A report, not a check: the sign-off power of one level by class, kind and unit. POWER_DIR points it at
+# another sign-off folder and POWER_OUT elsewhere than that folder's power/, for a build that must stay as it is.
+# $(1) sign-off folder, $(2) output folder
+define power_breakdown
+	@test -f $(1)/layout/final.odb || { echo "error: $(1)/layout/final.odb is missing"; exit 1; }
+	mkdir -p $(2)
+	FLOW_BUILD=$(2) FLOW_THREADS=4 POWER_ODB=$(1)/layout/final.odb POWER_FANOUT=$(2)/fanout.tsv \
+	  $(PNR_RUN) flow/power_breakdown.tcl > $(2)/power_breakdown.log 2>&1 || { tail -5 $(2)/power_breakdown.log; exit 1; }
+	python3 flow/power_breakdown.py --out $(2)/breakdown.txt $(1) $(2)/fanout.tsv
+endef
+
+.PHONY: power-breakdown
+power-breakdown: private PNR_THREADS := 4
+power-breakdown:
+	$(call power_breakdown,$(or $(POWER_DIR),build/signoff/awa),$(or $(POWER_OUT),$(or $(POWER_DIR),build/signoff/awa)/power))

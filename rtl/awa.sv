@@ -423,6 +423,7 @@ module awa
     awa_bank #(.BANK(b)) u_bank (
       .clk(clk),
       .reset(core_reset),
+      .scan_en(scan_en),
       .init_we(init_we),
       .init_row(init_row),
       .prio_b(prio_b),

@@ -5,6 +5,7 @@ module awa_bank
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
   input  logic init_we,
   input  logic [6:0] init_row,
   input  logic prio_b,
@@ -127,6 +128,7 @@ module awa_bank
 
   awa_regfile_128x64 u_ram (
     .clk(clk),
+    .test_enable(scan_en),
     .ren(read_enable),
     .raddr(read_row),
     .rdata(read_data),

@@ -201,6 +201,7 @@ module awa_log
 
     awa_ram_256x64 u_ram (
       .clk(clk),
+      .test_enable(scan_en),
       .ce(write_valid[b] | read_here),
       .we(write_valid[b]),
       .addr(write_valid[b] ? write_row[b] : read_pointer[9:2]),

@@ -72,10 +72,6 @@ module awa_port
   localparam int ERRORS = 8;
   localparam int IN_FLIGHT = 5;
 
-  logic unused_inputs;
-
-  assign unused_inputs = scan_en && PORT != 0;
-
   // recovery sequence
   logic reset_request;
   logic link_reset_seen;
@@ -296,6 +292,7 @@ module awa_port
 
   awa_ram_256x128 u_group_ram (
     .clk(clk),
+    .test_enable(scan_en),
     .ce(ram_ce),
     .we(ram_we),
     .addr(ram_addr),

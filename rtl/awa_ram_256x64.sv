@@ -1,5 +1,6 @@
 module awa_ram_256x64 (
   input  logic clk,
+  input  logic test_enable,
   input  logic ce,
   input  logic we,
   input  logic [7:0] addr,
@@ -7,8 +8,18 @@ module awa_ram_256x64 (
   output logic [63:0] rdata
 );
 
-  fakeram_256x64 u_ram (
+  // the macro charges its clock pin on every edge, so it sees only the edges of its accesses
+  logic ram_clk;
+
+  awa_clock_gate u_gate (
     .clk(clk),
+    .enable(ce),
+    .test_enable(test_enable),
+    .gclk(ram_clk)
+  );
+
+  fakeram_256x64 u_ram (
+    .clk(ram_clk),
     .ce_in(ce),
     .we_in(we),
     .addr_in(addr),

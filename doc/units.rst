@@ -64,6 +64,10 @@ Bank (``awa_bank``)
   write the bank pulses ``rel_done_x`` with the release's ``rel_drain_x`` on ``rel_done_drain_x``, and pulses
   ``rel_event``. A port may have at most two releases outstanding at a bank; it counts them itself.
 - Initialization: while ``init_we`` is high the bank writes row ``init_row`` to zero, both ways.
+- Register loads: the request register loads only in a cycle with a request, the result fields and the first pending
+  entry only with a valid request, each older pending entry only when the younger one is valid, and the bypass
+  fields only with a write. Every use of these fields is qualified by the same valid bit, so the fields of an idle
+  bank keep their last value. The SRAM's read clock runs only with a request and its write clock only with a write.
 
 Port (``awa_port``)
 -------------------
@@ -142,7 +146,7 @@ Module                 Function
                        ``reset`` (stage 3); in ``test_mode`` both follow the pin
 ``awa_sync``           two-stage synchronizer for one level signal
 ``awa_clock_gate``     ``ICGx1_ASAP7_75t_R``, enabled by ``enable`` or ``test_enable``
-``awa_regfile_128x64`` ``fakeregfile_128x64``, both clocks on ``clk``
-``awa_ram_256x128``    ``fakeram_256x128``
-``awa_ram_256x64``     ``fakeram_256x64``
+``awa_regfile_128x64`` ``fakeregfile_128x64``, read clock gated by ``ren`` and write clock by ``wen``
+``awa_ram_256x128``    ``fakeram_256x128``, clock gated by ``ce``
+``awa_ram_256x64``     ``fakeram_256x64``, clock gated by ``ce``
 =====================  ============================================================================

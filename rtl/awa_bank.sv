@@ -111,12 +111,15 @@ module awa_bank
     end
   end
 
+  // request, pending and bypass fields load only with their valid bit, which every use of them checks
   always_ff @(posedge clk) begin
-    req_port <= grant_b;
-    req_lane <= grant_b ? lane_b : lane_a;
-    req_row <= read_row;
-    req_tag <= grant_b ? tag_b : tag_a;
-    req_group <= grant_b ? lane_group_b : lane_group_a;
+    if (read_enable) begin
+      req_port <= grant_b;
+      req_lane <= grant_b ? lane_b : lane_a;
+      req_row <= read_row;
+      req_tag <= grant_b ? tag_b : tag_a;
+      req_group <= grant_b ? lane_group_b : lane_group_a;
+    end
   end
 
   // lock table
@@ -224,9 +227,11 @@ module awa_bank
   end
 
   always_ff @(posedge clk) begin
-    res_port <= req_port;
-    res_lane <= req_lane;
-    res_status <= status;
+    if (req_valid) begin
+      res_port <= req_port;
+      res_lane <= req_lane;
+      res_status <= status;
+    end
   end
 
   // pending-write buffer
@@ -245,11 +250,26 @@ module awa_bank
   end
 
   always_ff @(posedge clk) begin
-    pending_port <= {pending_port[1:0], req_port};
-    pending_lane <= {pending_lane[0], req_lane};
-    pending_row <= {pending_row[1:0], req_row};
-    pending_tag <= {pending_tag[1:0], req_tag};
-    pending_group <= {pending_group[1:0], req_group};
+    if (req_valid) begin
+      pending_port[0] <= req_port;
+      pending_lane[0] <= req_lane;
+      pending_row[0] <= req_row;
+      pending_tag[0] <= req_tag;
+      pending_group[0] <= req_group;
+    end
+    if (pending_valid[0]) begin
+      pending_port[1] <= pending_port[0];
+      pending_lane[1] <= pending_lane[0];
+      pending_row[1] <= pending_row[0];
+      pending_tag[1] <= pending_tag[0];
+      pending_group[1] <= pending_group[0];
+    end
+    if (pending_valid[1]) begin
+      pending_port[2] <= pending_port[1];
+      pending_row[2] <= pending_row[1];
+      pending_tag[2] <= pending_tag[1];
+      pending_group[2] <= pending_group[1];
+    end
   end
 
   // decision of the oldest entry
@@ -363,9 +383,11 @@ module awa_bank
   end
 
   always_ff @(posedge clk) begin
-    bypass_locked <= lock_write;
-    bypass_row <= write_row;
-    bypass_tag <= pending_tag[2];
+    if (write_enable) begin
+      bypass_locked <= lock_write;
+      bypass_row <= write_row;
+      bypass_tag <= pending_tag[2];
+    end
   end
 
   // release completion

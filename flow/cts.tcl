@@ -6,22 +6,27 @@ read_db $build_dir/3_place.odb
 read_constraints
 set_layers
 
-# SRAM clock pins off the tree
-# The SRAM clock pins are taken off clk here and given leaf-level buffers of their own below the sub-taps,
-# so that they are clocked with the registers around them.
-set sram_clock_pins {}
+# SRAM clock gates
+# Every SRAM clock pin has a clock gate of its own in the wrappers, which hangs at leaf level like the other
+# gates. A pin of 25 fF left ICGx5 with 70 ps of slew at SS, so these gates take cts_sram_gate_cell.
+set clock_net [[[block] findBTerm clk] getNet]
+set sram_gates {}
 foreach inst [[block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
-      lappend sram_clock_pins $iterm
-      $iterm disconnect
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+      continue
     }
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {[$iterm getNet] eq $clock_net || ![string match ICG* [[$driver getMaster] getName]]} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not behind a clock gate"
+    }
+    dict set sram_gates [$driver getName] 1
   }
 }
-puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
+puts "SRAM clock gates: [dict size $sram_gates]"
 
 # clock gates at leaf level
 # A gate whose registers spread over half the die got a tree of its own below it, and the builder then
@@ -60,13 +65,12 @@ proc group_centre {iterms} {
   return [list $x $y]
 }
 
-set gate_master [[ord::get_db] findMaster $cts_gate_cell]
 set clones 0
 foreach inst [[block] getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  replace_cell [$inst getName] $cts_gate_cell
+  replace_cell [$inst getName] [expr {[dict exists $sram_gates [$inst getName]] ? $cts_sram_gate_cell : $cts_gate_cell}]
   set output [[$inst findITerm GCLK] getNet]
   set loads [lsearch -all -inline -not -exact [$output getITerms] [$inst findITerm GCLK]]
   set groups [register_groups $loads $cts_gate_fanout $cts_gate_span]
@@ -75,7 +79,7 @@ foreach inst [[block] getInsts] {
   lassign [group_centre [lindex $groups 0]] x y
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   foreach group [lrange $groups 1 end] {
-    set clone [odb::dbInst_create [block] $gate_master [$inst getName]_copy_$clones]
+    set clone [odb::dbInst_create [block] [$inst getMaster] [$inst getName]_copy_$clones]
     set net [odb::dbNet_create [block] [$output getName]_copy_$clones]
     $net setSigType CLOCK
     foreach pin {CLK ENA SE} {
@@ -108,7 +112,6 @@ proc add_clock_buffer {name master x y input} {
 }
 
 # trunk to the centre
-set clock_net [[[block] findBTerm clk] getNet]
 set clock_sinks [$clock_net getITerms]
 set die [[block] getDieArea]
 set width [microns [$die dx]]
@@ -227,9 +230,9 @@ foreach net $trunk_nets {
 
 # the levels below the sub-taps, built by location
 # Every register, gate and SRAM clock pin hangs exactly two cells below its sub-tap: a branch buffer and a
-# leaf-level cell. The leaf-level cells are leaf buffers over location groups of ungated registers, the clock
-# gates over their own registers, and a buffer beside each SRAM clock pin, so that gated registers and SRAMs
-# sit at the same depth as the registers around them. Each level groups the pins below it by recursive
+# leaf-level cell. The leaf-level cells are leaf buffers over location groups of ungated registers and the clock
+# gates over their own registers or SRAM clock pin, so that gated registers and SRAMs sit at the same depth as
+# the registers around them. Each level groups the pins below it by recursive
 # halving across the wider side until a group meets the level's fanout and span, and its buffer stands at the
 # group's centre.
 proc hang_buffer {name master loads input} {
@@ -252,23 +255,7 @@ proc level_master {masters count} {
   return $master
 }
 
-# SRAM clock pins join the region of the nearest sub-tap
-foreach iterm $sram_clock_pins {
-  lassign [$iterm getAvgXY] found x y
-  set nearest 1e18
-  foreach key [array names region_net] {
-    lassign [[[$region_net($key) getFirstOutput] getInst] getLocation] place_x place_y
-    set distance [expr {abs($place_x - $x) + abs($place_y - $y)}]
-    if {$distance < $nearest} {
-      set nearest $distance
-      set region $key
-    }
-  }
-  lappend region_srams($region) $iterm
-}
-
-set level_count {leaf 0 gate 0 sram 0 branch 0}
-set sram_index 0
+set level_count {leaf 0 gate 0 branch 0 subtap 0}
 foreach key [lsort [array names region_sinks]] {
   set name [string map {, _} $key]
   set registers {}
@@ -288,19 +275,25 @@ foreach key [lsort [array names region_sinks]] {
     incr index
   }
   dict incr level_count leaf $index
-  if {[info exists region_srams($key)]} {
-    foreach iterm $region_srams($key) {
-      lappend leaf_level [hang_buffer clk_sram_$sram_index $cts_sram_buffer [list $iterm] $region_net($key)]
-      incr sram_index
-      dict incr level_count sram
+
+  # A region with many gates needs more branch buffers than one sub-tap drives within the stage's budget
+  # (16 of them left 51 fF on a sub-tap and 45 ps in its stage), so its branches are shared among sub-taps
+  # of their own beside the first, each driven by the same tap.
+  set groups [register_groups $leaf_level $cts_branch_fanout $cts_branch_span]
+  set subtap_net $region_net($key)
+  set subtap [[$subtap_net getFirstOutput] getInst]
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set part [expr {$index / $cts_subtap_fanout}]
+    if {$part > 0 && $index % $cts_subtap_fanout == 0} {
+      lassign [$subtap getLocation] x y
+      set subtap_net [add_clock_buffer clk_subtap_${name}_$part $cts_subtap_buffer [microns $x] [microns $y] \
+        [[$subtap findITerm A] getNet]]
+      dict incr level_count subtap
     }
+    set group [lindex $groups $index]
+    hang_buffer clk_branch_${name}_$index [level_master $cts_branch_buffers [llength $group]] $group $subtap_net
   }
-  set index 0
-  foreach group [register_groups $leaf_level $cts_branch_fanout $cts_branch_span] {
-    hang_buffer clk_branch_${name}_$index [level_master $cts_branch_buffers [llength $group]] $group $region_net($key)
-    incr index
-  }
-  dict incr level_count branch $index
+  dict incr level_count branch [llength $groups]
 }
 puts "levels below the sub-taps: $level_count"
 global_connect

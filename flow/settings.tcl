@@ -92,8 +92,8 @@ set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_trunk_buffer BUFx24_ASAP7_75t_L
 set cts_subtap_buffer BUFx24_ASAP7_75t_L
 
-# An SRAM clock pin loads 25 fF, about fifty register pins.
-set cts_sram_buffer BUFx16f_ASAP7_75t_L
+# An SRAM clock pin loads 25 fF, about fifty register pins, and its clock gate drives it alone.
+set cts_sram_gate_cell ICGx8DC_ASAP7_75t_L
 set cts_wire_layer M5
 set cts_trunk_layers M6-M7
 set cts_max_skew 40
@@ -114,7 +114,8 @@ set cts_leaf_span 14.0
 set cts_leaf_buffers {BUFx8_ASAP7_75t_L 10 BUFx12f_ASAP7_75t_L 16}
 set cts_branch_fanout 16
 set cts_branch_span 32.0
-set cts_branch_buffers {BUFx12f_ASAP7_75t_L 8 BUFx16f_ASAP7_75t_L 16}
+set cts_branch_buffers {BUFx12f_ASAP7_75t_L 8 BUFx16f_ASAP7_75t_L 12 BUFx24_ASAP7_75t_L 16}
+set cts_subtap_fanout 8
 # Setup repair aims 25 ps past zero on placement and global routes, where it is cheap. With the repair's
 # own delay cells gone, it had stopped at 15 ps there, 33 ps once extracted, 15 below route 10.
 set setup_margin 25

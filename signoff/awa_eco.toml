@@ -22,10 +22,11 @@ rcx = "build/eco/kit_update.rules"
 name = "FF"
 rcx = "build/eco/kit_update.rules"
 
-# cell area at most 4% over the frozen design's 13,779.4 um2 (route 12, hold repair on the clock checks' parasitics)
+# cell area at most 4% over the frozen design's 13,916.6 um2 (route 13, with the macro clock gates and the bank's
+# register enables)
 [[goal]]
 figure = "eco_cell_area_ratio"
-value = "cell_area_um2 / 13779.4"
+value = "cell_area_um2 / 13916.6"
 max = 1.04
 
 # Banned cells are swapped or remapped, so logic, placement and the netlist change, while the clock

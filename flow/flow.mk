@@ -225,3 +225,10 @@ endef
 power-breakdown: private PNR_THREADS := 4
 power-breakdown:
 	$(call power_breakdown,$(or $(POWER_DIR),build/signoff/awa),$(or $(POWER_OUT),$(or $(POWER_DIR),build/signoff/awa)/power))
+
+# A report, not a check: each SRAM clock gate beside its pin, with its enable's slack against the macro pin's
+.PHONY: sram-gate-report
+sram-gate-report: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef
+	FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=4 FLOW_SDC=constraints/func.sdc REPORT_ODB=$(FLOW_DIR)/6_final.odb REPORT_SPEF=$(FLOW_DIR)/6_final.spef \
+	  $(PNR) -no_init -no_splash -exit -threads 4 flow/sram_gate_report.tcl > $(FLOW_DIR)/sram_gates.log 2>&1 || { tail -5 $(FLOW_DIR)/sram_gates.log; exit 1; }
+	sed -n '/^macro /,$$p' $(FLOW_DIR)/sram_gates.log

@@ -13,3 +13,4 @@ back end.
    models
    design_review
    integration
+   releases

@@ -15,7 +15,7 @@ proc pin_slack_at {pin kind corner} {
   if {$path eq ""} {
     return NaN
   }
-  return [expr {[get_property $path slack] * 1e12}]
+  return [get_property $path slack]
 }
 
 proc late_clock {pin} {
@@ -55,7 +55,7 @@ foreach inst [[block] getInsts] {
     lassign [$clock_pin getAvgXY] found pin_x pin_y
     lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
     set distance [microns [expr {abs($pin_x - $gate_x) + abs($pin_y - $gate_y)}]]
-    set macro_name [$inst getName]
+    set macro_name [string map {\\ {}} [$inst getName]]
     set gate_enable [get_pins [$gate getName]/ENA]
     set macro_enable [get_pins $macro_name/$enable]
     set gate_setup [pin_slack_at $gate_enable max SS]

@@ -4,7 +4,9 @@ Design review
 Findings DR-1 to DR-13 come from the first review of the plan, R2-1 to R2-6 from the second, R3-1 to R3-8 from
 the review of the regional clock structure, made before it was built on the frozen design, and R4-1 to R4-11 from
 the review of the equal-depth clock structure of release 1.1, worked through on trials D and E of CTS 05 before the
-frozen design was rebuilt with it. Each gives the
+frozen design was rebuilt with it. R5-1 to R5-15 come from the review of the SRAM clock gates, made on the
+specification and the change alone, and R5-16 to R5-31 from the review of the bank's register enables and the tree
+script's change that followed, made in the same way. Each gives the
 failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A
 ``test=NAME`` entry is a run of the testbench, and the pipeline model is the protocol model ``awa_pipeline``. Runs
 marked as still to come need a database that does not exist yet.
@@ -270,3 +272,200 @@ marked as still to come need a database that does not exist yet.
      - minor
      - The spread bounds every pair from above; hold is judged path by path by sign-off.
      - signoff 07
+   * - R5-1
+     - The change edits the RTL and the tree script after the freeze, while Kit update and ECO said that they stay
+       unchanged so that the frozen database can be rebuilt; no figure of route 12 or ECO 07 describes the gated
+       design.
+     - serious
+     - Each release's own commit rebuilds its frozen database. The change is listed in Changes after the freeze, the
+       frozen design is rebuilt (route 13) and the ECO runs again on it (ECO 08), and every figure is measured anew.
+     - route 13, ECO 08, signoff 11
+   * - R5-2
+     - An access that loses its clock edge: the gate's enable must cover every read and write, the initializer's 128
+       writes, the recovery walker's reads and the sender's reads included.
+     - none
+     - None needed: each gate's enable is the very net on the macro's own enable pin (``ren``, ``wen`` with
+       ``init_we`` in it, ``ce``).
+     - ``test=workload`` and the rest of the testbench, unchanged, with the same figures; equivalence of the netlists
+       to the RTL
+   * - R5-3
+     - The design relies on a macro holding its output when it gets no edge.
+     - none
+     - None needed: the project's macro models change their outputs only on an enabled edge, so a missing edge is the
+       same as a disabled one.
+     - the testbench on the project's models; sign-off's gate-level simulation
+   * - R5-4
+     - A gate model that delays the gated clock by a scheduling step would let the macro sample next-cycle inputs in
+       simulation, and a same-edge lock or release write against a lookup of the same row would hide or make a fault.
+     - moderate
+     - None in the design. The gate is the kit's cell model, as for the log's record gates, and the bench's bypass
+       and replay tests run on the RTL and on the netlist.
+     - ``test=bypass``, ``test=replay``, sign-off's gate-level simulation (signoff 11)
+   * - R5-5
+     - Enables are unknown before reset, so the gated clocks are unknown, and a wrapper left without its test enable
+       would float.
+     - minor
+     - Every wrapper instance connects ``test_enable``; the four-state runs check that no control output is unknown
+       after reset on the RTL and the netlist.
+     - ``make four-state`` (signoff 11, project checks)
+   * - R5-6
+     - Shift and capture: in shift every gate is open and the macros take scan data on their enables, as before;
+       capture is timed in no mode, and the document said that ``test_mode`` lets ``scan_en`` open the gates.
+     - minor
+     - The gates' test enable is ``scan_en``, as for every gate, and Test now says so. Capture stays untimed, as
+       listed in the open items.
+     - ``make scan-shift``, shift timing in sign-off (signoff 11)
+   * - R5-7
+     - The gate's clock pin sits one cell earlier than the macro pin, so the enable's setup at the gate is tighter
+       than at the macro pin, on the crossing into the banks (``ren``), the decision crossing (``wen``) and the log
+       and group-table enables.
+     - moderate
+     - None needed if the enables keep their room. The SRAM gate report gives both slacks for every gate.
+     - ``make sram-gate-report`` on route 13: enable setup at SS 81.8 ps at the least (group table A, whose macro pin
+       has 102.4 ps), 171.5 ps at the banks' read gates
+   * - R5-8
+     - The bank read stage now starts from a gated clock through another cell.
+     - none
+     - None needed; the read path is timed from the macro's own clock pin.
+     - sign-off slack check (signoff 11)
+   * - R5-9
+     - Hold at the macros' 50 ps input pins with a gate in place of the SRAM buffer, and hold at the gate's enable.
+     - moderate
+     - Hold repair follows the specification's rule, and the hold-rule check reads every delay cell. The gate's
+       enable hold is wide, because its clock is earlier.
+     - hold-rule check of both layouts; ``make sram-gate-report`` (enable hold at FF 103.2 ps at the least); sign-off
+       hold (signoff 11)
+   * - R5-10
+     - Skew and insertion: the macro pins sit behind a gate that drives a 25 fF pin, and the latency script might
+       judge only registers.
+     - moderate
+     - The clock report walks the tree through gates to every register and macro pin (19,477 pins). With ``ICGx5``
+       the bank read clocks were the latest sinks (374.7 ps, skew 66.8 ps at SS), so the SRAM gates are ``ICGx8DC``.
+       Heavy west regions then set 370.9 ps and 61.2 ps of skew, so a sub-tap drives at most 8 branches and full
+       branches take ``BUFx24``.
+     - route 13: insertion 366.3 ps at SS (373.3 ps with the kit update), skew 53.7 / 44.2 / 36.5 ps at SS / TT / FF
+   * - R5-11
+     - Slew at every tree pin, the gates' outputs included, in both modes.
+     - moderate
+     - ``ICGx8DC`` for the SRAM gates (an ``ICGx5`` left 70.7 ps at SS on 38 pins).
+     - clock slew check on route 13: 49.1 ps worst at SS in both modes, macro pins 35.2 ps
+   * - R5-12
+     - Glitches on the crossbar-driven enable reaching a macro clock pin.
+     - none
+     - None needed: the gate's latch is closed while ``clk`` is high.
+     - clock gating checks of sign-off timing (signoff 11)
+   * - R5-13
+     - Gate placement: the only load is a block pin inside the macro's blockage, and a gate pushed away would add
+       wire and slew.
+     - moderate
+     - The gate stands at its pin and is made legal in the rows in front of the pin edge.
+     - ``make sram-gate-report`` on route 13: every gate within 6.0 um of its pin
+   * - R5-14
+     - A wrapper that loses its gate would silently put its pin back on ``clk``.
+     - minor
+     - The tree script stops unless every macro clock pin is behind a clock gate.
+     - tree script (route 13: 38 SRAM clock gates)
+   * - R5-15
+     - The enable is the access itself, so a pin that is accessed nearly every cycle saves little and pays the gate's
+       own power.
+     - moderate
+     - None; the power check's instance table judges the saving pin by pin.
+     - power-02 (macro clock pins 107.4 mW before, measured after on route 13 and ECO 08)
+   * - R5-16
+     - The request register loads only with ``read_enable``; if that could be 0 while a lane requests, the lane would
+       see a stale result.
+     - none
+     - None needed: ``read_enable`` is the OR of both ports' requests at the bank, which is also what sets
+       ``req_valid``.
+     - the testbench with the same figures; equivalence of the netlists to the RTL (signoff 11)
+   * - R5-17
+     - The result fields keep their value without a valid request; a reader that does not check ``res_valid`` would
+       see it.
+     - none
+     - None needed: the crossbar takes a bank's status for a lane only when that bank served the lane, which needs
+       ``res_valid``.
+     - the testbench; ``test=bypass``
+   * - R5-18
+     - An older pending entry loads with the younger entry's valid bit; a lock write, pending match or decision that
+       is not qualified by the entry's own valid bit would use a stale row.
+     - none
+     - None needed: the pending match and the decision use the entry's own valid bit, and the lock write of entry 2
+       follows the decision taken on entry 1's valid bit. The specification's wording is corrected.
+     - ``test=replay``, ``test=bypass``
+   * - R5-19
+     - Bypass fields across a core reset: a lock taken before ``rst_n`` could be merged into a row that the
+       initializer has freed.
+     - moderate as raised, none as built
+     - None needed: ``bypass_valid`` is reset and loaded on every edge, and the initializer's writes are in
+       ``write_enable``, so they reload the fields.
+     - ``test=core_reset``
+   * - R5-20
+     - No proof compares the old bank with the new one; the testbench, coverage and mutants only show that nothing
+       they reach changed.
+     - moderate
+     - Not done. A sequential equivalence check of the two banks from reset is listed as open.
+     - open
+   * - R5-21
+     - Setup of the new enables at their gates, one cell earlier than the flops, on ``read_enable`` and
+       ``write_enable``.
+     - minor
+     - None needed: every gate enable is a timed end in sign-off.
+     - sign-off slack check (signoff 11); ``make sram-gate-report`` for the SRAM gates
+   * - R5-22
+     - Hold between the bank's pipeline registers, now under different gates, and at the SRAM inputs behind
+       ``ICGx8DC``.
+     - minor
+     - Hold repair by the rule, as for every end.
+     - hold-rule check of both layouts, sign-off hold (signoff 11)
+   * - R5-23
+     - Scan: every inferred gate, copy and SRAM gate must take ``scan_en`` as its test enable, and gated flops load
+       only with their enable in capture.
+     - minor
+     - The scan swap joins every gate's test enable to ``scan_en`` (2,607 inferred gates on route 13, the 44 gates of
+       the RTL already joined). Capture coverage is not measured, as before.
+     - ``make scan-shift``; scan swap report of route 13
+   * - R5-24
+     - The tree script's check of the SRAM gates reads the driver before it tests for a pin left on ``clk``, which
+       stops the script with a Tcl error instead of its message, and it does not check that each gate drives only its
+       pin or that there are 38.
+     - minor
+     - Not changed in this release; the script still stops on a pin left on ``clk``.
+     - open
+   * - R5-25
+     - An SRAM gate placed at the pin coordinate lands on the macro and must be moved by legalization.
+     - minor
+     - None needed as built.
+     - ``make sram-gate-report`` on route 13: every gate within 6.0 um of its pin
+   * - R5-26
+     - The sub-tap split gives 8 branches to the first sub-tap and the rest to the next, in list order, at the first
+       sub-tap's place, so a second sub-tap can be light and early and the tap's arms are loaded unevenly.
+     - moderate
+     - Not changed: route 13 meets skew with 53.7 ps at SS. An even split at the centre of each sub-tap's branches is
+       listed as open.
+     - route 13 (clock report and breakdown)
+   * - R5-27
+     - Other scripts may expect one sub-tap per region or the removed ``clk_sram_*`` names.
+     - minor
+     - None needed: the breakdown charges stages by name pattern, and scan ordering keys on leaf nets.
+     - clock breakdown on route 13
+   * - R5-28
+     - Branch and sub-tap stages run over their budgets with ``BUFx24`` branches.
+     - minor
+     - The budget table gives route 13's figures stage by stage.
+     - route 13
+   * - R5-29
+     - With the kit update route 13 reads 373.3 ps, 6.7 ps under the bound, 0.3 ps less than the 7 ps that the budget
+       keeps for sign-off's own extraction and timing.
+     - moderate
+     - The bound is met, and the specification states the short reserve. Recovering it is listed as open.
+     - route 13, signoff 11
+   * - R5-30
+     - ``cts_max_skew`` is 40 while the specification holds skew to 60 ps.
+     - none
+     - None needed: the setting steers only the builder-made ``hclk`` tree.
+     - flow settings
+   * - R5-31
+     - Neither the new frozen design nor its ECO had figures in the specification.
+     - moderate
+     - Route 13 and ECO 08 were built and signed off, and the tables carry their figures.
+     - route 13, ECO 08, signoff 11

@@ -121,12 +121,15 @@ Clocking
 ~~~~~~~~
 
 ``clk`` enters at the south-west pin and reaches every register and SRAM clock pin through the block's own tree,
-which the chip does not rebuild. The Liberty views carry the tree's latency as the delay from the ``clk`` pin to each
+which the chip does not rebuild. Each SRAM clock pin is behind a clock gate of its own, enabled by the macro's
+access, which the chip sees only as lower power. The Liberty views carry the tree's latency as the delay from the ``clk`` pin to each
 output and the setup and hold of each input, so the chip's clock tree is balanced against the views, not against a
 figure taken from this page. In release 1.2 the frozen design's latency from the pin to its latest clock pin is
 356.0 ps at SS, 274.8 ps at TT and 226.5 ps at FF, with the 5% late derate, and its earliest clock pin is 43.1, 32.3
 and 27.4 ps earlier (route 12, built by signoff 09 and 10). The kit update's wires add about 7 ps at SS (363.0 ps),
-and the ECO keeps the tree. Release 1.1's figures (route 10) were 355.6, 274.3 and 226.0 ps, 42.5, 31.6 and 27.0 ps
+and the ECO keeps the tree. The frozen design after release 1.2 (route 13, with the macro clock gates) reads 366.3,
+285.1 and 233.5 ps, 53.7, 44.2 and 36.5 ps of skew, and 373.3 ps with the kit update, so a chip that takes it must
+balance against its own views. Release 1.1's figures (route 10) were 355.6, 274.3 and 226.0 ps, 42.5, 31.6 and 27.0 ps
 of skew, and 362.6 ps with the kit update. ``hclk`` has its own small tree and is asynchronous to ``clk``, so it needs no balance with
 it. In shift mode both clocks come from the tester at 10 ns.
 

@@ -196,8 +196,12 @@ Instance                           Macro                     Count  Size (um)   
 ``u_log.u_ram[0..3]``              ``fakeram_256x64``        4      16.72 x 42   ``awa_ram_256x64``
 =================================  ========================  =====  ===========  ========================
 
-The macros take 10,112 um2. The lock-table banks read one row and write one masked row a cycle, with both of the
-macro's clocks tied to ``clk``. The group tables and the log use single-port macros. The wrappers carry models of the
+The macros take 10,112 um2. The lock-table banks read one row and write one masked row a cycle. The group tables
+and the log use single-port macros. Each macro clock pin is driven by a clock gate in its wrapper, enabled by the
+access that the pin serves: ``ren`` for a bank's read clock, ``wen`` for its write clock and ``ce`` for a
+single-port macro. In functional mode a macro therefore sees a clock edge only in a cycle that reads or writes it. The macros' views
+charge 1.345 pJ on every edge of a clock pin whatever the enables, which took 107.4 mW of release 1.2's 217.8 mW at
+the workload (see Power plan). The gate's test enable is ``scan_en``, as for the other gates. The wrappers carry models of the
 project's own, because the kit's models do not match the macros' pins. The macros have a typical view only. Their
 timing carries a 10% derate, and the figures that rest on them are estimates.
 
@@ -207,7 +211,8 @@ Clocks and modes
 ``clk`` (952 ps) clocks the core. ``hclk`` (2.5 ns) clocks the AHB-Lite slave and is asynchronous to ``clk``. The
 register crossing between them is a four-phase request and acknowledge, each through a two-stage synchronizer, with
 address and data held stable until the acknowledge returns. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind
-``awa_clock_gate``.
+``awa_clock_gate``, which the tree script retypes to LVT (``ICGx5``, and ``ICGx8DC`` for the SRAM gates), inferred by synthesis for register enables and placed by hand in the log's record buffer and
+in front of each of the 38 macro clock pins. Every gate passes the clock while ``scan_en`` is 1.
 
 =======  ===========  ===========  =============  ============
 Mode     ``clk``      ``hclk``     ``test_mode``  ``scan_en``
@@ -253,7 +258,8 @@ about 1 um, the north bank row (33.6 um), a crossbar channel of about 12 um, the
 strip of 14 um along the south edge for the control logic. Each bank pair is then about 41 um wide, with a logic
 column of about 24 um. The log pairs each enclose a column of about 16 um. Macros keep a halo of about 1 um, and a
 soft keep-out of 3 um on the pin side is left for hold buffers, because the macros' inputs need about 50 ps of hold
-at each corner (about five buffers an input).
+at each corner (about five buffers an input). Each macro clock pin has its clock gate beside it, in the rows
+in front of the pin edge.
 
 Crossings run over the macros on M5 to M7. The longest lane-to-bank route, from a port's lane registers to the
 far end of the bank rows, is under 200 um at the example size, and the timing plan allows 250 um.
@@ -355,14 +361,17 @@ resizes them after the tree is built.
    quadrants left 84 ps of slew at TT, and one for each half left 65.8 ps at SS.
 4. Each quadrant buffer drives four taps at the centres of its sub-quadrants (arms of 33 um and 16 um), and each tap
    four sub-taps at the centres of its quarters (16 um and 8 um). A sink belongs to the sub-tap of the eighth of the
-   die width and height that it lies in, and a sub-tap stands only where its eighth holds sinks (64 in the frozen
-   design).
-5. Below each sub-tap there are exactly two levels. Branch buffers (``BUFx12f`` up to 8 loads, ``BUFx16f`` up to 16)
-   each drive at most 16 leaf-level cells within 32 um. The leaf-level cells are leaf buffers (``BUFx8`` up to 10
-   registers, ``BUFx12f`` up to 16) over at most 16 ungated registers within 14 um, the clock gates over their own
-   registers, and a ``BUFx16f`` beside each SRAM clock pin (25 fF). Each level groups the pins below it by halving
-   across the wider side until a group meets the level's fanout and span, and its buffer stands at the group's
-   centre.
+   die width and height that it lies in, and a sub-tap stands only where its eighth holds sinks (64 in route 13,
+   where two regions also have a second sub-tap, see item 5).
+5. Below each sub-tap there are exactly two levels. Branch buffers (``BUFx12f`` up to 8 loads, ``BUFx16f`` up to
+   12, ``BUFx24`` up to 16) each drive at most 16 leaf-level cells within 32 um, and a sub-tap drives at most 8 of
+   them. A region that needs more branches gets further sub-taps beside the first, on the same tap (two in route
+   13), because one sub-tap with 16 branches carried 51 fF and took 45 ps. The leaf-level cells are leaf buffers
+   (``BUFx8`` up to 10 registers, ``BUFx12f`` up to 16) over at most 16 ungated registers within 14 um, the clock
+   gates over their own registers, and the SRAM clock gates (``ICGx8DC``), each beside its macro clock pin (25 fF).
+   An ``ICGx5`` there left 70.7 ps of slew at SS. Each level groups the pins below it by halving across the wider
+   side until a group meets the level's fanout and span, and its buffer stands at the group's centre. Up to release
+   1.2 the SRAM clock pins were on ``clk`` itself, each with a ``BUFx16f`` of its own at the leaf level.
 
 A clock gate with more than 16 registers, or with registers more than 12 um apart, is copied until each copy meets
 both bounds, and each copy, and the gate itself, stands at the centre of its registers with the gate's enable and test
@@ -384,29 +393,33 @@ placement estimate reads route 09's tree 57 ps later (413.2 ps), mostly in the t
 meets the budget on estimates meets it once routed.
 
 ===========================================================  =========  ===========  ========
-Stage at SS, 5% late derate                                  Driver     Budget (ps)  Route 10
+Stage at SS, 5% late derate                                  Driver     Budget (ps)  Route 13
 ===========================================================  =========  ===========  ========
-pin to the first trunk buffer, 26 um (port drive model)      BUFx4      14           13.1
-first trunk buffer, 112 um of M6 to the corner               BUFx24     49           47.3
-corner buffer, 64 um of M7 to the four centre buffers        BUFx24     50           48.3
-centre buffer, 99 um of M6 and M7 to its quadrant buffer     BUFx24     48           46.8
-quadrant buffer, arms of 33 and 16 um to four taps           BUFx24     46           45.1
-tap, arms of 16 and 8 um to up to four sub-taps              BUFx24     41           39.9
-sub-tap, to up to 16 branch buffers within its eighth        BUFx24     39           38.5
-branch buffer, to up to 16 leaf-level cells within 32 um     BUFx16f    40           39.5
-leaf buffer, gate or SRAM buffer, to its pins within 14 um   BUFx8      38           37.2
-total on the kit's wires                                                365          355.6
+pin to the first trunk buffer, 26 um (port drive model)      BUFx4      14           13.0
+first trunk buffer, 112 um of M6 to the corner               BUFx24     49           46.7
+corner buffer, 64 um of M7 to the four centre buffers        BUFx24     50           48.2
+centre buffer, 99 um of M6 and M7 to its quadrant buffer     BUFx24     48           49.3
+quadrant buffer, arms of 33 and 16 um to four taps           BUFx24     46           48.6
+tap, arms of 16 and 8 um to its sub-taps                     BUFx24     41           42.0
+sub-tap, to up to 8 branch buffers within its eighth         BUFx24     39           40.9
+branch buffer, to up to 16 leaf-level cells within 32 um     BUFx24     40           42.1
+leaf buffer or gate, to its pins within 14 um                BUFx8      38           35.3
+total on the kit's wires                                                365          366.3
 kit update's wire capacitance                                           8            7.0
 room for sign-off's own extraction and timing                           7
-bound from the corner pin                                               380          362.6
+bound from the corner pin                                               380          373.3
 ===========================================================  =========  ===========  ========
 
-The last column is route 10, the frozen design as the flow builds it since commit db3d06f, on its latest register
-(``u_port_b.u_slots.state[418]``). Skew over all register and macro clock pins of ``clk`` is held to 60 ps at each
-corner (route 10: 42.5, 31.6 and 27.0 ps at SS, TT and FF, 43.3 ps at SS with the kit update), and slew to 60 ps at
-every pin of the tree in both modes (route 10: at most 53.6 ps at SS, at a leaf buffer's input). The latency script
-reports the routed tree's latency at SS with the derate and with the updated capacitance, and fails above 380 ps;
-the breakdown script charges each region's latest path to the stages above.
+The last column is route 13, the frozen design with the macro clock gates and the bank's register enables, on its
+latest register (``u_port_a.u_issue.pool_timer[21]``, 366.3 ps), each stage being its cell and the wire into the
+next. Route 13 runs 1.3 to 2.6 ps over the budgets of five stages from the centre buffers down, and 1.3 ps over the
+total on the kit's wires, because its west regions hold more registers and gates than route 10's. It meets the bound
+with the kit update's wires with 6.7 ps to spare, against 7 ps kept for sign-off's own timing. Route 10 read 355.6 ps
+on the kit's wires and 362.6 ps with the kit update. Skew over all register and macro clock pins of ``clk`` is held to
+60 ps at each corner (route 13: 53.7, 44.2 and 36.5 ps at SS, TT and FF, 54.9 ps at SS with the kit update), and slew
+to 60 ps at every pin of the tree in both modes (route 13: at most 49.1 ps at SS, at a leaf buffer's input). The
+latency script reports the routed tree's latency at SS with the derate and with the updated capacitance, and fails
+above 380 ps; the breakdown script charges each region's latest path to the stages above.
 
 Power plan
 ----------
@@ -454,7 +467,8 @@ after the first global placement. The ``hclk`` flops form a chain of their own, 
 of a synchronizer. ``SDFH*`` has only an inverting output, and a chain may invert between flops.
 
 ``test_mode`` is held at 1 in every test mode. It replaces each synchronized reset by its pin, which gives the tester
-direct control of the resets, and it lets ``scan_en`` enable all clock gates. ``scan_en`` selects shift. ``scan_out``
+direct control of the resets. ``scan_en`` selects shift and is the test enable of every clock gate, so all gates
+pass the clock in shift. ``scan_out``
 is 0 until the chains are stitched.
 
 Timing plan
@@ -487,6 +501,10 @@ total                                                         595
 margin in 952 ps                                              357
 ==================================================  ======  ======
 
+A clock gate's enable is checked at the gate's clock pin, one cell earlier than the registers or the macro pin
+behind it, so an enable that arrives with a crossing has less room than the data beside it. On route 13 the SRAM
+gates' enables keep at least 81.8 ps at SS (``make sram-gate-report``).
+
 Port budgets count from the mean clock arrival at the registers, and the insertion delay does not consume them. The
 link registers lie next to their pins.
 
@@ -508,8 +526,9 @@ Kit update and ECO
 
 After freeze the kit bans every xp33 cell in all three Vt flavours and the SLVT scan flops, and raises unit wire
 capacitance 12% on M1 to M3 and 8% on M4 to M7. The ECO's setup script derives those views from the installed kit at
-build time. The frozen design is closed on the kit as it stands, and its RTL and scripts stay unchanged so that the
-frozen database can be rebuilt.
+build time. The frozen design is closed on the kit as it stands, and the ECO starts from its routed database. Each
+release's RTL and scripts rebuild its own frozen database, so a change after the freeze (see Changes after the
+freeze) gives a new frozen database, on which the ECO runs again.
 
 The ECO runs on the frozen routed database under the same limits:
 
@@ -529,6 +548,35 @@ The frozen design of route 10 leaves the ECO these margins on the router's extra
 Its clock tree meets the insertion bound with the kit update's wires (362.6 ps at SS), and the ECO keeps it as it
 is. The ECO stage on that database (ECO 05) replaced 35,355 banned instances and added 391.3 um2 (2.85% of the frozen
 cell area), and ended at 19.0 ps of setup at SS and 11.1 ps of hold at FF with the kit update's wires.
+
+Changes after the freeze
+------------------------
+
+The RTL was frozen at commit 146e0f2 with the outline. Each later change carries its reason from a report, and the
+outline, pins and macro places stay as frozen.
+
+==========  ==========================================  ==========================================================
+Commit      Change                                      Reason
+==========  ==========================================  ==========================================================
+d9ad749     The AHB slave's response state resets       The crossing search found the first stage of the AHB reset
+            from the last stage of its reset            synchronizer feeding the slave's response state (see
+            synchronizer                                Resets).
+17d7e3d     A clock gate in each SRAM wrapper in        The power check at the workload gave release 1.2 217.8 mW,
+            front of every macro clock pin, enabled     of which 107.4 mW were the 38 macro clock pins, charged
+            by the access that the pin serves           1.345 pJ on every edge whatever the enables, while a bank is
+                                                        read in 23.5% of cycles and written in 44.5% (power-02).
+7e8739b     The bank's request, result, pending and     After the macro gates, the bank registers were the largest
+            bypass fields load only when they are       part of the logic's power that the design controls: 5.73 mW
+            used: the request with a request, the       of the 14.84 mW of registers, 4.9 mW of it in fields loaded
+            result and first pending entry with a       on every edge (power-02).
+            valid request, an older pending entry
+            with the younger entry's valid bit, the
+            bypass with a write
+==========  ==========================================  ==========================================================
+
+The clock tree script changed with the macro gates (commit c12c992, see Clock plan), and the ECO runs on the new
+frozen database. The testbench passes unchanged with the same figures, coverage and the mutant figures are unchanged,
+and the netlists are proved equal to the RTL as before.
 
 Resets
 ------

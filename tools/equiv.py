@@ -65,7 +65,8 @@ def drop_ports(text, ports):
     return header[:opening + 1] + ",\n    ".join(names) + body
 
 
-# the first logic gate behind an output port, past its buffers, turns from NAND into NOR or AND into OR, or back
+# the first logic gate behind an output port, past its buffers and inverters, turns from NAND into NOR or AND into
+# OR, or back
 def mutate(text, port, cells):
     drivers = {}
     for match in re.finditer(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text, re.M):
@@ -83,7 +84,7 @@ def mutate(text, port, cells):
         if net not in drivers:
             stop(f"nothing drives {net}")
         cell, source, match = drivers[net]
-        if cell != "assign" and not re.match(r"(BUF|HB)", cell):
+        if cell != "assign" and not re.match(r"(BUF|HB|INV)", cell):
             break
         net = source
     swapped = re.sub(r"^(NAND2|NOR2|AND2|OR2)", lambda kind: {"NAND2": "NOR2", "NOR2": "NAND2", "AND2": "OR2", "OR2": "AND2"}[kind.group(1)], cell)

@@ -6,6 +6,44 @@ and the ECO database of ECO 07, whose layout stages are those of b07d788. Releas
 release, and release 1.0 (2c9b215) the one before it. The clock insertion of release 1.0 misses the specification's
 380 ps by 27 ps.
 
+Changes after release 1.2
+-------------------------
+
+Main carries changes that are not yet released. Their record and release runs, as release 1.3, are still to come.
+Figures in parentheses are those of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 38 16
+
+   * - Change
+     - Commits
+     - Gain
+     - Runs
+   * - A clock gate in each SRAM wrapper in front of every macro clock pin, enabled by the access that the pin
+       serves, and the tree script that hangs these gates at leaf level as ``ICGx8DC``
+     - 17d7e3d, c12c992
+     - macro clock pins 35.9 mW (107.4 mW) of the power at the workload
+     - power-02, route-13
+   * - The bank's request, result, pending and bypass fields load only when they are used
+     - 7e8739b
+     - registers 11.5 mW (14.8 mW), the banks' registers 2.4 mW (5.7 mW)
+     - power-02, route-13
+   * - Regions of many gates share their branches among sub-taps of their own, and full branches take ``BUFx24``
+     - c12c992
+     - insertion 366.3 ps at SS, 373.3 ps with the kit update (356.0, 363.0), skew 53.7 ps at SS (43.1), where the
+       new netlists without it gave 370.9 ps and 61.2 ps
+     - route-13
+   * - Reports of the sign-off power by kind and unit and of the SRAM gates, and the equivalence self-test past
+       inverters
+     - 9091119, daec720, b79bd78, dae078c
+     - the breakdown behind each change, and a self-test that works on route 13
+     - power-02, signoff-11
+
+Together they take the power at the workload to 142.6 mW on the frozen design (217.8 mW) and 143.6 mW on the ECO
+(218.6 mW), and the static IR drop to 1.07% (1.86%), with every target of the specification still met (signoff
+11). The ECO adds 3.57% of cell area (2.57%).
+
 Status
 ------
 

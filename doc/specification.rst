@@ -328,16 +328,16 @@ the ECO, so that the delay cells find room under the floor. An end whose path ha
 the pin with the most setup, and the flow's log counts such ends. The project's hold-rule check reads every delay
 cell of both final layouts in both modes, on the clock checks' extraction.
 
-=============================================  ======================  ======================
-Figure (sign-off's slack check)                release 1.1             route 12 / ECO 07
-=============================================  ======================  ======================
-frozen setup SS / hold FF                      +51.9 / +7.0 ps         +69.1 / +8.06 ps
-frozen delay cells, under the floor            3,281, 1                1,087, 0
-frozen cell area                               13,730.2 um2            13,779.4 um2
-ECO setup SS / hold FF, kit update's wires     +31.3 / +5.9 ps         +33.6 / +6.50 ps
-ECO delay cells, under the floor               5,575, 332              1,629, 0
-ECO added area                                 391.3 um2, 2.85%        354.3 um2, 2.57%
-=============================================  ======================  ======================
+=============================================  ==================  ==================  ==================
+Figure (sign-off's slack check)                release 1.1         route 12 / ECO 07   route 13 / ECO 08
+=============================================  ==================  ==================  ==================
+frozen setup SS / hold FF                      +51.9 / +7.0 ps     +69.1 / +8.06 ps    +59.6 / +7.57 ps
+frozen delay cells, under the floor            3,281, 1            1,087, 0            1,212, 0
+frozen cell area                               13,730.2 um2        13,779.4 um2        13,916.6 um2
+ECO setup SS / hold FF, kit update's wires     +31.3 / +5.9 ps     +33.6 / +6.50 ps    +35.9 / +6.51 ps
+ECO delay cells, under the floor               5,575, 332          1,629, 0            1,603, 0
+ECO added area                                 391.3 um2, 2.85%    354.3 um2, 2.57%    497.3 um2, 3.57%
+=============================================  ==================  ==================  ==================
 
 The delay-cell counts are read on the router's extraction for release 1.1 (hold 01) and on the clock checks'
 extraction for route 12 and ECO 07. Release 1.1's delay cells include 1,617 that setup repair used as small buffers (hold 01). In release 1.0 (route 08),
@@ -438,25 +438,30 @@ M9     vertical    1.6          21.6          straps, the block's supply pins
 
 Via arrays between M6 and M7 and between M8 and M9 are spaced to meet the kit's cut spacing. Static IR drop is held
 to 3% of the 0.7 V supply (21 mV) on each rail at the workload's power, with 3 mW for each ``fakeregfile_128x64`` and
-``fakeram_256x64`` and 5 mW for each ``fakeram_256x128`` (70 mW in all). The logic's power comes from the workload
-run. Taking it as 40 mW until then, the block draws about 160 mA per rail.
+``fakeram_256x64`` and 5 mW for each ``fakeram_256x128`` (70 mW in all). The workload run measures the rest. On
+route 13 the block draws 142.6 mW (143.6 mW on the ECO): 109.0 mW in the macros, of which 72.8 mW is their leakage
+with the 70 mW above and 35.9 mW their gated clock pins, and 33.7 mW in the logic, of which 14.6 mW is the tree's
+buffers, 2.8 mW its gates, 11.5 mW the registers and 4.8 mW the rest (power 02). That is about 204 mA per rail.
+Release 1.2, with every macro clock pin on ``clk``, drew 217.8 mW, and the plan had taken the logic as 40 mW.
 
 ========================  ==========  ==========================================================
 Part of the grid          Drop (mV)   Basis
 ========================  ==========  ==========================================================
-M1 and M2 rails           0.2         5.4 um between M5 straps
-M5 straps                 0.3         5.4 um between M6 straps
-M6 straps                 0.9         10.8 um between M7 straps
-M7 straps                 1.0         10.8 um between M8 straps
-M8 straps                 2.2         21.6 um between M9 pins
-vias                      about 2
-total                     about 7     1.0% of the supply
+M1 and M2 rails           0.3         5.4 um between M5 straps
+M5 straps                 0.4         5.4 um between M6 straps
+M6 straps                 1.1         10.8 um between M7 straps
+M7 straps                 1.3         10.8 um between M8 straps
+M8 straps                 2.8         21.6 um between M9 pins
+vias                      about 2.5
+total                     about 9     1.3% of the supply
 ========================  ==========  ==========================================================
 
-The figures take twice the average current density as a local peak and are estimates, since the macros' power is
-given rather than modelled. Sign-off feeds each net at its M9 pins and measures the drop below them. The workload run gives a bank SRAM about 9 mW,
-three times its estimate, and with M7 and M8 at 21.6 um the drop over bank 13 read 4.3% (signoff-01). At 10.8 um it
-read 1.86% (power-01).
+The figures take twice the average current density as a local peak at 204 mA per rail, scaled from the plan's
+figures for 160 mA, and are estimates, since the macros' power is given rather than modelled. Sign-off feeds each
+net at its M9 pins and measures the drop below them. Release 1.2's workload run gave a bank SRAM about 9 mW, three
+times its estimate, and with M7 and M8 at 21.6 um the drop over bank 13 read 4.3% (signoff-01). At 10.8 um it read
+1.86% (power-01 and release 1.2). With the macro clock gates a bank SRAM takes about 5 mW, and route 13 reads 1.07%
+(7.5 mV) on both rails, at both levels (power 02).
 
 Test
 ----
@@ -543,11 +548,12 @@ The ECO's sign-off configuration keeps pins, outline and macro placement in its 
 trial of the ECO on the first routed database counts the banned instances by type and measures the area they add,
 and the floorplan keeps room for it.
 
-The frozen design of route 10 leaves the ECO these margins on the router's extraction: 47.7 ps of setup at SS and
-8.9 ps of hold at FF with the kit's wires, and 38.5 ps of setup at SS and 8.9 ps of hold at FF with the kit update's.
-Its clock tree meets the insertion bound with the kit update's wires (362.6 ps at SS), and the ECO keeps it as it
-is. The ECO stage on that database (ECO 05) replaced 35,355 banned instances and added 391.3 um2 (2.85% of the frozen
-cell area), and ended at 19.0 ps of setup at SS and 11.1 ps of hold at FF with the kit update's wires.
+The frozen design of route 13 leaves the ECO 35.8 ps of setup at SS and 8.5 ps of hold at FF on the router's
+extraction with the kit update's wires. Its clock tree meets the insertion bound with the kit update's wires (373.3
+ps at SS), and the ECO keeps it as it is. The ECO stage on that database (ECO 08) swapped 23,030 banned instances,
+rebuilt 13,230 cells by remapping and added 497.3 um2 (3.57% of the frozen cell area, 151.7 um2 in swaps, 186.3 um2
+in remaps and 159.3 um2 in repair), and ended at 30.0 ps of setup at SS and 7.8 ps of hold at FF on the router's
+extraction. Route 12 with ECO 07 added 354.3 um2 (2.57%), and route 10 with ECO 05 391.3 um2 (2.85%).
 
 Changes after the freeze
 ------------------------

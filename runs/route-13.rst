@@ -2,8 +2,8 @@ Route 13: the frozen design with the macro clock gates and the bank's register e
 ======================================================================================
 
 Route 13 is the frozen layout of commit c12c992 and later (RTL of 17d7e3d and 7e8739b, tree script and settings of
-c12c992), built by ``make final gds`` at the flow's thread counts and read with the project's clock checks. Three
-trials from the same placement flow came first. Each was read with the clock report and the slew check on the clock
+c12c992), built by ``make final gds`` at the flow's thread counts and read with the project's clock checks. Four
+trials came first, on working trees between 17d7e3d and c12c992 that differ as the table shows. Each was read with the clock report and the slew check on the clock
 checks' extraction, and two with sign-off's power check (``signoff run --only power``).
 
 ==========================================  ============  ============  ============  ============  ============

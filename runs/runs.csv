@@ -66,3 +66,13 @@ signoff-09,2026-12-26,2166ed9,signoff,69.1,0.0,8.1,0,0,13779.4,93849,make signof
 signoff-eco-07,2026-12-26,2166ed9,signoff,33.6,0.0,6.5,,0,14133.6,96638,record run of awa_eco in the same make call as signoff-09; SIGNOFF PASS (29 passed); ECO 07 rebuilt byte for byte; kit update's wires at every corner; IR 1.86%; area 1.026 of frozen
 signoff-10,2026-12-26,99bdae0,signoff,69.1,0.0,8.1,0,0,13779.4,93849,make signoff SIGNOFF_ARGS=--release from a clean checkout; project checks 10 passed with none listed; SIGNOFF PASS awa (29 passed; every figure of signoff 09's record matched); route 12 rebuilt byte for byte; 97.3 minutes for both levels; a first start on 08f7943 stopped when the disk filled; release 1.2
 signoff-eco-08,2026-12-26,99bdae0,signoff,33.6,0.0,6.5,,0,14133.6,96638,release run of awa_eco in the same make call as signoff-10; SIGNOFF PASS (30 passed; every figure of signoff-eco-07's record matched); area 1.026 of frozen; release 1.2
+power-02,2026-12-26,99bdae0,power,,,,,,13779.4,93849,signoff run --only power on the build of signoff 10 (release 1.2) at both levels; 217.785 and 218.571 mW as signoff 10; macro clock pins 107.4 mW; breakdown by kind and unit
+route-13a,2026-12-26,17d7e3d,route,44.1,0.0,8.3,,0,13599.3,91829,trial a; macro clock gates as ICGx5 with the old tree; clock report fails (skew 66.8 ps at SS; 70.7 ps of slew at the 38 gates); power 145.7 mW frozen
+route-13b,2026-12-26,7e8739b,route,38.2,0.0,8.4,,0,13914.9,93527,trial b; ICGx8DC gates and bank enables with the old tree; insertion 380.6 ps with the kit update; 61.8 ps of slew at 3 leaf inputs; power 142.3 mW frozen
+route-13c,2026-12-26,17d7e3d,route,64.5,0.0,8.5,,0,13630.0,91924,trial c; macro gates alone as ICGx8DC with the old tree; skew 61.2 ps at SS
+route-13d,2026-12-26,17d7e3d,route,89.6,0.0,6.9,,0,13604.3,91627,trial d; macro gates alone with shared sub-taps and BUFx24 branches; insertion 360.6 ps and skew 51.9 ps at SS
+route-13,2026-12-26,c12c992,route,49.3,0.0,8.3,0,0,13916.6,93704,macro clock gates and bank enables with shared sub-taps; insertion 366.3 ps (373.3 ps with the kit update); skew 53.7 ps at SS; 1212 delay cells; router's extraction
+eco-08,2026-12-26,c12c992,eco,30.0,0.0,7.8,,0,14413.9,97754,ECO on route 13; 497.3 um2 added (3.57%); 1603 delay cells and none under the floor; router's extraction
+power-02b,2026-12-26,b79bd78,power,,,,,,13916.6,93704,signoff run --only power and ir on the cache build of b79bd78 (route 13 and ECO 08 as rebuilt by signoff 11) at both levels; 142.649 and 143.624 mW; IR 1.07%
+signoff-11,2026-12-26,34b11a8,signoff,59.6,0.0,7.6,0,0,13916.6,93704,make signoff from a clean checkout; project checks 10 passed with none listed; the sign-off runs ran out of memory beside a CI run and were run again on the same build; SIGNOFF FAIL awa on record alone (28 passed; power and endpoints moved from release 1.2's record); power 142.65 mW; IR 1.07%; 32 minutes
+signoff-eco-09,2026-12-26,34b11a8,signoff,35.9,0.0,6.5,,0,14413.9,97754,awa_eco of signoff 11 on ECO 08; SIGNOFF FAIL on record alone (29 passed); power 143.62 mW; IR 1.07%; area 1.0357 of frozen; 31 minutes

@@ -51,9 +51,14 @@ ones ran out of memory beside a CI run (see its record). The record and release 
 | Cell area added by the ECO | at most 4% | not applicable | 497.3 um2, 3.57% | eco-08, signoff-eco-09 |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL on `record` alone, 28 checks passed | SIGNOFF FAIL on `record` alone, 29 checks passed | signoff-11, signoff-eco-09 |
 
-Both sign-off runs fail only the `record` check, which compares a run with release 1.2's record within 2%. Four figures moved, as the changes intend or as the new netlist brings: power (142.6 against 217.8 mW), timed endpoints (92,438 against 90,050), excepted endpoints (662 against 664) and wire length (774 against 734 mm on the frozen design). The record run of release 1.3 is to give the new record. The project's checks passed 10 of 10 with none listed, and `signoff/pending` is empty. Release 1.2's
-figures, the changes of each release and the open items in full are in [Release history](doc/releases.rst). The
-items still open are:
+Both sign-off runs fail only the `record` check, which compares a run with release 1.2's record within 2%. Four
+figures moved, as the changes intend or as the new netlist brings: power (142.6 against 217.8 mW), timed endpoints
+(92,438 against 90,050), excepted endpoints (662 against 664) and wire length (774 against 734 mm on the frozen
+design). The record run of release 1.3 is to give the new record. The worst setup path at SS (59.6 ps) now lies in
+port A's issue logic and carries no delay cell, where release 1.2's ended at an SRAM address pin behind one. The
+project's checks passed 10 of 10 with none listed, and `signoff/pending` is empty. Release 1.2's figures, the
+changes of each release and the open items in full are in [Release history](doc/releases.rst). The items still open
+are:
 
 - Release 1.0's clock insertion is 27 ps over the specification, which a chip still using it must allow for.
 - Route 13's tree runs up to 2.6 ps over five stage budgets, and with the kit update it keeps 6.7 ps under the bound

@@ -92,8 +92,9 @@ from synthesis to the kit-update ECO and the hand-off views of both databases. T
 checks, four-state and the protocol models run beside the build, and the checks of the routed and ECO layouts
 (layout, hold rule, clocks, design figures, scan shift and equivalence) run side by side, each with its self-test.
 Each check prints its time, and the last line counts passed checks, failures and listed misses. A check whose bare
-name keys a row of `signoff/pending` counts as a listed miss and fails if it passes. On a clean clone of 8395c8f
-(release 1.2 with documents added), CI passed 20 checks in 25 minutes.
+name keys a row of `signoff/pending` counts as a listed miss and fails if it passes. On a clean clone of dae078c
+(the last commit that changes more than documents), with an empty home folder, CI passed 20 checks in 33
+minutes.
 
 | Target | Result |
 |---|---|

@@ -9,7 +9,6 @@ set_layers
 # SRAM clock gates
 # Every SRAM clock pin has a clock gate of its own in the wrappers, which hangs at leaf level like the other
 # gates. A pin of 25 fF left ICGx5 with 70 ps of slew at SS, so these gates take cts_sram_gate_cell.
-set clock_net [[[block] findBTerm clk] getNet]
 set sram_gates {}
 foreach inst [[block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -19,11 +18,11 @@ foreach inst [[block] getInsts] {
     if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set driver [[[$iterm getNet] getFirstOutput] getInst]
-    if {[$iterm getNet] eq $clock_net || ![string match ICG* [[$driver getMaster] getName]]} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
       error "[$inst getName]/[[$iterm getMTerm] getName] is not behind a clock gate"
     }
-    dict set sram_gates [$driver getName] 1
+    dict set sram_gates [[$driver getInst] getName] 1
   }
 }
 puts "SRAM clock gates: [dict size $sram_gates]"
@@ -112,6 +111,7 @@ proc add_clock_buffer {name master x y input} {
 }
 
 # trunk to the centre
+set clock_net [[[block] findBTerm clk] getNet]
 set clock_sinks [$clock_net getITerms]
 set die [[block] getDieArea]
 set width [microns [$die dx]]
@@ -232,9 +232,8 @@ foreach net $trunk_nets {
 # Every register, gate and SRAM clock pin hangs exactly two cells below its sub-tap: a branch buffer and a
 # leaf-level cell. The leaf-level cells are leaf buffers over location groups of ungated registers and the clock
 # gates over their own registers or SRAM clock pin, so that gated registers and SRAMs sit at the same depth as
-# the registers around them. Each level groups the pins below it by recursive
-# halving across the wider side until a group meets the level's fanout and span, and its buffer stands at the
-# group's centre.
+# the registers around them. Each level groups the pins below it by recursive halving across the wider side until
+# a group meets the level's fanout and span, and its buffer stands at the group's centre.
 proc hang_buffer {name master loads input} {
   lassign [group_centre $loads] x y
   set output [add_clock_buffer $name $master [microns $x] [microns $y] $input]

@@ -429,8 +429,10 @@ marked as still to come need a database that does not exist yet.
        stops the script with a Tcl error instead of its message, and it does not check that each gate drives only its
        pin or that there are 38.
      - minor
-     - Not changed in this release; the script still stops on a pin left on ``clk``.
-     - open
+     - Since 970af1c a clock net without a driving cell fails the check like any driver that is not a gate, so a
+       pin left on ``clk`` stops the script with the check's message. The count of gates and their loads are not
+       checked.
+     - route 13's placement with one read clock put back on ``clk`` by hand; count and loads open
    * - R5-25
      - An SRAM gate placed at the pin coordinate lands on the macro and must be moved by legalization.
      - minor

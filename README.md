@@ -64,7 +64,7 @@ are:
 - Route 13's tree runs up to 2.6 ps over five stage budgets, and with the kit update it keeps 6.7 ps under the bound
   against the 7 ps that the budget keeps for sign-off's own timing (design review R5-29).
 - The sub-tap split gives the first sub-tap 8 branches and the next the rest (R5-26), and the tree script's check of
-  the SRAM gates stops with a Tcl error on a pin left on `clk` and counts neither the gates nor their loads (R5-24).
+  the SRAM gates counts neither the gates nor their loads (R5-24).
 - No proof compares the old bank with the new one (R5-20), and capture-mode fault coverage is not measured.
 - The ECO adds 3.57% of cell area, 0.43% under the bound, against 2.57% on release 1.2.
 - Hold at the chip and the hand-off views' input hold were read on release 1.2 and not again on route 13 and ECO 08.
@@ -92,9 +92,9 @@ from synthesis to the kit-update ECO and the hand-off views of both databases. T
 checks, four-state and the protocol models run beside the build, and the checks of the routed and ECO layouts
 (layout, hold rule, clocks, design figures, scan shift and equivalence) run side by side, each with its self-test.
 Each check prints its time, and the last line counts passed checks, failures and listed misses. A check whose bare
-name keys a row of `signoff/pending` counts as a listed miss and fails if it passes. On a clean clone of dae078c
-(the last commit that changes more than documents), with an empty home folder, CI passed 20 checks in 33
-minutes.
+name keys a row of `signoff/pending` counts as a listed miss and fails if it passes. On a clean clone of dae078c,
+with an empty home folder, CI passed 20 checks in 33 minutes. The later commits change documents and records and,
+in 970af1c, only the message of the tree script's SRAM gate check, whose rebuilt layouts are byte-identical.
 
 | Target | Result |
 |---|---|

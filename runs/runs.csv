@@ -76,5 +76,5 @@ eco-08,2026-12-26,c12c992,eco,30.0,0.0,7.8,,0,14413.9,97754,ECO on route 13; 497
 power-02b,2026-12-26,b79bd78,power,,,,,,13916.6,93704,signoff run --only power and ir on the cache build of b79bd78 (route 13 and ECO 08 as rebuilt by signoff 11) at both levels; 142.649 and 143.624 mW; IR 1.07%
 signoff-11,2026-12-26,34b11a8,signoff,59.6,0.0,7.6,0,0,13916.6,93704,make signoff from a clean checkout; project checks 10 passed with none listed; the sign-off runs ran out of memory beside a CI run and were run again on the same build; SIGNOFF FAIL awa on record alone (28 passed; power and endpoints moved from release 1.2's record); power 142.65 mW; IR 1.07%; 32 minutes
 signoff-eco-09,2026-12-26,34b11a8,signoff,35.9,0.0,6.5,,0,14413.9,97754,awa_eco of signoff 11 on ECO 08; SIGNOFF FAIL on record alone (29 passed); power 143.62 mW; IR 1.07%; area 1.0357 of frozen; 31 minutes
-ci-20,2026-12-26,b79bd78,ci,,,,,,,,local .ci/run on a clean clone with an empty home; equivalence failed (its self-test found an inverter behind be_valid and stopped: fixed in dae078c); stopped by hand after 16 checks passed when it and signoff 11's sign-off runs ran out of memory together
+ci-20,2026-12-26,b79bd78,ci,,,,,,,,local .ci/run on a clean clone with an empty home; equivalence failed (its self-test found an inverter behind be_valid and stopped: fixed in dae078c); stopped by hand after 14 checks passed, once signoff 11's sign-off runs beside it had been killed for want of memory
 ci-21,2026-12-26,dae078c,ci,,,,,,,,local .ci/run on a clean clone with an empty home; 20 passed; 0 failed; 0 listed; 33 minutes; run alone

@@ -235,6 +235,8 @@ module awa_port
 
   // group routing
   logic pool_full;
+  logic evict_valid;
+  logic [7:0] evict_tag;
   logic lane_fit;
   logic to_pool;
   logic to_queue;
@@ -337,7 +339,7 @@ module awa_port
   logic [31:0] fetched_last;
 
   assign direct = !overflow_valid && !refetch_arrive && window_count < (WINDOW_BITS + 1)'(WINDOW);
-  assign overflow_push = to_queue && !direct;
+  assign overflow_push = (to_queue && !direct) || evict_valid;
   assign window_push = (to_queue && direct) || refetch_arrive;
   assign fetched_last = ram_word.first + 32'(ram_word.last_offset);
 
@@ -372,7 +374,7 @@ module awa_port
     .reset(core_reset),
     .flush(clear),
     .push(overflow_push),
-    .push_data(command.tag),
+    .push_data(evict_valid ? evict_tag : command.tag),
     .pop(refetch_read),
     .head(overflow_head),
     .not_empty(overflow_valid),
@@ -407,6 +409,8 @@ module awa_port
     .new_seq(sequence_next),
     .new_stamp(command_stamp),
     .pool_full(pool_full),
+    .evict_valid(evict_valid),
+    .evict_tag(evict_tag),
     .head_valid(window_valid),
     .head_tag(window_head[DESCRIPTOR-1 -: 8]),
     .head_first(window_head[DESCRIPTOR-9 -: 32]),

@@ -18,6 +18,8 @@ module awa_port_issue
   input  logic [14:0] new_seq,
   input  logic [15:0] new_stamp,
   output logic pool_full,
+  output logic evict_valid,
+  output logic [7:0] evict_tag,
 
   // head of the acquisition queue
   input  logic head_valid,
@@ -89,6 +91,7 @@ module awa_port_issue
   logic [POOL-1:0] pool_overlap;
   logic [POOL-1:0] pool_index_hit;
   logic [POOL-1:0][POOL-1:0] pool_older;
+  logic [POOL-1:0][POOL-1:0] pool_meets;
 
   // current group
   logic [7:0] cur_tag;
@@ -109,6 +112,17 @@ module awa_port_issue
   logic cur_single;
   logic cur_fresh;
   logic wait_fresh;
+
+  // group whose last batch has issued, or the next group after a rewind
+  logic held_valid;
+  logic held_finishing;
+  logic [7:0] held_tag;
+  logic [31:0] held_first;
+  logic [31:0] held_last;
+  logic [7:0] held_last_offset;
+  logic [14:0] held_seq;
+  logic [15:0] held_stamp;
+  logic held_single;
 
   // batches in flight, stage 0 at the lane registers
   logic [STAGES-1:0] rec_valid;
@@ -149,56 +163,121 @@ module awa_port_issue
     end
   end
 
-  // pool readiness and age order
-  logic [POOL-1:0] pool_ready;
-  logic [POOL-1:0] pool_pick;
-  logic pool_any;
-  logic [POOL_BITS-1:0] pick_entry;
-  logic [POOL_BITS-1:0] free_entry;
+  // index ranges that meet, modulo the table size
+  function automatic logic ranges_meet(input logic [10:0] first_a, input logic [LANE_BITS-1:0] span_a, input logic [10:0] first_b, input logic [LANE_BITS-1:0] span_b);
+    logic [10:0] a_to_b;
+    logic [10:0] b_to_a;
+    a_to_b = first_b - first_a;
+    b_to_a = first_a - first_b;
+    return a_to_b <= 11'(span_a) || b_to_a <= 11'(span_b);
+  endfunction
+
+  logic [POOL-1:0] new_meets;
+  logic new_near_flight;
 
   always_comb begin
-    for (int i = 0; i < POOL; i++) begin
-      pool_ready[i] = pool_valid[i] && !pool_flight[i] && pool_wait[i] == WAIT_NONE && !pool_overlap[i] && !pool_index_hit[i] && !cur_fresh && !wait_fresh;
-    end
-    for (int i = 0; i < POOL; i++) begin
-      pool_pick[i] = pool_ready[i] && !(|(pool_ready & pool_older[i]));
+    for (int j = 0; j < POOL; j++) begin
+      new_meets[j] = ranges_meet(new_first[10:0], new_span, pool_first[j][10:0], pool_span[j]);
     end
   end
 
-  assign pool_any = |pool_ready;
-  assign pool_full = &pool_valid;
+  // a batch in flight leaves pending writes that a lookup of the same index would meet
+  assign new_near_flight = |(new_meets & pool_flight);
+
+  // pool readiness and age order
+  logic [POOL-1:0] pool_ready;
+  logic [POOL-1:0] fresh_ready;
+  logic [POOL-1:0] retry_ready;
+  logic [POOL-1:0] fresh_pick;
+  logic [POOL-1:0] retry_pick;
+  logic [POOL-1:0] pool_pick;
+  logic [POOL-1:0] pool_near;
+  logic [POOL-1:0] pool_spare;
+  logic [POOL-1:0] pool_contended;
+  logic fresh_any;
+  logic retry_any;
+  logic pool_all;
+  logic [POOL_BITS-1:0] pick_entry;
+  logic [POOL_BITS-1:0] free_entry;
+  logic [POOL_BITS-1:0] spare_entry;
+  logic [POOL_BITS-1:0] contended_entry;
+
+  always_comb begin
+    for (int i = 0; i < POOL; i++) begin
+      pool_near[i] = |(pool_meets[i] & pool_flight);
+      pool_ready[i] = pool_valid[i] && !pool_flight[i] && pool_wait[i] == WAIT_NONE && !pool_overlap[i] && !pool_index_hit[i] && !pool_near[i] && !cur_fresh && !wait_fresh;
+    end
+    fresh_ready = pool_ready & ~pool_failed;
+    retry_ready = pool_ready & pool_failed;
+    for (int i = 0; i < POOL; i++) begin
+      fresh_pick[i] = fresh_ready[i] && !(|(fresh_ready & pool_older[i]));
+      retry_pick[i] = retry_ready[i] && !(|(retry_ready & pool_older[i]));
+    end
+  end
+
+  assign fresh_any = |fresh_ready;
+  assign retry_any = |retry_ready;
+  assign pool_pick = fresh_any ? fresh_pick : retry_pick;
+
+  // in a full pool an entry that is not in flight gives its place to the new group and joins the acquisition
+  // queue, one that has met contention first
+  always_comb begin
+    for (int i = 0; i < POOL; i++) begin
+      pool_spare[i] = pool_valid[i] && !pool_flight[i];
+      pool_contended[i] = pool_spare[i] && (pool_failed[i] || pool_overlap[i] || pool_index_hit[i] || pool_near[i]);
+    end
+  end
+
+  assign pool_all = &pool_valid;
+  assign pool_full = &pool_flight;
+  assign evict_valid = new_valid && pool_all;
+  assign evict_tag = pool_tag[free_entry];
 
   always_comb begin
     pick_entry = '0;
     free_entry = '0;
+    spare_entry = '0;
     for (int i = 0; i < POOL; i++) begin
       if (pool_pick[i]) begin
         pick_entry = pick_entry | POOL_BITS'(i);
       end
     end
+    contended_entry = '0;
     for (int i = POOL - 1; i >= 0; i--) begin
       if (!pool_valid[i]) begin
         free_entry = POOL_BITS'(i);
       end
+      if (pool_spare[i]) begin
+        spare_entry = POOL_BITS'(i);
+      end
+      if (pool_contended[i]) begin
+        contended_entry = POOL_BITS'(i);
+      end
+    end
+    if (pool_all) begin
+      free_entry = (|pool_contended) ? contended_entry : spare_entry;
     end
   end
 
   // source choice
   logic new_ready;
+  logic pool_go;
   logic cur_ready;
-  logic current_fail;
+  logic chain_fail;
   logic issue_pool;
   logic issue_new;
   logic issue_cur;
   logic issue;
 
-  assign new_ready = new_valid && !new_overlap && !new_index_hit;
-  assign cur_ready = current_valid && cur_wait == WAIT_NONE && cur_remaining != '0 && !current_fail;
-  assign issue_pool = issue_enable && pool_any;
-  assign issue_new = issue_enable && !pool_any && new_ready;
-  assign issue_cur = issue_enable && !pool_any && !new_ready && cur_ready;
+  // the new group, then untried entries, then retries, then the current group
+  // no entry issues while one leaves the pool, so that the leaving entry is never also in flight
+  assign new_ready = new_valid && !new_overlap && !new_index_hit && !new_near_flight;
+  assign pool_go = (fresh_any || retry_any) && !evict_valid;
+  assign cur_ready = current_valid && cur_wait == WAIT_NONE && cur_remaining != '0 && !chain_fail;
+  assign issue_new = issue_enable && new_ready;
+  assign issue_pool = issue_enable && !new_ready && pool_go;
+  assign issue_cur = issue_enable && !new_ready && !pool_go && cur_ready;
   assign issue = issue_pool || issue_new || issue_cur;
-  assign head_pop = issue_enable && !current_valid && head_valid;
 
   logic [31:0] pool_base;
   logic [LANES-1:0] pool_lanes;
@@ -352,7 +431,8 @@ module awa_port_issue
   end
 
   // decide
-  logic live_current;
+  logic live_chain;
+  logic owner_held;
   logic live_pool;
   logic [LANES-1:0] lane_ok;
   logic [LANES-1:0] prefix_ok;
@@ -363,7 +443,9 @@ module awa_port_issue
   logic hold_any;
   logic pending_any;
 
-  assign live_current = rec_valid[LAST] && !rec_pool[LAST] && current_valid && rec_epoch[LAST] == cur_epoch;
+  // a batch of the queue's groups belongs to the finishing group while there is one, else to the current group
+  assign owner_held = held_valid && held_finishing;
+  assign live_chain = rec_valid[LAST] && !rec_pool[LAST] && (current_valid || owner_held) && rec_epoch[LAST] == cur_epoch;
   assign live_pool = rec_valid[LAST] && rec_pool[LAST];
 
   always_comb begin
@@ -399,7 +481,7 @@ module awa_port_issue
 
   assign fail_status = status[fail_lane];
 
-  // current group failure
+  // queue group failure
   logic [8:0] fail_offset;
   logic [10:0] fail_index;
   logic [3:0] fail_bank;
@@ -407,7 +489,7 @@ module awa_port_issue
   logic [1:0] fail_wait;
   logic [15:0] fail_timer;
 
-  assign current_fail = live_current && !all_ok;
+  assign chain_fail = live_chain && !all_ok;
   assign fail_offset = rec_offset[LAST] + 9'(fail_lane);
   assign fail_index = rec_index[LAST] + 11'(fail_lane);
   assign fail_bank = bank_of(fail_index);
@@ -444,21 +526,38 @@ module awa_port_issue
   end
 
   // grants and decisions
+  logic chain_grant;
   logic current_grant;
+  logic held_grant;
+  logic held_fail;
   logic pool_grant;
   logic [LANES-1:0] commit_next;
   logic [LANE_BITS:0] commit_count;
 
-  assign current_grant = live_current && all_ok && rec_last[LAST];
+  assign chain_grant = live_chain && all_ok && rec_last[LAST];
+  assign current_grant = chain_grant && !owner_held;
+  assign held_grant = chain_grant && owner_held;
+  assign held_fail = chain_fail && owner_held;
   assign pool_grant = live_pool && all_ok;
-  assign grant_valid = current_grant || pool_grant;
-  assign grant_tag = rec_pool[LAST] ? pool_tag[rec_entry[LAST]] : cur_tag;
-  assign grant_seq = rec_pool[LAST] ? pool_seq[rec_entry[LAST]] : cur_seq;
+  assign grant_valid = chain_grant || pool_grant;
+
+  always_comb begin
+    if (rec_pool[LAST]) begin
+      grant_tag = pool_tag[rec_entry[LAST]];
+      grant_seq = pool_seq[rec_entry[LAST]];
+    end else if (owner_held) begin
+      grant_tag = held_tag;
+      grant_seq = held_seq;
+    end else begin
+      grant_tag = cur_tag;
+      grant_seq = cur_seq;
+    end
+  end
 
   always_comb begin
     commit_count = '0;
     for (int k = 0; k < LANES; k++) begin
-      commit_next[k] = rec_mask[LAST][k] && ((live_current && prefix_ok[k]) || (live_pool && all_ok));
+      commit_next[k] = rec_mask[LAST][k] && ((live_chain && prefix_ok[k]) || (live_pool && all_ok));
       commit_count = commit_count + (LANE_BITS + 1)'(commit_next[k]);
     end
   end
@@ -490,10 +589,39 @@ module awa_port_issue
     end
   end
 
+  // next group of the acquisition queue
+  // the next group starts behind the last batch of the current one, which then finishes as the held group
+  logic next_waiting;
+  logic current_issued;
+  logic start;
+  logic advance;
+  logic from_held;
+  logic cur_load;
+  logic [31:0] next_first;
+  logic [7:0] next_last_offset;
+  logic [31:0] dec_first;
+  logic [7:0] dec_last_offset;
+  logic dec_single;
+
+  assign next_waiting = held_valid && !held_finishing;
+  assign current_issued = cur_remaining == '0 || (issue_cur && cur_remaining <= cur_step);
+  assign start = issue_enable && !current_valid && (next_waiting || head_valid);
+  assign advance = issue_enable && current_valid && current_issued && !chain_fail && !current_grant && !owner_held && (next_waiting || head_valid);
+  assign from_held = next_waiting;
+  assign head_pop = (start || advance) && !from_held;
+  assign cur_load = start || advance || held_fail;
+  assign next_first = from_held ? held_first : head_first;
+  assign next_last_offset = from_held ? held_last_offset : head_last_offset;
+  assign dec_first = owner_held ? held_first : cur_first;
+  assign dec_last_offset = owner_held ? held_last_offset : cur_last_offset;
+  assign dec_single = owner_held ? held_single : cur_single;
+
   // current group and lock cursor
   always_ff @(posedge clk) begin
     if (reset || clear) begin
       current_valid <= 1'b0;
+      held_valid <= 1'b0;
+      held_finishing <= 1'b0;
       cur_epoch <= 1'b0;
       cur_wait <= WAIT_NONE;
       cur_fresh <= 1'b0;
@@ -503,26 +631,34 @@ module awa_port_issue
       cur_offset <= '0;
       cur_timer <= '0;
     end else begin
-      cur_fresh <= head_pop;
-      wait_fresh <= (current_fail && fail_wait != WAIT_NONE) || (issue_cur && cur_single);
+      cur_fresh <= cur_load;
+      wait_fresh <= (chain_fail && fail_wait != WAIT_NONE) || (issue_cur && cur_single);
 
-      if (head_pop) begin
+      // a failed finishing group is the current group again, and the group behind it waits
+      if (chain_fail) begin
         current_valid <= 1'b1;
-        cur_offset <= '0;
-        cur_wait <= WAIT_NONE;
-        cur_failed <= 1'b0;
-        cur_single <= 1'b0;
-      end else if (current_grant) begin
-        current_valid <= 1'b0;
-        cur_wait <= WAIT_NONE;
-        cur_single <= 1'b0;
-      end else if (current_fail) begin
         cur_epoch <= !cur_epoch;
         cur_offset <= fail_offset;
         cur_wait <= fail_wait;
         cur_timer <= fail_timer;
         cur_failed <= 1'b1;
-        cur_single <= cur_single || fail_status != LOOK_LOST;
+        cur_single <= dec_single || fail_status != LOOK_LOST;
+        if (held_fail) begin
+          held_valid <= current_valid;
+          held_finishing <= 1'b0;
+        end
+      end else if (start || advance) begin
+        current_valid <= 1'b1;
+        cur_offset <= '0;
+        cur_wait <= WAIT_NONE;
+        cur_failed <= 1'b0;
+        cur_single <= 1'b0;
+        held_valid <= advance;
+        held_finishing <= advance;
+      end else if (current_grant) begin
+        current_valid <= 1'b0;
+        cur_wait <= WAIT_NONE;
+        cur_single <= 1'b0;
       end else begin
         if (cur_timer != '0) begin
           cur_timer <= cur_timer - 16'd1;
@@ -533,7 +669,7 @@ module awa_port_issue
         end
 
         // probe committed, full batches again from the next cycle
-        if (live_current && cur_wait == WAIT_FLIGHT) begin
+        if (live_chain && cur_wait == WAIT_FLIGHT) begin
           cur_wait <= WAIT_NONE;
           cur_single <= 1'b0;
         end else if (issue_cur && cur_single) begin
@@ -543,30 +679,52 @@ module awa_port_issue
         end else if ((cur_wait == WAIT_TIMER || cur_wait == WAIT_EVENT) && cur_timer == '0) begin
           cur_wait <= WAIT_NONE;
         end
+
+        if (held_grant) begin
+          held_valid <= 1'b0;
+          held_finishing <= 1'b0;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_pop) begin
+    if (held_fail || ((start || advance) && from_held)) begin
+      cur_tag <= held_tag;
+      cur_first <= held_first;
+      cur_last <= held_last;
+      cur_last_offset <= held_last_offset;
+      cur_seq <= held_seq;
+      cur_stamp <= held_stamp;
+    end else if (head_pop) begin
       cur_tag <= head_tag;
       cur_first <= head_first;
       cur_last <= head_last;
       cur_last_offset <= head_last_offset;
       cur_seq <= head_seq;
       cur_stamp <= head_stamp;
-      cur_remaining <= 9'(head_last_offset) + 9'd1;
-      cur_next <= head_first;
-    end else if (current_fail) begin
-      cur_remaining <= 9'(cur_last_offset) + 9'd1 - fail_offset;
-      cur_next <= cur_first + 32'(fail_offset);
+    end
+    if (held_fail || advance) begin
+      held_tag <= cur_tag;
+      held_first <= cur_first;
+      held_last <= cur_last;
+      held_last_offset <= cur_last_offset;
+      held_seq <= cur_seq;
+      held_stamp <= cur_stamp;
+      held_single <= cur_single;
+    end
+
+    if (chain_fail) begin
+      cur_remaining <= 9'(dec_last_offset) + 9'd1 - fail_offset;
+      cur_next <= dec_first + 32'(fail_offset);
       cur_wait_bank <= fail_bank;
       cur_wait_index <= fail_index;
-    end else begin
-      if (issue_cur) begin
-        cur_remaining <= (cur_remaining > cur_step) ? cur_remaining - cur_step : '0;
-        cur_next <= cur_next + 32'(cur_step);
-      end
+    end else if (start || advance) begin
+      cur_remaining <= 9'(next_last_offset) + 9'd1;
+      cur_next <= next_first;
+    end else if (issue_cur) begin
+      cur_remaining <= (cur_remaining > cur_step) ? cur_remaining - cur_step : '0;
+      cur_next <= cur_next + 32'(cur_step);
     end
   end
 
@@ -648,8 +806,10 @@ module awa_port_issue
       for (int j = 0; j < POOL; j++) begin
         if (insert) begin
           pool_older[i][j] <= j != i;
+          pool_meets[i][j] <= new_meets[j] && j != i;
         end else if (new_valid && free_entry == POOL_BITS'(j)) begin
           pool_older[i][j] <= 1'b0;
+          pool_meets[i][j] <= new_meets[i];
         end
       end
     end

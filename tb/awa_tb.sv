@@ -1286,6 +1286,29 @@ module awa_tb;
     write_register(REG_RETRY, 32'h40);
   endtask
 
+  // overlapping lane-fitting groups of one port over eight granules, opened in successive cycles and committed
+  // at their GRANTs: a failed batch leaves pending writes that the next batches meet, and none may lock out the rest
+  task automatic pool_pending_case();
+    int offsets [12] = '{1, 2, 1, 5, 3, 5, 0, 5, 1, 5, 1, 3};
+    int counts [12] = '{2, 2, 3, 1, 1, 1, 3, 3, 3, 1, 2, 1};
+    int tags [12];
+    bit [31:0] base = 32'h1d00_0000 + 32'd179;
+    longint start = cycle;
+    write_register(REG_RETRY, 32'd8);
+    auto_commit = 2'b00;
+    for (int i = 0; i < 12; i++) begin
+      tags[i] = next_tag(0);
+      send(0, open_command(tags[i], base + 32'(offsets[i]), counts[i]));
+    end
+    wait_commands();
+    auto_commit = 2'b01;
+    foreach (tags[i])
+      wait_granted(0, tags[i], 3000, start);
+    auto_commit = 2'b11;
+    drain();
+    write_register(REG_RETRY, 32'h40);
+  endtask
+
   task automatic test_replay();
     int holder_tag;
     int waiting_tag;
@@ -1386,6 +1409,9 @@ module awa_tb;
     // retry after PENDING
     for (int port = 0; port < 2; port++)
       pending_retry(port);
+
+    // pool groups that keep meeting each other's pending writes
+    pool_pending_case();
   endtask
 
   // the other port's batch looks up a granule and fails on the next one, so a lookup of the same granule a few
@@ -1522,6 +1548,52 @@ module awa_tb;
     drain();
   endtask
 
+  // lane-fitting groups on banks that no other group asks for, opened while older groups of their port retry
+  // after losing their banks to the other port
+  task automatic bypass_after_contention();
+    int free_index [8] = '{4, 5, 6, 7, 12, 13, 14, 15};
+    for (int round = 0; round < 4; round++) begin
+      bit [31:0] base_a = 32'h1e00_0000 + 32'(round) * 32'h1_0000;
+      bit [31:0] base_b = base_a + 32'd2048 * 32'd100;
+      auto_commit = 2'b00;
+      for (int i = 0; i < 4; i++) begin
+        send(0, open_command(next_tag(0), base_a + 32'(8 * i), 1 + i));
+        send(1, open_command(next_tag(1), base_b + 32'(8 * i), 2));
+      end
+      foreach (free_index[i])
+        send(1, open_command(next_tag(1), base_b + 32'd2048 * 32'(10 + i) + 32'(free_index[i]), 1), 8, 1);
+      wait_commands();
+      step(60);
+      auto_commit = 2'b11;
+      drain();
+    end
+  endtask
+
+  // one port locks 128 KiB groups on free banks and commits each at its GRANT
+  task automatic large_group_stream(int port, int cycles, output real rate);
+    longint start;
+    int granules = 0;
+    auto_commit = 2'b00;
+    auto_commit[port] = 1'b1;
+    stream_next[port] = 32'h1f00_0000 + 32'(port) * 32'h10_0000;
+    stream_size[port] = 32;
+    stream_limit[port] = 0;
+    stream_figure[port] = 0;
+    stream_alternate[port] = 0;
+    sb.grant_events[port].delete();
+    stream_left[port] = 1000000;
+    step(100);
+    start = cycle;
+    step(cycles);
+    stream_left[port] = 0;
+    foreach (sb.grant_events[port][i])
+      if (sb.grant_events[port][i].cycle >= start && sb.grant_events[port][i].cycle < start + cycles)
+        granules += sb.grant_events[port][i].count;
+    rate = real'(granules) / real'(cycles);
+    auto_commit = 2'b11;
+    drain();
+  endtask
+
   task automatic test_bypass();
     real rate;
     longint elapsed;
@@ -1552,6 +1624,18 @@ module awa_tb;
       if (sb.max_complete_delay[p] > 64)
         sb.fail($sformatf("port %0d COMPLETE came %0d cycles after its release began", p, sb.max_complete_delay[p]));
     $display("alternating stream of port B: %0.3f granules per cycle, latest grant %0d cycles", rate, sb.max_latency);
+
+    // uncontended groups behind retries of their own port
+    bypass_after_contention();
+
+    // a group of 32 granules locks in ceil(32 / LANES) cycles on free banks, and the next may start one cycle later
+    for (int p = 0; p < 2; p++) begin
+      int pace = (32 + LANES - 1) / LANES + 1;
+      large_group_stream(p, 1000, rate);
+      $display("port %0d: 128 KiB groups committed at grant, %0.3f granules per cycle", p, rate);
+      if (rate < 32.0 / real'(pace))
+        sb.fail($sformatf("port %0d locked %0.3f granules per cycle in 128 KiB groups, below one group every %0d cycles", p, rate, pace));
+    end
   endtask
 
   // one row of every bank from both ports a few cycles apart, to read a row on the edge that writes it

@@ -29,7 +29,10 @@ minimum low times are given in Interface, section "Resets": four cycles of each 
 At power-up the outputs are undefined until ``rst_n`` has been low for its minimum time with both clocks running.
 After ``rst_n`` is released the lock table is initialized for 128 cycles, during which both ports hold ready low and
 the AHB slave answers ERROR. A read of ``STATUS`` gets an ERROR response until initialization ends, and then
-shows bit 0 set.
+shows bit 0 set. The ports raise ready one ``clk`` cycle after initialization ends, but the end reaches the AHB slave
+through a two-stage synchronizer on ``hclk``. An access whose address phase is on one of the first two rising edges
+of ``hclk`` after the ports raise ready can therefore still get an ERROR response. From the third edge on, the
+slave serves accesses as usual.
 
 A port reset affects only its own port. It is needed whenever a host loses its state, because the block keeps every
 group of that host until the host commits or aborts it. The chip can use the port's reset pin or the link reset bit in
@@ -59,7 +62,12 @@ The back-end link is on the north edge. Each committed group arrives once as a 9
 port A first when both ports commit in one cycle. The sequence number is 15 bits and wraps, so the back end orders
 records by arrival, not by sequence. The back end may hold ``be_ready`` low for any time. Locks of committed groups
 stay held until their records are taken, so a stalled back end stalls the hosts' later overlapping groups and, in the
-end, their free slots. The block sustains one record a cycle for both ports together.
+end, their free slots.
+
+The back end receives up to one record a cycle while records of both ports wait. The records of one port leave at
+most every other cycle, because the port's release queue takes one group every two cycles. The sender also loses
+each cycle in which the group table of the record's port is written by an OPEN or read for the port's acquisition
+queue or for a release, and each cycle in which the log bank of the next record is written.
 
 AHB-Lite
 --------

@@ -92,18 +92,23 @@ than 256 granules, or if it runs past byte ``2**44 - 1``. COMMIT and ABORT use o
 
 Each port has 256 group slots, named by tag. A slot is free, acquiring, granted, committed or releasing.
 
-=========  ==================  =========================================================  ===================
-Command    Slot state          Effect                                                     Grant-link message
-=========  ==================  =========================================================  ===================
-OPEN       free                slot acquiring, group queued for its locks                 GRANT when locked
-OPEN       any other           none                                                       ERROR 2
-COMMIT     granted             slot committed, record appended to the commit log           none
-COMMIT     any other           none                                                       ERROR 3
-ABORT      acquiring           group finishes acquiring, then releases instead of GRANT   COMPLETE
-ABORT      granted             slot releasing, locks released                             COMPLETE
-ABORT      any other           none                                                       ERROR 4
-malformed  any                 none                                                       ERROR 1
-=========  ==================  =========================================================  ===================
+=========  ======================  ======================================================  ===================
+Command    Slot state              Effect                                                  Grant-link message
+=========  ======================  ======================================================  ===================
+OPEN       free                    slot acquiring, group queued for its locks              GRANT when locked
+OPEN       any other               none                                                    ERROR 2
+COMMIT     granted                 slot committed, record appended to the commit log       none
+COMMIT     any other               none                                                    ERROR 3
+ABORT      acquiring, not aborted  group finishes acquiring, then releases. GRANT is       COMPLETE
+                                   still sent if the last granule was locked before the
+                                   ABORT.
+ABORT      acquiring, aborted      none                                                    none
+ABORT      granted                 slot releasing, locks released                          COMPLETE
+ABORT      any other               none                                                    ERROR 4
+malformed  any                     none                                                    ERROR 1
+=========  ======================  ======================================================  ===================
+
+A slot is granted from the cycle in which its last granule is locked, before its GRANT reaches the host.
 
 An OPEN that is accepted on a free slot takes the port's next sequence number (15 bits, from 0 after reset of the
 port, wrapping). A malformed or refused command changes nothing and uses no sequence number.
@@ -169,6 +174,7 @@ Ordering where requests meet
   The order of grants between two overlapping groups of one port is free, but never both are granted at once.
 - An uncontended group that fits the lanes is granted within 8 cycles of its acceptance, including behind a larger or
   waiting group of the same port.
+- A group that meets contention is granted in the end, with no bound on its wait.
 - Commands of one port take effect in acceptance order. Commands of the two ports in one cycle take effect
   independently, apart from the commit log (port A first).
 - The ordering of COMPLETE messages between groups is free.
@@ -182,33 +188,38 @@ ERROR response (two cycles, ``hresp`` high, ``hreadyout`` low then high). A writ
 ignored with an OKAY response. IDLE and BUSY transfers get a zero-wait OKAY response. Other accesses take several
 ``hclk`` cycles, during which ``hreadyout`` is low.
 
-=======  ==========  ======  =====================================================  ===========
-Offset   Name        Access  Fields                                                 Reset
-=======  ==========  ======  =====================================================  ===========
-0x00     CTRL        RW      [0] port A enable, [1] port B enable,                  0x00000003
-                             [4] port A link reset, [5] port B link reset
-0x04     RETRY       RW      [15:0] retry interval in cycles (values below 4 act     0x00000040
-                             as 4)
-0x08     STATUS      RO      [0] initialized, [1] port A recovering, [2] port B     0
-                             recovering, [26:16] commit-log occupancy
-0x0C     ERROR_A     RW1C    [31] valid, [15:8] tag, [7:0] code of port A's first    0
-                             ERROR since the register was cleared; a write clears
-0x10     ERROR_B     RW1C    as ERROR_A, port B                                     0
-0x14     ID          RO      [7:0] lanes, [15:8] banks, [23:16] scan chains         constant
-0x20     LOCKS_A     RO      granules locked by port A                              0
-0x24     LOCKS_B     RO      granules locked by port B                              0
-0x28     CONFL_A     RO      lookups of port A that met a lock conflict              0
-0x2C     CONFL_B     RO      lookups of port B that met a lock conflict              0
-0x30     CAPAC_A     RO      lookups of port A that met a capacity conflict          0
-0x34     CAPAC_B     RO      lookups of port B that met a capacity conflict          0
-0x38     REPLAY_A    RO      batches of port A issued again after a failure          0
-0x3C     REPLAY_B    RO      batches of port B issued again after a failure          0
-0x40     COMMITS     RO      records appended to the commit log                      0
-=======  ==========  ======  =====================================================  ===========
+=======  ==========  ====================  ===================================================  ==========
+Offset   Name        Access                Fields                                               Reset
+=======  ==========  ====================  ===================================================  ==========
+0x00     CTRL        RW                    [0] port A enable, [1] port B enable,                0x00000003
+                                           [4] port A link reset, [5] port B link reset
+0x04     RETRY       RW                    [15:0] retry interval in cycles (values below 4      0x00000040
+                                           act as 4)
+0x08     STATUS      RO                    [0] initialized, [1] port A recovering, [2] port B   0
+                                           recovering, [26:16] records not yet taken by the
+                                           back end
+0x0C     ERROR_A     RW, any write clears  [31] valid, [15:8] tag, [7:0] code of port A's       0
+                                           first ERROR since the register was cleared
+0x10     ERROR_B     RW, any write clears  as ERROR_A, port B                                   0
+0x14     ID          RO                    [7:0] lanes, [15:8] banks, [23:16] scan chains       constant
+0x20     LOCKS_A     RO                    granules locked by port A since ``rst_n``            0
+0x24     LOCKS_B     RO                    granules locked by port B since ``rst_n``            0
+0x28     CONFL_A     RO                    lookups of port A that met a lock conflict           0
+0x2C     CONFL_B     RO                    lookups of port B that met a lock conflict           0
+0x30     CAPAC_A     RO                    lookups of port A that met a capacity conflict       0
+0x34     CAPAC_B     RO                    lookups of port B that met a capacity conflict       0
+0x38     REPLAY_A    RO                    batches of port A issued again after a failure       0
+0x3C     REPLAY_B    RO                    batches of port B issued again after a failure       0
+0x40     COMMITS     RO                    records appended to the commit log                   0
+=======  ==========  ====================  ===================================================  ==========
 
-Counters are 32 bits, wrap, and are cleared by ``rst_n``. A link reset bit starts a reset of that port's link when
-written with 1 and reads 1 until the port's recovery has ended; writing 0 has no effect. A port reset through a link
-reset bit behaves as a reset through the port's reset pin.
+Bits not listed read 0 and ignore writes. ``RETRY`` reads back as written. Counters are 32 bits, wrap, and are cleared
+by ``rst_n``.
+
+A link reset bit that is written with 1 starts a reset of that port's link, which behaves as a reset through the
+port's reset pin. The bit reads 1 from the write until the port's recovery has ended. Writing 0 has no effect, and
+neither has writing 1 while the bit reads 1. A 1 written while the port is already recovering from its reset pin
+starts no reset of its own, and the bit then reads 1 until that recovery ends.
 
 Resets
 ------
@@ -271,12 +282,14 @@ Figure              Definition
                     accepts the OPEN to the first edge at which its GRANT is on the link; includes groups behind a
                     larger or waiting group of the same port
 ``lock_rate_both``  as ``lock_rate`` with both ports streaming at once, ranges 8 granules apart (information)
-``sustained_rate``  granules locked per port per cycle over 4,096 cycles of OPEN and COMMIT pairs with the back end
-                    ready and both ports active (information)
+``sustained_rate``  granules locked per port per cycle over 4,096 cycles with the back end ready and both ports
+                    active. Each port opens groups of ``LANES`` consecutive granules, one after another, and port
+                    B's range starts 2048 x 64 + 8 granules above port A's. After each OPEN the port sends COMMIT
+                    for its oldest granted group, if it has one (information)
 ==================  ==========================================================================================
 
 Each bank writes once a cycle, for a lock or a release. A granule that is locked and later released costs two writes,
-so with both ports active the table sustains at most 16 / 2 = 8 granules a cycle, 4 per port. An OPEN and a COMMIT
-take two command cycles, and the back end takes one record a cycle for both ports, so a port also opens at most one
-group every two cycles. With groups of ``LANES`` = 8 granules both bounds give a sustained rate of at most 4 granules
-per port per cycle.
+so with both ports active the table sustains at most 16 / 2 = 8 granules a cycle, 4 per port. An OPEN and its COMMIT
+take two command cycles, so a port opens at most one group every two cycles. The records of one port also leave the
+back end at most every other cycle, because the port's release queue takes one group every two cycles. With groups of
+``LANES`` granules a port therefore sustains at most ``LANES`` / 2 granules a cycle, and never more than 4.

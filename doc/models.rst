@@ -135,8 +135,9 @@ The following points are not settled by the specification and were decided in th
 - The grant link loads a message into an output register and holds it until the host takes it. The order
   GRANT, ERROR, COMPLETE applies when the register is loaded, because a GRANT that arrives later must not replace
   an offered message.
-- A host that aborts a group can still receive its GRANT, before the COMPLETE. The check that every granule is
-  held when GRANT is taken applies only to groups that the host has not aborted.
+- The check that every granule is held when GRANT is taken applies only to groups that the host has not aborted,
+  because a host that aborts a group can still receive its GRANT before the COMPLETE (Interface, section
+  "Commands").
 - A pool batch that fails waits for a release event when any of its lanes met LOCK or CAPACITY, on the bank of the
   lowest such lane. Otherwise it waits 4 cycles when a lane met PENDING, and is issued again at once when it only
   lost arbitration.

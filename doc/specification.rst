@@ -152,8 +152,8 @@ LOST (bank served another lane)    in the next lane cycle
 squashed behind an older failure   in the next lane cycle
 PENDING (pending-write buffer)     after 4 cycles
 LOCK or CAPACITY (from the SRAM)   at the next release event of its bank, counted from the cycle of
-                                   the read, or for the current group when the retry interval runs
-                                   out (``RETRY``)
+                                   the read, or, for the current group, ``RETRY`` + 4 cycles after the
+                                   failed issue (8 for values below 4)
 =================================  ===================================================================
 
 While the current group waits on an index, a pool entry that needs the same index (equal ``g[10:0]``) is held back.
@@ -177,8 +177,9 @@ acknowledged by their handshake alone.
 
 After the back end takes a record, the group enters its port's release queue. Release issue sends up to ``LANES``
 consecutive granules of the head group a cycle, as far as each bank has a free release credit (two per bank for each
-port), and up to four groups may have releases outstanding. When the last release of a group is written, its slot is
-freed and COMPLETE is queued unless the group was silenced by a port reset.
+port), and up to four groups may have releases outstanding. A port starts the release of at most one group every two
+cycles. When the last release of a group is written, its slot is freed and COMPLETE is queued unless the group was
+silenced by a port reset. The time from ABORT or from the back-end transfer to COMPLETE is not bounded.
 
 ABORT of a granted group releases its locks in the same way without logging. ABORT of an acquiring group lets it
 finish acquiring, then releases it instead of sending GRANT. An aborted slot stays releasing until its last release is
@@ -352,9 +353,9 @@ flow's own script, not by a tree builder, so that every register, clock gate and
 of cells from the pin, and every level of the H-tree has arms of one length. All its cells are LVT, and no repair
 resizes them after the tree is built.
 
-1. The first trunk buffer stands 26 um east of the pin, on y = 4.32 um, where the trunk runs on M6 between two of the
-   supply pairs (at y = 2 um it lay on the pair at 1.6 and 2.0 um and ran its first 38 um on M4). It drives about
-   112 um east to the trunk's corner buffer below the die centre.
+1. The first trunk buffer stands 28 um east of the pin, at x = 30 um on y = 4.32 um, where the trunk runs on M6
+   between two of the supply pairs (at y = 2 um it lay on the pair at 1.6 and 2.0 um and ran its first 38 um on M4).
+   It drives about 112 um east to the trunk's corner buffer below the die centre.
 2. The corner buffer drives 64 um north to four centre buffers, one for each quadrant, made legal first in the free
    rows east of the die centre between two bank SRAMs. The H-tree is laid out from where they stand.
 3. Each centre buffer drives its quadrant buffer, 66 um across and 33 um up or down. One buffer for all four
@@ -395,7 +396,7 @@ meets the budget on estimates meets it once routed.
 ===========================================================  =========  ===========  ========
 Stage at SS, 5% late derate                                  Driver     Budget (ps)  Route 13
 ===========================================================  =========  ===========  ========
-pin to the first trunk buffer, 26 um (port drive model)      BUFx4      14           13.0
+pin to the first trunk buffer, 28 um (port drive model)      BUFx4      14           13.0
 first trunk buffer, 112 um of M6 to the corner               BUFx24     49           46.7
 corner buffer, 64 um of M7 to the four centre buffers        BUFx24     50           48.2
 centre buffer, 99 um of M6 and M7 to its quadrant buffer     BUFx24     48           49.3
@@ -694,7 +695,10 @@ The sustained rate, with each granule locked and later released, is bounded as f
   most 8 granules a cycle, 4 per port with both ports active.
 - An OPEN and its COMMIT take two command cycles. A port opens at most one group in two cycles, or
   ``LANES`` / 2 granules a cycle.
-- The back end takes one record a cycle for both ports, which also gives ``LANES`` / 2 granules per port per cycle.
+- A port starts the release of at most one group every two cycles, so its records also leave the back end at most
+  every other cycle, which again gives ``LANES`` / 2 granules per port per cycle.
 
-With ``LANES`` = 8 each bound gives at most 4 granules per port per cycle, and ``sustained_rate`` is expected at or
-just below 4.
+With ``LANES`` = 7 the bound is 3.5 granules per port per cycle, and the testbench gives a ``sustained_rate`` of 2.726.
+The back-end sender holds the figure down, because it loses each cycle in which an OPEN writes the group table of the
+record's port (Integration, section "Back end").
+

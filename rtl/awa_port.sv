@@ -409,6 +409,7 @@ module awa_port
     .new_seq(sequence_next),
     .new_stamp(command_stamp),
     .pool_full(pool_full),
+    .queue_push(to_queue),
     .evict_valid(evict_valid),
     .evict_tag(evict_tag),
     .head_valid(window_valid),

@@ -18,6 +18,7 @@ module awa_port_issue
   input  logic [14:0] new_seq,
   input  logic [15:0] new_stamp,
   output logic pool_full,
+  input  logic queue_push,
   output logic evict_valid,
   output logic [7:0] evict_tag,
 
@@ -88,6 +89,8 @@ module awa_port_issue
   logic [POOL-1:0][3:0] pool_wait_bank;
   logic [POOL-1:0][15:0] pool_timer;
   logic [POOL-1:0] pool_failed;
+  logic [POOL-1:0] pool_pended;
+  logic [POOL-1:0] pool_leaving;
   logic [POOL-1:0] pool_overlap;
   logic [POOL-1:0] pool_index_hit;
   logic [POOL-1:0][POOL-1:0] pool_older;
@@ -201,11 +204,14 @@ module awa_port_issue
   logic [POOL_BITS-1:0] free_entry;
   logic [POOL_BITS-1:0] spare_entry;
   logic [POOL_BITS-1:0] contended_entry;
+  logic [POOL_BITS-1:0] leave_entry;
+  logic place_evict;
+  logic leave_go;
 
   always_comb begin
     for (int i = 0; i < POOL; i++) begin
       pool_near[i] = |(pool_meets[i] & pool_flight);
-      pool_ready[i] = pool_valid[i] && !pool_flight[i] && pool_wait[i] == WAIT_NONE && !pool_overlap[i] && !pool_index_hit[i] && !pool_near[i] && !cur_fresh && !wait_fresh;
+      pool_ready[i] = pool_valid[i] && !pool_flight[i] && !pool_leaving[i] && pool_wait[i] == WAIT_NONE && !pool_overlap[i] && !pool_index_hit[i] && !pool_near[i] && !cur_fresh && !wait_fresh;
     end
     fresh_ready = pool_ready & ~pool_failed;
     retry_ready = pool_ready & pool_failed;
@@ -221,6 +227,8 @@ module awa_port_issue
 
   // in a full pool an entry that is not in flight gives its place to the new group and joins the acquisition
   // queue, one that has met contention first
+  // an entry that has met PENDING twice also joins the queue, where the current group's replay rules order it
+  // against the other port, when the queue takes no other group in that cycle
   always_comb begin
     for (int i = 0; i < POOL; i++) begin
       pool_spare[i] = pool_valid[i] && !pool_flight[i];
@@ -230,8 +238,10 @@ module awa_port_issue
 
   assign pool_all = &pool_valid;
   assign pool_full = &pool_flight;
-  assign evict_valid = new_valid && pool_all;
-  assign evict_tag = pool_tag[free_entry];
+  assign place_evict = new_valid && pool_all;
+  assign leave_go = |pool_leaving && !place_evict && !queue_push;
+  assign evict_valid = place_evict || leave_go;
+  assign evict_tag = place_evict ? pool_tag[free_entry] : pool_tag[leave_entry];
 
   always_comb begin
     pick_entry = '0;
@@ -243,7 +253,11 @@ module awa_port_issue
       end
     end
     contended_entry = '0;
+    leave_entry = '0;
     for (int i = POOL - 1; i >= 0; i--) begin
+      if (pool_leaving[i]) begin
+        leave_entry = POOL_BITS'(i);
+      end
       if (!pool_valid[i]) begin
         free_entry = POOL_BITS'(i);
       end
@@ -272,7 +286,7 @@ module awa_port_issue
   // the new group, then untried entries, then retries, then the current group
   // no entry issues while one leaves the pool, so that the leaving entry is never also in flight
   assign new_ready = new_valid && !new_overlap && !new_index_hit && !new_near_flight;
-  assign pool_go = (fresh_any || retry_any) && !evict_valid;
+  assign pool_go = (fresh_any || retry_any) && !place_evict;
   assign cur_ready = current_valid && cur_wait == WAIT_NONE && cur_remaining != '0 && !chain_fail;
   assign issue_new = issue_enable && new_ready;
   assign issue_pool = issue_enable && !new_ready && pool_go;
@@ -590,7 +604,8 @@ module awa_port_issue
   end
 
   // next group of the acquisition queue
-  // the next group starts behind the last batch of the current one, which then finishes as the held group
+  // the next group starts behind the last full batch of the current one, which then finishes as the held group
+  // nothing issues behind a retry of a failed granule, whose squashed lookups would meet the other port's retries
   logic next_waiting;
   logic current_issued;
   logic start;
@@ -606,7 +621,7 @@ module awa_port_issue
   assign next_waiting = held_valid && !held_finishing;
   assign current_issued = cur_remaining == '0 || (issue_cur && cur_remaining <= cur_step);
   assign start = issue_enable && !current_valid && (next_waiting || head_valid);
-  assign advance = issue_enable && current_valid && current_issued && !chain_fail && !current_grant && !owner_held && (next_waiting || head_valid);
+  assign advance = issue_enable && current_valid && !cur_single && current_issued && !chain_fail && !current_grant && !owner_held && (next_waiting || head_valid);
   assign from_held = next_waiting;
   assign head_pop = (start || advance) && !from_held;
   assign cur_load = start || advance || held_fail;
@@ -734,7 +749,10 @@ module awa_port_issue
     logic decided;
     logic [10:0] wait_distance;
 
+    logic leave;
+
     assign insert = new_valid && free_entry == POOL_BITS'(i);
+    assign leave = leave_go && leave_entry == POOL_BITS'(i);
     assign decided = live_pool && rec_entry[LAST] == POOL_BITS'(i);
     assign wait_distance = cur_wait_index - pool_first[i][10:0];
 
@@ -744,6 +762,8 @@ module awa_port_issue
         pool_flight[i] <= 1'b0;
         pool_wait[i] <= WAIT_NONE;
         pool_failed[i] <= 1'b0;
+        pool_pended[i] <= 1'b0;
+        pool_leaving[i] <= 1'b0;
         pool_overlap[i] <= 1'b0;
         pool_index_hit[i] <= 1'b0;
         pool_timer[i] <= '0;
@@ -752,14 +772,23 @@ module awa_port_issue
         pool_flight[i] <= issue_new;
         pool_wait[i] <= WAIT_NONE;
         pool_failed[i] <= 1'b0;
+        pool_pended[i] <= 1'b0;
+        pool_leaving[i] <= 1'b0;
         pool_overlap[i] <= new_overlap;
         pool_index_hit[i] <= new_index_hit;
       end else begin
         pool_overlap[i] <= current_valid && pool_first[i] <= cur_last && cur_first <= pool_last[i];
         pool_index_hit[i] <= cur_wait != WAIT_NONE && wait_distance <= 11'(pool_span[i]);
 
-        if (decided && all_ok) begin
+        if ((decided && all_ok) || leave) begin
           pool_valid[i] <= 1'b0;
+        end
+
+        if (leave) begin
+          pool_leaving[i] <= 1'b0;
+        end else if (decided && !all_ok && pending_any) begin
+          pool_leaving[i] <= pool_pended[i];
+          pool_pended[i] <= 1'b1;
         end
 
         if (issue_pool && pool_pick[i]) begin

@@ -8,33 +8,33 @@ pins. Every host and back-end signal is sampled and driven on the rising edge of
 Ports
 -----
 
-=====================  ======  =======  =====================================================
-Port                   Dir     Clock    Function
-=====================  ======  =======  =====================================================
-``clk``                in               core clock, 952 ps
-``hclk``               in               AHB-Lite clock, 2.5 ns, asynchronous to ``clk``
-``rst_n``              in      async    core reset, active low
-``rst_pa_n``           in      async    port A reset, active low
-``rst_pb_n``           in      async    port B reset, active low
-``hresetn``            in      async    AHB-Lite reset, active low
-``pa_cmd_valid``       in      clk      port A command valid
-``pa_cmd_ready``       out     clk      port A command ready
-``pa_cmd_data[127:0]`` in      clk      port A command
-``pa_gnt_valid``       out     clk      port A grant-link valid
-``pa_gnt_ready``       in      clk      port A grant-link ready
-``pa_gnt_data[63:0]``  out     clk      port A grant-link message
-``pb_*``               as A    clk      port B, same fields as port A
-``be_valid``           out     clk      back-end record valid
-``be_ready``           in      clk      back-end record ready
-``be_data[95:0]``      out     clk      back-end record
-``hsel`` ... ``hresp`` AHB     hclk     AHB-Lite slave (``haddr[31:0]``, ``htrans[1:0]``, ``hwrite``,
-                                        ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``,
-                                        ``hready``, ``hreadyout``, ``hrdata[31:0]``, ``hresp``)
-``test_mode``          in      static   1 in every test mode
-``scan_en``            in      static   scan shift enable
-``scan_in[15:0]``      in      clk      scan chain inputs
-``scan_out[15:0]``     out     clk      scan chain outputs, 0 until the chains are stitched
-=====================  ======  =======  =====================================================
+=======================  ======  =======  =====================================================
+Port                     Dir     Clock    Function
+=======================  ======  =======  =====================================================
+``clk``                  in               core clock, 952 ps
+``hclk``                 in               AHB-Lite clock, 2.5 ns, asynchronous to ``clk``
+``rst_n``                in      async    core reset, active low
+``rst_pa_n``             in      async    port A reset, active low
+``rst_pb_n``             in      async    port B reset, active low
+``hresetn``              in      async    AHB-Lite reset, active low
+``pa_cmd_valid``         in      clk      port A command valid
+``pa_cmd_ready``         out     clk      port A command ready
+``pa_cmd_data[127:0]``   in      clk      port A command
+``pa_gnt_valid``         out     clk      port A grant-link valid
+``pa_gnt_ready``         in      clk      port A grant-link ready
+``pa_gnt_data[63:0]``    out     clk      port A grant-link message
+``pb_*``                 as A    clk      port B, same fields as port A
+``be_valid``             out     clk      back-end record valid
+``be_ready``             in      clk      back-end record ready
+``be_data[95:0]``        out     clk      back-end record
+``hsel`` ... ``hresp``   AHB     hclk     AHB-Lite slave (``haddr[31:0]``, ``htrans[1:0]``, ``hwrite``,
+                                          ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``,
+                                          ``hready``, ``hreadyout``, ``hrdata[31:0]``, ``hresp``)
+``test_mode``            in      static   1 in every test mode
+``scan_en``              in      static   scan shift enable
+``scan_in[15:0]``        in      clk      scan chain inputs
+``scan_out[15:0]``       out     clk      scan chain outputs, 0 until the chains are stitched
+=======================  ======  =======  =====================================================
 
 Every link is valid/ready. A transfer takes place on a rising edge of ``clk`` at which valid and ready are both high.
 Once valid is high it stays high, with its data unchanged, until the transfer. Ready may rise and fall at any time.
@@ -238,9 +238,9 @@ Reset           Minimum low time                                   Effect
                                                                    lock table is written free (128 cycles); until then
                                                                    both ports hold ready low and the AHB slave answers
                                                                    ERROR.
-``rst_pa_n``    4 ``clk`` cycles                                    Port A's command front end and grant link, then port
+``rst_pa_n``    4 ``clk`` cycles                                   Port A's command front end and grant link, then port
 ``rst_pb_n``                                                       A's recovery. The other port keeps running.
-``hresetn``     4 ``hclk`` and 4 ``clk`` cycles (10 ns)             The AHB slave and both halves of the register
+``hresetn``     4 ``hclk`` and 4 ``clk`` cycles (10 ns)            The AHB slave and both halves of the register
                                                                    crossing. A pending register access is dropped: a
                                                                    write that had reached the core half takes effect
                                                                    once or not at all, never twice. Within four

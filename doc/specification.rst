@@ -85,18 +85,40 @@ OPEN is accepted and compared by the sign of the difference. That order is corre
 Lane issue
 ~~~~~~~~~~
 
-Groups that fit the lanes (at most ``LANES`` granules) enter a pool of the port, and larger groups enter the
-acquisition queue in acceptance order. The head of the acquisition queue is the current group, whose lock cursor
-names its next granule. Each cycle the lane issue unit sends one batch:
+Groups that fit the lanes (at most ``LANES`` granules) enter a pool of eight entries of the port, and larger groups
+enter the acquisition queue in acceptance order. The head of the acquisition queue is the current group, whose lock
+cursor names its next granule. Each cycle the lane issue unit sends the first ready batch of:
 
-1. the oldest ready pool entry, as one batch that locks all of its granules or none, or else
-2. the current group's next batch from its lock cursor, up to the group's last granule.
+1. the lane-fitting OPEN in the command register, in the cycle after its acceptance,
+2. the oldest pool entry that has not been issued yet,
+3. the oldest pool entry that waits to be issued again after a failure,
+4. the current group's next batch from its lock cursor, up to the group's last granule.
 
-A pool entry is not ready while a batch of it is in flight, while its retry is pending, while its range overlaps the
-current group's range, or while the current group waits on an index that the entry needs. A lane-fitting OPEN can
-issue from the command register in the cycle after acceptance, which the grant bound requires. A pool entry that
-fails stays in the pool and does not block the entries behind it. A lane cycle is left unused only when no
-entry and no batch of the current group is ready.
+An OPEN or a pool entry is issued as one batch that locks all of its granules or none. It is not ready while a batch
+of it is in flight, while its retry is pending, while its range overlaps the current group's range, while the current
+group waits on an index that it needs (equal ``g[10:0]``), or while a pool batch of the same port is in flight whose
+indexes meet its own. The last rule keeps a lookup from meeting the pending writes of a batch of its own port that
+may still be dropped. A pool entry that fails stays in the pool and does not block the entries behind it. A lane
+cycle is left unused only when nothing is ready, or when an entry leaves the pool in that cycle.
+
+At most four pool entries are in flight, so a lane-fitting OPEN always finds a place. When the pool is full, an entry
+that is not in flight gives its place to the new group and joins the acquisition queue. An entry that has failed, is
+held back by the current group or waits for a batch in flight is chosen first. No pool entry is issued in that cycle.
+An entry whose batch has met PENDING for the second time also leaves the pool for the acquisition queue, in a cycle in
+which the queue takes no other group. It is then acquired as a current group, under the replay rules below.
+
+The next group of the acquisition queue becomes the current group in the cycle in which the last full batch of the
+current one issues, and its first batch issues in the next cycle. Nothing issues behind a retry of a failed granule,
+so after a failure the next group waits for the current group's GRANT. The group before it is held until the decisions of its
+batches are in, and the last of them grants it. If one fails, the held group is the current group again with its
+cursor at the failed granule. The next group's batches in flight are squashed with it, and the next group starts
+again when the held group is granted. Only one group of a port is partly locked at any time.
+
+An uncontended group that fits the lanes issues in cycle 1 and has its GRANT on the link at the seventh edge after
+acceptance. A group of ``n`` granules that reaches an empty acquisition queue issues its first batch in cycle 3, and
+on free banks, with no lane-fitting group ready, its GRANT is on the link ``8 + ceil(n / LANES)`` edges after
+acceptance. A group that waits in the queue issues its first batch in the cycle after the last batch of the group
+before it, so a port locks a stream of such groups in ``ceil(n / LANES)`` cycles each.
 
 Lock table and hash
 -------------------
@@ -133,9 +155,10 @@ Ordering and replay
 -------------------
 
 Granules of a large group lock in ascending address order. At decide, the current group's lanes commit in order up
-to the first lane that is not OK. That lane, the younger lanes of the batch and the younger batches of the current
-group in flight are squashed, their pending writes are dropped, and the lock cursor is rewound to the failed
-granule. No later granule of the group issues while an earlier one waits.
+to the first lane that is not OK. That lane, the younger lanes of the batch and the younger batches in flight of the
+group and of the next group are squashed, their pending writes are dropped, and the lock cursor is rewound to the
+failed granule. No later granule of the group issues while an earlier one waits, and no granule of the next group
+commits before the group is granted.
 
 A pool batch is decided on its own lanes only. It commits when all its lanes are OK, and is dropped as a whole
 otherwise. A pool batch does not squash a batch of the current group, nor is it squashed by one.
@@ -579,11 +602,23 @@ d9ad749     The AHB slave's response state resets       The crossing search foun
             valid request, an older pending entry
             with the younger entry's valid bit, the
             bypass with a write
+9e100a2     The lane issue takes the new OPEN first,    Three faults seen at the ports with legal input. Twelve
+            then untried pool entries, then retries.    overlapping pool groups of one port stopped for good, each
+            An entry waits while a pool batch of its    failing on pending writes of the others' dropped batches.
+            port with a meeting index is in flight. A   An uncontended group waited 10 to 14 cycles behind retries
+            full pool passes an entry to the            of its port. 128 KiB groups locked 3.2 granules a cycle,
+            acquisition queue. The next queue group     because the next group waited for the decisions of the
+            starts behind the last batch of the         last batch of the one before (bench-02).
+            current one
+c3f1a79     An entry that meets PENDING twice leaves    After 9e100a2, random bursts from both ports still stopped
+            the pool for the acquisition queue, and     in 20 of 3,000, on pending writes of the other port's pool
+            the next queue group starts only behind a   groups and of the next group's squashed batches behind a
+            full batch                                  one-granule retry (bench-02).
 ==========  ==========================================  ==========================================================
 
-The clock tree script changed with the macro gates (commit c12c992, see Clock plan), and the ECO runs on the new
-frozen database. The testbench passes unchanged with the same figures, coverage and the mutant figures are unchanged,
-and the netlists are proved equal to the RTL as before.
+The clock tree script changed with the macro gates (commit c12c992, see Clock plan). The lane issue change needs a
+new frozen database, route 14, and the ECO runs on it again (ECO 09). The testbench gains the three cases of the lane
+issue faults, and the netlists are proved equal to the RTL as before.
 
 Resets
 ------
@@ -661,18 +696,24 @@ Deadlock freedom and progress
 
 The lock table cannot deadlock, for these reasons:
 
-- At most two groups are partly locked, one per port. A lane-fitting group locks all of its granules or none, and
-  only a port's current group can hold locks while it is not fully granted.
+- At most two groups are partly locked, one per port. A lane-fitting group locks all of its granules or none. Only a
+  port's current group, or the group held before it until its last decisions, can hold locks while it is not fully
+  granted, and the current group commits nothing while a held group waits.
 - Both current groups lock in ascending address order, and waits between them on lock conflicts form no cycle. The
   bank arbiter favours the older of the two, which therefore makes progress.
 - Every other wait is on a granted group. The host must commit or abort each granted group without waiting for
   another grant, and each granted group is therefore released in the end. Interface states this rule for the host.
 - A lane-fitting group is held back while it needs the index on which the current group waits. An entry that a
   granted group releases cannot be taken again ahead of the current group, and lane-fitting groups cannot starve it.
+- A pool batch never meets a pending write of a pool batch of its own port, because an entry waits while such a
+  batch with an index of its own is in flight. Pool groups of one port therefore cannot keep failing each other.
+  Pool groups of the two ports can meet each other's pending writes, and an entry that meets PENDING twice leaves the
+  pool. A pool entry that leaves is acquired as a current group in its turn, under the replay rules of the current
+  group.
 - Aborted groups keep their slot until released. A tag that the host reuses is not disturbed by releases of the
   group that held it before.
 
-The current group issues in each lane cycle that the pool does not use. Each lane-fitting group needs a command cycle
+The current group issues in each lane cycle that the new OPEN and the pool do not use. Each lane-fitting group needs a command cycle
 for its OPEN and another for its COMMIT or ABORT, and a port has 256 slots. The pool therefore cannot take all lane
 cycles for long. A waiting current group retries at the latest when the retry interval runs out, and a pool
 entry with a conflict waits for a release in that bank, which the group holding the entry makes in the end.
@@ -698,7 +739,11 @@ The sustained rate, with each granule locked and later released, is bounded as f
 - A port starts the release of at most one group every two cycles, so its records also leave the back end at most
   every other cycle, which again gives ``LANES`` / 2 granules per port per cycle.
 
-With ``LANES`` = 7 the bound is 3.5 granules per port per cycle, and the testbench gives a ``sustained_rate`` of 2.726.
+With ``LANES`` = 7 the bound is 3.5 granules per port per cycle, and the testbench gives a ``sustained_rate`` of 2.734.
 The back-end sender holds the figure down, because it loses each cycle in which an OPEN writes the group table of the
 record's port (Integration, section "Back end").
+
+Groups larger than ``LANES`` follow one another in the lanes without an idle cycle between them (see Lane issue). The
+bypass test streams groups of 32 granules (128 KiB) from one port on free banks, committed at their GRANT, and
+requires at least 32 / (ceil(32 / ``LANES``) + 1) granules a cycle, 5.33 at seven lanes. The design locks 5.54.
 

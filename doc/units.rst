@@ -80,20 +80,36 @@ release issue, the grant link, and the recovery walker (``awa_recovery``).
 
 Lane issue each cycle, in priority order:
 
-1. The oldest ready entry of the lane-fitting pool, as one batch that locks all of its granules or none. An entry is
-   not ready while it is in flight, while its retry is pending, while its range overlaps the current group's range,
-   or while the current group waits on an index that the entry needs (equal ``g[10:0]``). A lane-fitting OPEN may be
-   issued from the command register in the cycle after its acceptance, so that an uncontended group is granted within
-   8 cycles. Entries that have not been tried yet go ahead of entries that wait for a retry, so that retries never
-   delay a new uncontended group. A lane-fitting group that finds the pool full joins the acquisition queue.
-2. The current group's next batch from the lock cursor: at most ``LANES`` granules, never past the group's end.
+1. The lane-fitting OPEN in the command register, in the cycle after its acceptance, so that an uncontended group is
+   granted within 8 cycles.
+2. The oldest pool entry that has not been issued yet.
+3. The oldest pool entry that waits to be issued again after a failure.
+4. The current group's next batch from the lock cursor: at most ``LANES`` granules, never past the group's end.
    Batches of the current group issue every cycle until the group is fully issued or waits.
+
+An OPEN or pool entry is one batch that locks all of its granules or none. It is not ready while it is in flight,
+while its retry is pending, while its range overlaps the current group's range, while the current group waits on an
+index that it needs (equal ``g[10:0]``), or while a pool batch of the port whose indexes meet its own is in flight
+(``pool_meets``, set when an entry is written). The pool has eight entries, at most four in flight. When it is full,
+the lowest entry that is not in flight and has failed, is held back by the current group or waits for a batch in
+flight gives its place to the new group, else the lowest entry not in flight. The leaving entry's tag joins the
+acquisition queue through its overflow FIFO (``evict_valid``, ``evict_tag``), and no pool entry issues in that cycle.
+An entry whose batch meets PENDING for the second time (``pool_pended``) is marked to leave (``pool_leaving``), is not
+issued again, and leaves by the same path in a cycle in which the queue takes neither the OPEN nor a place-giving
+entry.
+
+The head of the acquisition queue becomes the current group when there is none, or in the cycle in which the current
+group issues its last batch, unless that batch is a one-granule retry. The group before it then waits in the held registers until its batches are decided.
+Batches carry the epoch of the port's queue groups, and the decide stage gives a live batch to the held group while
+there is one, else to the current group. A failure of the held group makes it the current group again and puts the
+current group back into the held registers as the next group, which starts from its first granule once the held
+group is granted.
 
 Decide (edge L+4):
 
-- Current group: lanes commit in order up to the first lane that is not OK. That lane, every younger lane of the
-  batch, and every younger batch of the current group in flight are squashed (their decisions are 0), and the
-  cursor is rewound to the failed granule. A LOST or squash-only failure is issued again at once. A PENDING failure
+- Current or held group: lanes commit in order up to the first lane that is not OK. That lane, every younger lane
+  of the batch, and every younger batch of the port's queue groups in flight are squashed (their decisions are 0),
+  and the cursor is rewound to the failed granule. A LOST or squash-only failure is issued again at once. A PENDING failure
   is retried after 4 cycles. A LOCK or CAPACITY failure waits for ``rel_event`` of that bank, counting events from
   edge L+2 onward, or for the retry interval. The group is granted when its last granule commits.
 - After a LOCK, CAPACITY or PENDING failure the current group issues the failed granule alone, as a one-lane batch
@@ -139,14 +155,14 @@ initializing (``core_reset`` or ``core_busy``, synchronized into ``hclk``), whic
 Wrappers
 --------
 
-=====================  ============================================================================
-Module                 Function
-=====================  ============================================================================
-``awa_reset_sync``     reset synchronizer: two stages on both edges, then ``quiet`` (stage 2) and
-                       ``reset`` (stage 3); in ``test_mode`` both follow the pin
-``awa_sync``           two-stage synchronizer for one level signal
-``awa_clock_gate``     ``ICGx1_ASAP7_75t_R``, enabled by ``enable`` or ``test_enable``
-``awa_regfile_128x64`` ``fakeregfile_128x64``, read clock gated by ``ren`` and write clock by ``wen``
-``awa_ram_256x128``    ``fakeram_256x128``, clock gated by ``ce``
-``awa_ram_256x64``     ``fakeram_256x64``, clock gated by ``ce``
-=====================  ============================================================================
+======================  ============================================================================
+Module                  Function
+======================  ============================================================================
+``awa_reset_sync``      reset synchronizer: two stages on both edges, then ``quiet`` (stage 2) and
+                        ``reset`` (stage 3); in ``test_mode`` both follow the pin
+``awa_sync``            two-stage synchronizer for one level signal
+``awa_clock_gate``      ``ICGx1_ASAP7_75t_R``, enabled by ``enable`` or ``test_enable``
+``awa_regfile_128x64``  ``fakeregfile_128x64``, read clock gated by ``ren`` and write clock by ``wen``
+``awa_ram_256x128``     ``fakeram_256x128``, clock gated by ``ce``
+``awa_ram_256x64``      ``fakeram_256x64``, clock gated by ``ce``
+======================  ============================================================================

@@ -22,11 +22,10 @@ rcx = "build/eco/kit_update.rules"
 name = "FF"
 rcx = "build/eco/kit_update.rules"
 
-# cell area at most 4% over the frozen design's 13,916.6 um2 (route 13, with the macro clock gates and the bank's
-# register enables)
+# cell area at most 4% over the frozen design's 14,395.1 um2 (route 14, with the lane issue of c3f1a79)
 [[goal]]
 figure = "eco_cell_area_ratio"
-value = "cell_area_um2 / 13916.6"
+value = "cell_area_um2 / 14395.1"
 max = 1.04
 
 # Banned cells are swapped or remapped, so logic, placement and the netlist change, while the clock

@@ -176,16 +176,12 @@ module awa_port_issue
   endfunction
 
   logic [POOL-1:0] new_meets;
-  logic new_near_flight;
 
   always_comb begin
     for (int j = 0; j < POOL; j++) begin
       new_meets[j] = ranges_meet(new_first[10:0], new_span, pool_first[j][10:0], pool_span[j]);
     end
   end
-
-  // a batch in flight leaves pending writes that a lookup of the same index would meet
-  assign new_near_flight = |(new_meets & pool_flight);
 
   // pool readiness and age order
   logic [POOL-1:0] pool_ready;
@@ -210,6 +206,7 @@ module awa_port_issue
 
   always_comb begin
     for (int i = 0; i < POOL; i++) begin
+      // a batch in flight leaves pending writes that a lookup of the same index would meet
       pool_near[i] = |(pool_meets[i] & pool_flight);
       pool_ready[i] = pool_valid[i] && !pool_flight[i] && !pool_leaving[i] && pool_wait[i] == WAIT_NONE && !pool_overlap[i] && !pool_index_hit[i] && !pool_near[i] && !cur_fresh && !wait_fresh;
     end
@@ -284,8 +281,10 @@ module awa_port_issue
   logic issue;
 
   // the new group, then untried entries, then retries, then the current group
+  // the new group is not held by batches in flight, which would take the grant bound's spare cycle, and it
+  // issues directly only once
   // no entry issues while one leaves the pool, so that the leaving entry is never also in flight
-  assign new_ready = new_valid && !new_overlap && !new_index_hit && !new_near_flight;
+  assign new_ready = new_valid && !new_overlap && !new_index_hit;
   assign pool_go = (fresh_any || retry_any) && !place_evict;
   assign cur_ready = current_valid && cur_wait == WAIT_NONE && cur_remaining != '0 && !chain_fail;
   assign issue_new = issue_enable && new_ready;

@@ -39,6 +39,13 @@ Figures in parentheses are those of release 1.2.
      - 9091119, daec720, b79bd78, dae078c
      - the breakdown behind each change, and a self-test that works on route 13
      - power-02, signoff-11
+   * - The lane issue: the new OPEN first, then untried and retried pool entries, a pool entry held behind a pool
+       batch of its port with a meeting index, place-giving and second-PENDING exits to the acquisition queue, and
+       the next queue group behind the last full batch of the current one
+     - 9e100a2, c3f1a79, d5bb9b8
+     - no livelock of overlapping pool groups in the locked case or in 18,000 random bursts, uncontended groups
+       granted at the seventh edge behind retries (10 to 14 cycles), 128 KiB groups at 5.536 granules a cycle (3.2)
+     - bench-02, route-14, eco-09, signoff-12
 
 Together they take the power at the workload to 142.6 mW on the frozen design (217.8 mW) and 143.6 mW on the ECO
 (218.6 mW), and the static IR drop to 1.07% (1.86%), with every target of the specification still met (signoff

@@ -94,12 +94,14 @@ cursor names its next granule. Each cycle the lane issue unit sends the first re
 3. the oldest pool entry that waits to be issued again after a failure,
 4. the current group's next batch from its lock cursor, up to the group's last granule.
 
-An OPEN or a pool entry is issued as one batch that locks all of its granules or none. It is not ready while a batch
-of it is in flight, while its retry is pending, while its range overlaps the current group's range, while the current
-group waits on an index that it needs (equal ``g[10:0]``), or while a pool batch of the same port is in flight whose
-indexes meet its own. The last rule keeps a lookup from meeting the pending writes of a batch of its own port that
-may still be dropped. A pool entry that fails stays in the pool and does not block the entries behind it. A lane
-cycle is left unused only when nothing is ready, or when an entry leaves the pool in that cycle.
+An OPEN or a pool entry is issued as one batch that locks all of its granules or none. It is not ready while its
+range overlaps the current group's range, or while the current group waits on an index that it needs (equal
+``g[10:0]``). A pool entry is also not ready while a batch of it is in flight, while its retry is pending, or while a
+pool batch of the same port is in flight whose indexes meet its own. The last rule keeps a retry from meeting the
+pending writes of a batch of its own port that may still be dropped. The OPEN in the command register is not held by
+it, so that it keeps its cycle, and it issues from there at most once. A pool entry that fails stays in the pool and
+does not block the entries behind it. A lane cycle is left unused only when nothing is ready, or when an entry leaves
+the pool in that cycle.
 
 At most four pool entries are in flight, so a lane-fitting OPEN always finds a place. When the pool is full, an entry
 that is not in flight gives its place to the new group and joins the acquisition queue. An entry that has failed, is
@@ -614,6 +616,8 @@ c3f1a79     An entry that meets PENDING twice leaves    After 9e100a2, random bu
             the pool for the acquisition queue, and     in 20 of 3,000, on pending writes of the other port's pool
             the next queue group starts only behind a   groups and of the next group's squashed batches behind a
             full batch                                  one-granule retry (bench-02).
+d5bb9b8     The OPEN in the command register is no      The ECO on the layout of c3f1a79 missed setup by 30.4 ps
+            longer held by pool batches in flight       at SS on a path through that hold into the issue choice.
 ==========  ==========================================  ==========================================================
 
 The clock tree script changed with the macro gates (commit c12c992, see Clock plan). The lane issue change needs a
@@ -705,8 +709,9 @@ The lock table cannot deadlock, for these reasons:
   another grant, and each granted group is therefore released in the end. Interface states this rule for the host.
 - A lane-fitting group is held back while it needs the index on which the current group waits. An entry that a
   granted group releases cannot be taken again ahead of the current group, and lane-fitting groups cannot starve it.
-- A pool batch never meets a pending write of a pool batch of its own port, because an entry waits while such a
-  batch with an index of its own is in flight. Pool groups of one port therefore cannot keep failing each other.
+- A pool entry's batch never meets a pending write of a pool batch of its own port, because the entry waits while
+  such a batch with an index of its own is in flight. Only an OPEN's one direct issue can meet one. Pool groups of one
+  port therefore cannot keep failing each other.
   Pool groups of the two ports can meet each other's pending writes, and an entry that meets PENDING twice leaves the
   pool. A pool entry that leaves is acquired as a current group in its turn, under the replay rules of the current
   group.

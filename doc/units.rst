@@ -87,10 +87,11 @@ Lane issue each cycle, in priority order:
 4. The current group's next batch from the lock cursor: at most ``LANES`` granules, never past the group's end.
    Batches of the current group issue every cycle until the group is fully issued or waits.
 
-An OPEN or pool entry is one batch that locks all of its granules or none. It is not ready while it is in flight,
-while its retry is pending, while its range overlaps the current group's range, while the current group waits on an
-index that it needs (equal ``g[10:0]``), or while a pool batch of the port whose indexes meet its own is in flight
-(``pool_meets``, set when an entry is written). The pool has eight entries, at most four in flight. When it is full,
+An OPEN or pool entry is one batch that locks all of its granules or none. It is not ready while its range overlaps
+the current group's range or while the current group waits on an index that it needs (equal ``g[10:0]``). A pool
+entry is also not ready while it is in flight, while its retry is pending, or while a pool batch of the port whose
+indexes meet its own is in flight (``pool_meets``, set when an entry is written). The OPEN in the command register is
+not held by batches in flight. The pool has eight entries, at most four in flight. When it is full,
 the lowest entry that is not in flight and has failed, is held back by the current group or waits for a batch in
 flight gives its place to the new group, else the lowest entry not in flight. The leaving entry's tag joins the
 acquisition queue through its overflow FIFO (``evict_valid``, ``evict_tag``), and no pool entry issues in that cycle.

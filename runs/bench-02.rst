@@ -7,7 +7,7 @@ end of the bypass test. The twelve runs were built with the simulator outside th
 --timing``, the files of ``design.json`` and the kit's sequential and AO cell models) and run one by one.
 
 ==============================  ==================================  ==================================
-Run                             RTL of ff88acf                      RTL of c3f1a79
+Run                             RTL of ff88acf                      RTL of c3f1a79 and of d5bb9b8
 ==============================  ==================================  ==================================
 ``+test=replay``                BENCH FAIL with 6 failures          BENCH PASS
 ``+test=bypass``                BENCH FAIL with 50 failures         BENCH PASS
@@ -48,6 +48,7 @@ behind the last batch)                                        the 20 printed is 
                                                               groups of both ports acquiring
 c3f1a79 without the second-PENDING exit               6       4 bursts did not finish in 18,000
 c3f1a79                                               6       18,000 bursts, all finished
+d5bb9b8 (the OPEN in the command register not held)   6       18,000 bursts, all finished
 ====================================================  ======  ==================================================
 
 The first mend made the bursts of both ports stop more often than before. A trace of the first stall on 9e100a2
@@ -55,7 +56,8 @@ showed each port's current group holding the granule that the other needed.
 Port A retried its failed granule alone at the retry interval, and its next group, started behind that retry, looked
 up the granule after it. That lookup was squashed with each failed retry, and its pending write met port B's PENDING
 retry of the same granule every 8 cycles. c3f1a79 starts the next group only behind a full batch, and sends a pool
-entry that meets PENDING a second time to the acquisition queue.
+entry that meets PENDING a second time to the acquisition queue. d5bb9b8 takes the hold off the OPEN in the command
+register for timing (see route-14), and the burst runs were repeated on it.
 
 Not run: the sign-off command's bench, coverage and mutant checks on these commits, which signoff 12 runs, and a
 proof of progress for pool groups of both ports, which the pipeline model does not reach (see Protocol models).

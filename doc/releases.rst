@@ -9,7 +9,8 @@ release, and release 1.0 (2c9b215) the one before it. The clock insertion of rel
 Changes after release 1.2
 -------------------------
 
-Main carries changes that are not yet released. Their record and release runs, as release 1.3, are still to come.
+Main carries changes that are not yet released. Their record run is signoff 12, and the release run of release 1.3 is
+still to come.
 Figures in parentheses are those of release 1.2.
 
 .. list-table::
@@ -49,7 +50,9 @@ Figures in parentheses are those of release 1.2.
 
 Together they take the power at the workload to 142.6 mW on the frozen design (217.8 mW) and 143.6 mW on the ECO
 (218.6 mW), and the static IR drop to 1.07% (1.86%), with every target of the specification still met (signoff
-11). The ECO adds 3.57% of cell area (2.57%).
+11). The ECO adds 3.57% of cell area (2.57%). With the lane issue change, the layouts of signoff 12 (route 14 and
+ECO 09) draw 144.8 mW and 145.9 mW, and the ECO adds 3.54% of cell area. Both levels give SIGNOFF PASS in
+signoff 12.
 
 Status
 ------

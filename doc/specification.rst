@@ -355,18 +355,18 @@ the pin with the most setup, and the flow's log counts such ends. The project's 
 cell of both final layouts in both modes, on the clock checks' extraction.
 
 =============================================  ==================  ==================  ==================
-Figure (sign-off's slack check)                release 1.1         route 12 / ECO 07   route 13 / ECO 08
+Figure (sign-off's slack check)                release 1.1         route 13 / ECO 08   route 14 / ECO 09
 =============================================  ==================  ==================  ==================
-frozen setup SS / hold FF                      +51.9 / +7.0 ps     +69.1 / +8.06 ps    +59.6 / +7.57 ps
-frozen delay cells, under the floor            3,281, 1            1,087, 0            1,212, 0
-frozen cell area                               13,730.2 um2        13,779.4 um2        13,916.6 um2
-ECO setup SS / hold FF, kit update's wires     +31.3 / +5.9 ps     +33.6 / +6.50 ps    +35.9 / +6.51 ps
-ECO delay cells, under the floor               5,575, 332          1,629, 0            1,603, 0
-ECO added area                                 391.3 um2, 2.85%    354.3 um2, 2.57%    497.3 um2, 3.57%
+frozen setup SS / hold FF                      +51.9 / +7.0 ps     +59.6 / +7.57 ps    +46.9 / +6.59 ps
+frozen delay cells, under the floor            3,281, 1            1,212, 0            1,050, 0
+frozen cell area                               13,730.2 um2        13,916.6 um2        14,370.2 um2
+ECO setup SS / hold FF, kit update's wires     +31.3 / +5.9 ps     +35.9 / +6.51 ps    +34.1 / +5.41 ps
+ECO delay cells, under the floor               5,575, 332          1,603, 0            1,560, 0
+ECO added area                                 391.3 um2, 2.85%    497.3 um2, 3.57%    508.4 um2, 3.54%
 =============================================  ==================  ==================  ==================
 
 The delay-cell counts are read on the router's extraction for release 1.1 (hold 01) and on the clock checks'
-extraction for route 12 and ECO 07. Release 1.1's delay cells include 1,617 that setup repair used as small buffers (hold 01). In release 1.0 (route 08),
+extraction for the later layouts. Release 1.1's delay cells include 1,617 that setup repair used as small buffers (hold 01). In release 1.0 (route 08),
 16 of the 2,251 hold buffers sat on paths with less than 60 ps of setup at SS on sign-off's extraction, the two worst
 setup paths among them.
 
@@ -441,9 +441,11 @@ latest register (``u_port_a.u_issue.pool_timer[21]``, 366.3 ps), each stage bein
 next. Route 13 runs 1.3 to 2.6 ps over the budgets of five stages from the centre buffers down, and 1.3 ps over the
 total on the kit's wires, because its west regions hold more registers and gates than route 10's. It meets the bound
 with the kit update's wires with 6.7 ps to spare, against 7 ps kept for sign-off's own timing. Route 10 read 355.6 ps
-on the kit's wires and 362.6 ps with the kit update. Skew over all register and macro clock pins of ``clk`` is held to
-60 ps at each corner (route 13: 53.7, 44.2 and 36.5 ps at SS, TT and FF, 54.9 ps at SS with the kit update), and slew
-to 60 ps at every pin of the tree in both modes (route 13: at most 49.1 ps at SS, at a leaf buffer's input). The
+on the kit's wires and 362.6 ps with the kit update. Route 14, the layout of the lane issue change, reads 367.2 ps
+on the kit's wires and 374.4 ps with the kit update, 5.6 ps inside the bound, and its stages were not read against
+the budgets. Skew over all register and macro clock pins of ``clk`` is held to
+60 ps at each corner (route 14: 52.0, 41.0 and 33.3 ps at SS, TT and FF, 53.0 ps at SS with the kit update), and slew
+to 60 ps at every pin of the tree in both modes (route 14: at most 47.4 ps at SS, at the first trunk buffer's input). The
 latency script reports the routed tree's latency at SS with the derate and with the updated capacitance, and fails
 above 380 ps; the breakdown script charges each region's latest path to the stages above.
 
@@ -468,6 +470,8 @@ to 3% of the 0.7 V supply (21 mV) on each rail at the workload's power, with 3 m
 route 13 the block draws 142.6 mW (143.6 mW on the ECO): 109.0 mW in the macros, of which 72.8 mW is their leakage
 with the 70 mW above and 35.9 mW their gated clock pins, and 33.7 mW in the logic, of which 14.6 mW is the tree's
 buffers, 2.8 mW its gates, 11.5 mW the registers and 4.8 mW the rest (power 02). That is about 204 mA per rail.
+Route 14, with the lane issue change, draws 144.8 mW (145.9 mW on the ECO, signoff 12), and its breakdown was not
+read.
 Release 1.2, with every macro clock pin on ``clk``, drew 217.8 mW, and the plan had taken the logic as 40 mW.
 
 ========================  ==========  ==========================================================
@@ -487,7 +491,7 @@ figures for 160 mA, and are estimates, since the macros' power is given rather t
 net at its M9 pins and measures the drop below them. Release 1.2's workload run gave a bank SRAM about 9 mW, three
 times its estimate, and with M7 and M8 at 21.6 um the drop over bank 13 read 4.3% (signoff-01). At 10.8 um it read
 1.86% (power-01 and release 1.2). With the macro clock gates a bank SRAM takes about 5 mW, and route 13 reads 1.07%
-(7.5 mV) on both rails, at both levels (power 02).
+(7.5 mV) on both rails, at both levels (power 02). Route 14 reads 1.08% (signoff 12).
 
 Test
 ----
@@ -580,6 +584,11 @@ ps at SS), and the ECO keeps it as it is. The ECO stage on that database (ECO 08
 rebuilt 13,230 cells by remapping and added 497.3 um2 (3.57% of the frozen cell area, 151.7 um2 in swaps, 186.3 um2
 in remaps and 159.3 um2 in repair), and ended at 30.0 ps of setup at SS and 7.8 ps of hold at FF on the router's
 extraction. Route 12 with ECO 07 added 354.3 um2 (2.57%), and route 10 with ECO 05 391.3 um2 (2.85%).
+
+The lane issue change brought a new frozen database, route 14, which leaves the ECO 38.5 ps of setup at SS and 8.5
+ps of hold at FF, and meets the insertion bound with the kit update's wires at 374.4 ps. ECO 09 on it swapped 25,337
+banned instances, rebuilt 13,713 cells and added 508.4 um2 (3.54%: 168.7 um2 in swaps, 149.1 um2 in remaps and
+190.6 um2 in repair), and ended at 28.8 ps of setup at SS and 7.2 ps of hold at FF on the router's extraction.
 
 Changes after the freeze
 ------------------------

@@ -78,3 +78,10 @@ signoff-11,2026-12-26,34b11a8,signoff,59.6,0.0,7.6,0,0,13916.6,93704,make signof
 signoff-eco-09,2026-12-26,34b11a8,signoff,35.9,0.0,6.5,,0,14413.9,97754,awa_eco of signoff 11 on ECO 08; SIGNOFF FAIL on record alone (29 passed); power 143.62 mW; IR 1.07%; area 1.0357 of frozen; 31 minutes
 ci-20,2026-12-26,b79bd78,ci,,,,,,,,local .ci/run on a clean clone with an empty home; equivalence failed (its self-test found an inverter behind be_valid and stopped: fixed in dae078c); stopped by hand after 14 checks passed, once signoff 11's sign-off runs beside it had been killed for want of memory
 ci-21,2026-12-26,dae078c,ci,,,,,,,,local .ci/run on a clean clone with an empty home; 20 passed; 0 failed; 0 listed; 33 minutes; run alone
+bench-02,2026-12-27,d5bb9b8,bench,,,,,,,,twelve bench runs pass on c3f1a79 and d5bb9b8 (simulator build outside sign-off); replay and bypass fail on ff88acf; 128 KiB stream 5.536 granules a cycle (3.2); burst runs of a scratch bench: 18000 finished on d5bb9b8 and on c3f1a79
+route-14p,2026-12-27,9e100a2,route,41.6,0.0,8.1,,0,14432.0,99299,trial; its ECO closed at +32.9 ps but added 591.4 um2 (4.10%); not kept after the burst runs found stalls of both ports
+route-14a,2026-12-27,c3f1a79,route,58.6,0.0,8.2,,0,14395.1,97722,trial; its ECO missed setup by 30.4 ps on the OPEN's index compare against the pool; two ECO repair trials reached -31.0 and -32.7 ps
+route-14,2026-12-27,d5bb9b8,route,44.6,0.0,8.4,,0,14370.2,97965,mended lane issue; insertion 367.2 ps (374.4 ps with the kit update); skew 52.0 ps at SS; 1050 delay cells; router's extraction
+eco-09,2026-12-27,d5bb9b8,eco,28.8,0.0,7.2,,0,14878.7,101718,ECO on route 14; 508.4 um2 added (3.54%); 1560 delay cells and none under the floor; replacements cost 144 ps at SS; router's extraction
+signoff-12,2026-12-27,092a440,signoff,46.9,0.0,6.6,,0,14370.2,97965,make all on a clean checkout of d5bb9b8 then project checks (10 passed) and signoff run --record on the checkout brought to 092a440; SIGNOFF PASS awa (28 passed); power 144.77 mW; IR 1.08%; 67 minutes
+signoff-eco-10,2026-12-27,092a440,signoff,34.1,0.0,5.4,,0,14878.7,101718,awa_eco of signoff 12 on ECO 09 with --record from a copy of the checkout sharing the build; SIGNOFF PASS (29 passed); power 145.88 mW; IR 1.08%; area 1.0354 of frozen; 63 minutes

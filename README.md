@@ -4,77 +4,88 @@
 and the write-buffer back end. It locks every 4 KiB granule of an atomic write group in a 16-bank lock table, grants
 the group to its host, logs its commit, and passes committed groups to the back end in commit order. Groups of the two
 ports whose ranges overlap are serialized. The block is built flat on ASAP7 at 1.05 GHz (952 ps), with 22 SRAM
-macros, about 80,000 cells and seven lookup lanes per port.
+macros, about 85,000 cells and seven lookup lanes per port.
 
 ![Layout](doc/images/layout.png)
 
-Layout of run route-13 at commit c12c992 (`make doc/images/layout.png`), with the SRAM macros in blue, the cells in
+Layout of run route-14 at commit d5bb9b8 (`make doc/images/layout.png`), with the SRAM macros in blue, the cells in
 grey and the clock tree of `clk` in red down to the sub-taps and in yellow below them, where the SRAM clock gates
 stand. The routed picture of the same run is [doc/images/final.png](doc/images/final.png)
-(`make doc/images/final.png`). Both were drawn from the cache build of the working tree of b79bd78, whose route 13
-is byte-identical to that of signoff 11.
+(`make doc/images/final.png`). Both were drawn from the build of signoff 12.
 
 ## Status
 
-Release 1.2 (commit 99bdae0) is the released design. Main carries the changes that follow it: a clock gate in front
-of each SRAM clock pin, the bank's register enables and the clock tree that serves them (see the specification's
-section Changes after the freeze). These cut the power at the workload by 34%, to 142.6 mW on the frozen design and
-143.6 mW on the ECO, and every target of the specification is still met at both levels. The figures below come
-from signoff 11, `make signoff` on a clean checkout of 34b11a8, whose layouts are route 13 and ECO 08 (commit
-c12c992 and later), and from its project checks. Its sign-off runs were repeated on the same build after the first
-ones ran out of memory beside a CI run (see its record). The record and release runs of release 1.3 are still to come.
+Release 1.2 (commit 99bdae0) is the released design. Main carries the changes that follow it (see the
+specification's section Changes after the freeze): a clock gate in front of each SRAM clock pin, the bank's register
+enables and the clock tree that serves them, which cut the power at the workload by a third, and the mended lane
+issue, which removes a livelock of overlapping lane-fitting groups, keeps the 8-cycle grant bound behind retries of
+the same port and lets large groups follow one another in the lanes (bench-02). The lane issue change is an RTL
+change of the frozen design, so the frozen layout was built again (route 14) and the kit-update ECO run on it
+(ECO 09). The figures below come from signoff 12: `make all` on a clean checkout of d5bb9b8, then the project's
+checks and `signoff run --record` on each level, after the checkout was brought to 092a440, which changes only
+documents, records and the ECO area goal. Both levels give SIGNOFF PASS, and their figures are the new record. The
+release run of release 1.3 is still to come.
 
 | Target | Specification | Frozen design (`awa`) | ECO (`awa_eco`) | Run |
 |---|---|---|---|---|
-| Power at the workload | no limit; release 1.3 aims at 15% below release 1.2 (185.1 / 185.8 mW) | 142.6 mW (release 1.2: 217.8) | 143.6 mW (release 1.2: 218.6) | signoff-11, signoff-eco-09, power-02 |
-| Cells | about 80,000 at synthesis, at most 160,000 after layout | 80,770 at synthesis, 93,704 (13,916.6 um2) after layout | 97,754 (14,413.9 um2) | signoff-11, route-13, eco-08 |
-| Setup at SS | no violation | +59.6 ps (release 1.2: +69.1) | +35.9 ps (release 1.2: +33.6) with the kit update's wires | signoff-11, signoff-eco-09 |
-| Hold at FF | no violation | +7.57 ps (+25.1 ps at SS; release 1.2: +8.06) | +6.51 ps (release 1.2: +6.50) | signoff-11, signoff-eco-09 |
-| Delay cells under the setup floor | none under 60 ps of setup at SS | 0 of 1,212 (85.2 um2) | 0 | route-13, eco-08, signoff-11 |
-| Clock skew | 60 ps at each corner | 53.7 / 44.2 / 36.5 ps at SS / TT / FF | same tree, 54.9 ps at SS with the kit update | signoff-11 |
-| Insertion delay | 380 ps at SS | 366.3 ps | 373.3 ps with the kit update | signoff-11 |
-| Clock slew | 60 ps | 49.1 ps worst at SS in both modes, macro clock pins 35.2 ps | same tree | signoff-11 |
-| SLVT share | at most 35%, no SLVT clock cell | 5.9%, flops, clock buffers and clock gates all LVT | frozen only | signoff-11 |
-| Utilization | 62% at the start | 70.4% with macros (70.9% with the taps, as sign-off counts it) | frozen only | signoff-11 |
-| Static IR drop | 3% per rail | 1.07% | 1.07% | signoff-11, signoff-eco-09 |
-| DRC, LVS | clean | clean (DRC 3 of 3, LVS 7 of 7 items) | clean (DRC 3 of 3, LVS 7 of 7 items) | signoff-11, signoff-eco-09 |
-| Lock rate per lane | at least 1.0 | 1.0 | same | signoff-11 |
-| Grant latency | at most 8 cycles | 7 | same | signoff-11 |
-| Sustained rate | no lower than release 1.2 (2.726) | 2.726 | same | signoff-11 |
-| Clock-domain crossings | synchronized or qualified | pass, 10 of 10 items | same RTL | signoff-11 |
-| Coverage | 90% of lines and branches | 100% of 1,170 lines and 452 branches | same RTL | signoff-11 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | same RTL | signoff-11 |
-| Scan shift | pass | 16 chains, pass | frozen only | signoff-11 |
-| Four-state outputs after reset | none unknown | none | frozen only | signoff-11 |
-| Equivalence | equal | synthesized netlist equal to the RTL, routed netlist equal to the synthesized one | equal to the synthesized netlist | signoff-11 |
-| Banned instances left | none | not applicable | 0 | eco-08, signoff-11 |
-| Cell area added by the ECO | at most 4% | not applicable | 497.3 um2, 3.57% | eco-08, signoff-eco-09 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL on `record` alone, 28 checks passed | SIGNOFF FAIL on `record` alone, 29 checks passed | signoff-11, signoff-eco-09 |
+| Power at the workload | no limit; release 1.3 aims at 15% below release 1.2 (185.1 / 185.8 mW) | 144.8 mW (release 1.2: 217.8) | 145.9 mW (release 1.2: 218.6) | signoff-12 |
+| Cells | about 80,000 at synthesis, at most 160,000 after layout | 84,426 at synthesis, 97,965 (14,370.2 um2) after layout | 101,718 (14,878.7 um2) | route-14, eco-09 |
+| Setup at SS | no violation | +46.9 ps (route 13: +59.6) | +34.1 ps (ECO 08: +35.9) with the kit update's wires | signoff-12 |
+| Hold at FF | no violation | +6.59 ps (+25.1 ps at SS; route 13: +7.57) | +5.41 ps (ECO 08: +6.51) | signoff-12 |
+| Delay cells under the setup floor | none under 60 ps of setup at SS | 0 of 1,050 | 0 of 1,560 | signoff-12 |
+| Clock skew | 60 ps at each corner | 52.0 / 41.0 / 33.3 ps at SS / TT / FF | same tree, 53.0 ps at SS with the kit update | signoff-12 |
+| Insertion delay | 380 ps at SS | 367.2 ps | 374.4 ps with the kit update | signoff-12 |
+| Clock slew | 60 ps | 47.4 ps worst at SS in both modes, macro clock pins 35.9 ps | same tree | signoff-12 |
+| SLVT share | at most 35%, no SLVT clock cell | 10.1%, flops, clock buffers and clock gates all LVT | frozen only | signoff-12 |
+| Utilization | 62% at the start | 71.7% with macros (72.2% with the taps, as sign-off counts it) | frozen only | signoff-12 |
+| Static IR drop | 3% per rail | 1.08% | 1.08% | signoff-12 |
+| DRC, LVS | clean | clean (DRC 3 of 3, LVS 7 of 7 items) | clean (DRC 3 of 3, LVS 7 of 7 items) | signoff-12 |
+| Lock rate per lane | at least 1.0 | 1.0 | same | signoff-12 |
+| Grant latency | at most 8 cycles | 7 | same | signoff-12 |
+| Sustained rate | no lower than release 1.2 (2.726) | 2.734 | same | signoff-12 |
+| Clock-domain crossings | synchronized or qualified | pass, 10 of 10 items | same RTL | signoff-12 |
+| Coverage | 90% of lines and branches | 100% of 1,250 lines, 485 of 486 branches (99.8%) | same RTL | signoff-12 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | same RTL | signoff-12 |
+| Scan shift | pass | 16 chains, pass | frozen only | signoff-12 |
+| Four-state outputs after reset | none unknown | none | frozen only | signoff-12 |
+| Equivalence | equal | synthesized netlist equal to the RTL, routed netlist equal to the synthesized one | equal to the synthesized netlist | signoff-12 |
+| Banned instances left | none | not applicable | 0 | eco-09, signoff-12 |
+| Cell area added by the ECO | at most 4% | not applicable | 508.4 um2, 3.54% | eco-09, signoff-12 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed | signoff-12 |
 
-Both sign-off runs fail only the `record` check, which compares a run with release 1.2's record within 2%. Four
-figures moved, as the changes intend or as the new netlist brings: power (142.6 against 217.8 mW), timed endpoints
-(92,438 against 90,050), excepted endpoints (662 against 664) and wire length (774 against 734 mm on the frozen
-design). The record run of release 1.3 is to give the new record. The worst setup path at SS (59.6 ps) now lies in
-port A's issue logic and carries no delay cell, where release 1.2's ended at an SRAM address pin behind one. The
-project's checks passed 10 of 10 with none listed, and `signoff/pending` is empty. Release 1.2's figures, the
-changes of each release and the open items in full are in [Release history](doc/releases.rst). The items still open
-are:
+The record runs wrote 19 figures of each level to `runs/signoff.csv`. Against route 13 the power rose by 1.5%
+(144.8 against 142.6 mW on the frozen design), the timed endpoints by 2.1% and the wire length by 1.6%, with the
+larger netlist. The worst setup path at SS (46.9 ps) lies in port A's release issue, from a returned drain to the
+drain count. The coverage check's one branch not reached is the choice, in a full pool with no contended entry, of
+any entry not in flight to give its place. The project's checks passed 10 of 10 with none listed, and
+`signoff/pending` is empty. Release 1.2's figures, the changes of each release and the open items in full are in
+[Release history](doc/releases.rst). The items still open are:
 
+- Three mutant survivors lie in the lane issue change: bit 31 of the held group's last granule, port A's hold of pool
+  entry 4 behind a batch in flight, and port B's count of a PENDING result on one lane. The testbench is locked and
+  reaches none of them, and no bench of the project's own answers them yet. The two older survivors are answered by
+  argument, not by proof.
+- Progress of pool groups of both ports that meet each other's pending writes, and of the next queue group, rests on
+  the random tests and on burst runs of a scratch bench (bench-02). Neither the pipeline model nor a committed test
+  covers the lane issue's new rules at the size that reaches them.
+- Synthesis gives 84,426 cells, 5.5% over the planned 80,000, after the lane issue change added about 3,700.
 - Release 1.0's clock insertion is 27 ps over the specification, which a chip still using it must allow for.
-- Route 13's tree runs up to 2.6 ps over five stage budgets, and with the kit update it keeps 6.7 ps under the bound
-  against the 7 ps that the budget keeps for sign-off's own timing (design review R5-29).
+- With the kit update, route 14's tree keeps 5.6 ps under the 380 ps bound, against the 7 ps that the budget keeps
+  for sign-off's own timing. Its stage delays were not read against the budgets, over five of which route 13 ran by
+  up to 2.6 ps (design review R5-29).
 - The sub-tap split gives the first sub-tap 8 branches and the next the rest (R5-26), and the tree script's check of
   the SRAM gates counts neither the gates nor their loads (R5-24).
 - No proof compares the old bank with the new one (R5-20), and capture-mode fault coverage is not measured.
-- The ECO adds 3.57% of cell area, 0.43% under the bound, against 2.57% on release 1.2.
-- Hold at the chip and the hand-off views' input hold were read on release 1.2 and not again on route 13 and ECO 08.
+- The ECO adds 3.54% of cell area, 0.46% under the bound, against 2.57% on release 1.2. Its area recovery pass changed
+  no cell on route 14, which was not traced.
+- Hold at the chip and the hand-off views' input hold were read on release 1.2 and not again on routes 13 and 14 and
+  their ECOs.
 - The shift constraints find the scan flops by master name, and no check looks for a scan flop of another master.
 - The extraction reads the trunk and H-tree of the clock at default width.
-- Two mutant survivors are answered by argument, not by proof.
 - Equivalence leaves scan capture and the order of flops in a chain to the shift simulation.
 - The Liberty views leave out the crossing's `set_max_delay` bounds, and the LEF blocks every layer.
 - A gated bank SRAM draws about 5 mW at the workload, against the specification's 3 mW estimate.
-- The pipeline model allows at most three open groups.
+- The pipeline model allows at most three open groups and one pool group per port.
 - A reset pulsed during scan capture is timed in no mode.
 - Release 1.1's Liberty views read the input ports' hold short at FF.
 - The router's repair on extracted wires adds buffers that the hold rule then removes as spare.
@@ -93,8 +104,8 @@ checks, four-state and the protocol models run beside the build, and the checks 
 (layout, hold rule, clocks, design figures, scan shift and equivalence) run side by side, each with its self-test.
 Each check prints its time, and the last line counts passed checks, failures and listed misses. A check whose bare
 name keys a row of `signoff/pending` counts as a listed miss and fails if it passes. On a clean clone of dae078c,
-with an empty home folder, CI passed 20 checks in 33 minutes. The later commits change documents and records and,
-in 970af1c, only the message of the tree script's SRAM gate check, whose rebuilt layouts are byte-identical.
+with an empty home folder, CI passed 20 checks in 33 minutes. CI as a whole has not run locally on the lane issue
+change. Its checks and self-tests were run by hand on the build of signoff 12, as that record lists.
 
 | Target | Result |
 |---|---|

@@ -110,11 +110,11 @@ An entry whose batch has met PENDING for the second time also leaves the pool fo
 which the queue takes no other group. It is then acquired as a current group, under the replay rules below.
 
 The next group of the acquisition queue becomes the current group in the cycle in which the last full batch of the
-current one issues, and its first batch issues in the next cycle. Nothing issues behind a retry of a failed granule,
-so after a failure the next group waits for the current group's GRANT. The group before it is held until the decisions of its
-batches are in, and the last of them grants it. If one fails, the held group is the current group again with its
+current one issues, and its first batch issues in the next cycle. The group before it is held until the decisions of
+its batches are in, and the last of them grants it. If one fails, the held group is the current group again with its
 cursor at the failed granule. The next group's batches in flight are squashed with it, and the next group starts
-again when the held group is granted. Only one group of a port is partly locked at any time.
+again when the held group is granted. Nothing issues behind a retry of a failed granule, so after a failure the next
+group waits for the current group's GRANT. Only one group of a port is partly locked at any time.
 
 An uncontended group that fits the lanes issues in cycle 1 and has its GRANT on the link at the seventh edge after
 acceptance. A group of ``n`` granules that reaches an empty acquisition queue issues its first batch in cycle 3, and

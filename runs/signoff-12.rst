@@ -87,4 +87,6 @@ equivalence, ECO, four-state, scan-shift, design-figure, hold-rule, layout and c
 its self-test, the early run on the placement (``--early``, SIGNOFF PARTIAL with its 5 checks passed), and the
 protocol models with their old-rule copies (``rumur`` was installed for them, as CI does).
 
-Not run here: the release run (``--release``), and CI as a whole on a clean clone.
+CI as a whole then ran on a clean clone of d4acfe8 with an empty home folder (ci-22 in ``runs/runs.csv``): 20 passed,
+0 failed, 0 listed, in 39 minutes, and its routed layout has the same 97,965 cells. Not run: the release run
+(``--release``).

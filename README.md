@@ -103,9 +103,9 @@ from synthesis to the kit-update ECO and the hand-off views of both databases. T
 checks, four-state and the protocol models run beside the build, and the checks of the routed and ECO layouts
 (layout, hold rule, clocks, design figures, scan shift and equivalence) run side by side, each with its self-test.
 Each check prints its time, and the last line counts passed checks, failures and listed misses. A check whose bare
-name keys a row of `signoff/pending` counts as a listed miss and fails if it passes. On a clean clone of dae078c,
-with an empty home folder, CI passed 20 checks in 33 minutes. CI as a whole has not run locally on the lane issue
-change. Its checks and self-tests were run by hand on the build of signoff 12, as that record lists.
+name keys a row of `signoff/pending` counts as a listed miss and fails if it passes. On a clean clone of d4acfe8,
+with an empty home folder, CI passed 20 checks with none failed or listed in 39 minutes (run ci-22). The later commit
+e31bd50 changes one paragraph of the specification.
 
 | Target | Result |
 |---|---|

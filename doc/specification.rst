@@ -99,7 +99,8 @@ range overlaps the current group's range, or while the current group waits on an
 ``g[10:0]``). A pool entry is also not ready while a batch of it is in flight, while its retry is pending, or while a
 pool batch of the same port is in flight whose indexes meet its own. The last rule keeps a retry from meeting the
 pending writes of a batch of its own port that may still be dropped. The OPEN in the command register is not held by
-it, so that it keeps its cycle, and it issues from there at most once. A pool entry that fails stays in the pool and
+it, because that compare would lie in series with the choice of the lane registers' source, and it issues from there
+at most once. A pool entry that fails stays in the pool and
 does not block the entries behind it. A lane cycle is left unused only when nothing is ready, or when an entry leaves
 the pool in that cycle.
 

@@ -281,8 +281,8 @@ module awa_port_issue
   logic issue;
 
   // the new group, then untried entries, then retries, then the current group
-  // the new group is not held by batches in flight, which would take the grant bound's spare cycle, and it
-  // issues directly only once
+  // the new group is not held by pool batches in flight, because that compare would lie in series with the whole
+  // issue choice, and it issues directly only once
   // no entry issues while one leaves the pool, so that the leaving entry is never also in flight
   assign new_ready = new_valid && !new_overlap && !new_index_hit;
   assign pool_go = (fresh_any || retry_any) && !place_evict;

@@ -86,3 +86,5 @@ eco-09,2026-12-27,d5bb9b8,eco,28.8,0.0,7.2,,0,14878.7,101718,ECO on route 14; 50
 signoff-12,2026-12-27,092a440,signoff,46.9,0.0,6.6,,0,14370.2,97965,make all on a clean checkout of d5bb9b8 then project checks (10 passed) and signoff run --record on the checkout brought to 092a440; SIGNOFF PASS awa (28 passed); power 144.77 mW; IR 1.08%; 67 minutes
 signoff-eco-10,2026-12-27,092a440,signoff,34.1,0.0,5.4,,0,14878.7,101718,awa_eco of signoff 12 on ECO 09 with --record from a copy of the checkout sharing the build; SIGNOFF PASS (29 passed); power 145.88 mW; IR 1.08%; area 1.0354 of frozen; 63 minutes
 ci-22,2026-12-27,d4acfe8,ci,,,,,,,,local .ci/run on a clean clone with an empty home; 20 passed; 0 failed; 0 listed; 39 minutes; run alone
+eco-trial-14a-1,2026-12-27,c3f1a79,eco,-31.0,,,,,,,ECO on a copy of trial 14a's database with the repair routing another round for any gain; setup not closed; not kept (see route-14)
+eco-trial-14a-2,2026-12-27,c3f1a79,eco,-32.7,,,,,,,as eco-trial-14a-1 with a percent of period priced at ten percent of area; setup not closed; not kept (see route-14)

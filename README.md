@@ -104,8 +104,8 @@ checks, four-state and the protocol models run beside the build, and the checks 
 (layout, hold rule, clocks, design figures, scan shift and equivalence) run side by side, each with its self-test.
 Each check prints its time, and the last line counts passed checks, failures and listed misses. A check whose bare
 name keys a row of `signoff/pending` counts as a listed miss and fails if it passes. On a clean clone of d4acfe8,
-with an empty home folder, CI passed 20 checks with none failed or listed in 39 minutes (run ci-22). The later commit
-e31bd50 changes one paragraph of the specification.
+with an empty home folder, CI passed 20 checks with none failed or listed in 39 minutes (run ci-22). The later commits
+change the specification's wording, records and one comment in the RTL (e31bd50, f6b5545).
 
 | Target | Result |
 |---|---|

@@ -113,6 +113,7 @@ module awa_port_issue
   logic [15:0] cur_timer;
   logic cur_failed;
   logic cur_single;
+  logic cur_rewound;
   logic cur_fresh;
   logic wait_fresh;
 
@@ -604,7 +605,11 @@ module awa_port_issue
 
   // next group of the acquisition queue
   // the next group starts behind the last full batch of the current one, which then finishes as the held group
-  // nothing issues behind a retry of a failed granule, whose squashed lookups would meet the other port's retries
+  // nothing issues behind a current group that has failed since it became current, until its GRANT, so that no
+  // squashed lookups of the next group keep winning banks from the other port's current group
+  // a next group that is older than the current group (it left the pool for the queue) takes the current group's
+  // stamp, so that the next group's lookups never win a bank that the current group would lose
+  // a group that waits in the held registers after a failure starts again only when there is no current group
   logic next_waiting;
   logic current_issued;
   logic start;
@@ -616,11 +621,13 @@ module awa_port_issue
   logic [31:0] dec_first;
   logic [7:0] dec_last_offset;
   logic dec_single;
+  logic [15:0] stamp_gap;
+  logic next_older;
 
   assign next_waiting = held_valid && !held_finishing;
   assign current_issued = cur_remaining == '0 || (issue_cur && cur_remaining <= cur_step);
   assign start = issue_enable && !current_valid && (next_waiting || head_valid);
-  assign advance = issue_enable && current_valid && !cur_single && current_issued && !chain_fail && !current_grant && !owner_held && (next_waiting || head_valid);
+  assign advance = issue_enable && current_valid && !cur_rewound && current_issued && !chain_fail && !current_grant && !owner_held && (next_waiting || head_valid);
   assign from_held = next_waiting;
   assign head_pop = (start || advance) && !from_held;
   assign cur_load = start || advance || held_fail;
@@ -629,6 +636,8 @@ module awa_port_issue
   assign dec_first = owner_held ? held_first : cur_first;
   assign dec_last_offset = owner_held ? held_last_offset : cur_last_offset;
   assign dec_single = owner_held ? held_single : cur_single;
+  assign stamp_gap = head_stamp - cur_stamp;
+  assign next_older = stamp_gap[15];
 
   // current group and lock cursor
   always_ff @(posedge clk) begin
@@ -642,6 +651,7 @@ module awa_port_issue
       wait_fresh <= 1'b0;
       cur_failed <= 1'b0;
       cur_single <= 1'b0;
+      cur_rewound <= 1'b0;
       cur_offset <= '0;
       cur_timer <= '0;
     end else begin
@@ -656,6 +666,7 @@ module awa_port_issue
         cur_wait <= fail_wait;
         cur_timer <= fail_timer;
         cur_failed <= 1'b1;
+        cur_rewound <= 1'b1;
         cur_single <= dec_single || fail_status != LOOK_LOST;
         if (held_fail) begin
           held_valid <= current_valid;
@@ -667,6 +678,7 @@ module awa_port_issue
         cur_wait <= WAIT_NONE;
         cur_failed <= 1'b0;
         cur_single <= 1'b0;
+        cur_rewound <= 1'b0;
         held_valid <= advance;
         held_finishing <= advance;
       end else if (current_grant) begin
@@ -717,6 +729,9 @@ module awa_port_issue
       cur_last_offset <= head_last_offset;
       cur_seq <= head_seq;
       cur_stamp <= head_stamp;
+    end
+    if (advance && next_older) begin
+      cur_stamp <= cur_stamp;
     end
     if (held_fail || advance) begin
       held_tag <= cur_tag;

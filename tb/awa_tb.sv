@@ -1309,6 +1309,77 @@ module awa_tb;
     write_register(REG_RETRY, 32'h40);
   endtask
 
+  // large groups of both ports while a port's next queue group is older than the other port's current group: port A's
+  // lane-fitting group y gives up its pool place to a new OPEN and waits in the queue behind port A's large group x,
+  // which is younger than port B's large groups z and w
+  task automatic next_group_case(int b_delay);
+    bit [31:0] base = 32'h3d76_0000;
+    bit [31:0] x = base + 32'h13de;
+    bit [31:0] y = base + 32'h0bd6;
+    bit [31:0] z = base + 32'h03d7;
+    bit [31:0] w = base + 32'h0bdb;
+    int hold_y;
+    int hold_x;
+    int hold_z;
+    int tag_y;
+    int tag_z;
+    int tag_w;
+    int tag_x;
+    int tag_e;
+    longint start;
+    auto_commit = 2'b00;
+
+    // one-granule groups that hold y in the pool, x at offset 7 and z at offset 15
+    hold_y = next_tag(1);
+    send(1, open_command(hold_y, y, 1));
+    wait_granted(1, hold_y);
+    hold_x = next_tag(0);
+    send(0, open_command(hold_x, x + 32'd7, 1));
+    wait_granted(0, hold_x);
+    hold_z = next_tag(1);
+    send(1, open_command(hold_z, z + 32'd15, 1));
+    wait_granted(1, hold_z);
+
+    // y, z, w and x in that order
+    tag_y = next_tag(0);
+    send(0, open_command(tag_y, y, 7));
+    wait_commands();
+    tag_z = next_tag(1);
+    send(1, open_command(tag_z, z, 24));
+    wait_commands();
+    tag_w = next_tag(1);
+    send(1, open_command(tag_w, w, 23));
+    wait_commands();
+    tag_x = next_tag(0);
+    send(0, open_command(tag_x, x, 28));
+    wait_commands();
+    step(20);
+
+    // seven groups over the locked part of x fill the pool, and a new OPEN takes y's place
+    for (int i = 0; i < 7; i++) begin
+      send(0, open_command(next_tag(0), x + 32'(i), 1));
+      wait_commands();
+    end
+    tag_e = next_tag(0);
+    send(0, open_command(tag_e, base + 32'h3200, 1));
+    wait_granted(0, tag_e);
+    send(0, short_command(OP_COMMIT, tag_e));
+    send(1, short_command(OP_COMMIT, hold_y));
+    step(30);
+
+    // x and z resume together
+    send(0, short_command(OP_COMMIT, hold_x));
+    step(b_delay);
+    send(1, short_command(OP_COMMIT, hold_z));
+    start = cycle;
+    auto_commit = 2'b11;
+    wait_granted(0, tag_x, 3000, start);
+    wait_granted(0, tag_y, 3000, start);
+    wait_granted(1, tag_z, 3000, start);
+    wait_granted(1, tag_w, 3000, start);
+    drain();
+  endtask
+
   task automatic test_replay();
     int holder_tag;
     int waiting_tag;
@@ -1412,6 +1483,10 @@ module awa_tb;
 
     // pool groups that keep meeting each other's pending writes
     pool_pending_case();
+
+    // a next group older than the other port's current group
+    next_group_case(0);
+    next_group_case(1);
   endtask
 
   // the other port's batch looks up a granule and fails on the next one, so a lookup of the same granule a few

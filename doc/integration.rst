@@ -64,9 +64,9 @@ records by arrival, not by sequence. The back end may hold ``be_ready`` low for 
 stay held until their records are taken, so a stalled back end stalls the hosts' later overlapping groups and, in the
 end, their free slots.
 
-The back end receives up to one record a cycle while records of both ports wait. The records of one port leave at
-most every other cycle, because the port's release queue takes one group every two cycles. The sender also loses
-each cycle in which the group table of the record's port is written by an OPEN or read for the port's acquisition
+The back end receives up to one record a cycle while records of both ports wait. A port's records can leave on
+consecutive cycles while its release queue of four groups has room, and leave at most one every two cycles once it is
+full, because the port starts the release of at most one group every two cycles. The sender also loses each cycle in which the group table of the record's port is written by an OPEN or read for the port's acquisition
 queue or for a release, and each cycle in which the log bank of the next record is written.
 
 AHB-Lite

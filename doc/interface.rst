@@ -282,14 +282,16 @@ Figure              Definition
                     accepts the OPEN to the first edge at which its GRANT is on the link; includes groups behind a
                     larger or waiting group of the same port
 ``lock_rate_both``  as ``lock_rate`` with both ports streaming at once, ranges 8 granules apart (information)
-``sustained_rate``  granules locked per port per cycle over 4,096 cycles with the back end ready and both ports
-                    active. Each port opens groups of ``LANES`` consecutive granules, one after another, and port
-                    B's range starts 2048 x 64 + 8 granules above port A's. After each OPEN the port sends COMMIT
-                    for its oldest granted group, if it has one (information)
+``sustained_rate``  granules locked per port per cycle over the first 4,096 cycles of this workload, started on an
+                    idle block, with the back end ready and both ports active. Each port opens groups of ``LANES``
+                    consecutive granules, one after another, and port B's range starts 2048 x 64 + 8 granules above
+                    port A's. After each OPEN the port sends COMMIT for its oldest granted group, if it has one
+                    (information)
 ==================  ==========================================================================================
 
 Each bank writes once a cycle, for a lock or a release. A granule that is locked and later released costs two writes,
 so with both ports active the table sustains at most 16 / 2 = 8 granules a cycle, 4 per port. An OPEN and its COMMIT
-take two command cycles, so a port opens at most one group every two cycles. The records of one port also leave the
-back end at most every other cycle, because the port's release queue takes one group every two cycles. With groups of
+take two command cycles, so a port opens at most one group every two cycles. In the long run the records of one port
+also leave the back end at most every other cycle, because the port starts the release of at most one group every two
+cycles. They leave on consecutive cycles only while its release queue of four groups has room. With groups of
 ``LANES`` granules a port therefore sustains at most ``LANES`` / 2 granules a cycle, and never more than 4.

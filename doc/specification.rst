@@ -110,18 +110,22 @@ held back by the current group or waits for a batch in flight is chosen first. N
 An entry whose batch has met PENDING for the second time also leaves the pool for the acquisition queue, in a cycle in
 which the queue takes no other group. It is then acquired as a current group, under the replay rules below.
 
-The next group of the acquisition queue becomes the current group in the cycle in which the last full batch of the
-current one issues, and its first batch issues in the next cycle. The group before it is held until the decisions of
-its batches are in, and the last of them grants it. If one fails, the held group is the current group again with its
-cursor at the failed granule. The next group's batches in flight are squashed with it, and the next group starts
-again when the held group is granted. Nothing issues behind a retry of a failed granule, so after a failure the next
-group waits for the current group's GRANT. Only one group of a port is partly locked at any time.
+The next group of the acquisition queue becomes the current group in the cycle in which the last batch of the
+current one issues, if the current group has not failed since it became current, and its first batch issues in the
+next cycle. The group before it is held until the decisions of its batches are in, and the last of them grants it. If
+one fails, the held group is the current group again with its cursor at the failed granule, and the next group's
+batches in flight are squashed with it. After any failure of the current group, the next group issues nothing until
+the current group is granted, and then starts from its first granule. Only one group of a port is partly locked at
+any time.
 
 An uncontended group that fits the lanes issues in cycle 1 and has its GRANT on the link at the seventh edge after
 acceptance. A group of ``n`` granules that reaches an empty acquisition queue issues its first batch in cycle 3, and
 on free banks, with no lane-fitting group ready, its GRANT is on the link ``8 + ceil(n / LANES)`` edges after
 acceptance. A group that waits in the queue issues its first batch in the cycle after the last batch of the group
-before it, so a port locks a stream of such groups in ``ceil(n / LANES)`` cycles each.
+before it, but the group after it waits until the decisions of that group are in, which is six cycles after that
+group's last batch. On free banks, with no other command, a queue of groups of ``b = ceil(n / LANES)`` batches each
+therefore drains at two groups every ``b + max(b, 5)`` cycles: ``b`` cycles a group from five batches up (29 granules
+and more at seven lanes), and 3.5, 4 and 4.5 cycles a group for two, three and four batches.
 
 Lock table and hash
 -------------------
@@ -162,6 +166,12 @@ to the first lane that is not OK. That lane, the younger lanes of the batch and 
 group and of the next group are squashed, their pending writes are dropped, and the lock cursor is rewound to the
 failed granule. No later granule of the group issues while an earlier one waits, and no granule of the next group
 commits before the group is granted.
+
+A group's batches carry its acceptance stamp, with one exception. A queue group that becomes the next group while its
+stamp is older than the current group's takes the current group's stamp and keeps it until it is granted. Such a group
+left the pool for the acquisition queue behind younger groups. The stamps of a port's queue groups therefore never
+fall in queue order, and the lookups of a next group, which a failure of the group before it would squash, never win
+a bank that the group before it would lose.
 
 A pool batch is decided on its own lanes only. It commits when all its lanes are OK, and is dropped as a whole
 otherwise. A pool batch does not squash a batch of the current group, nor is it squashed by one.
@@ -628,6 +638,10 @@ c3f1a79     An entry that meets PENDING twice leaves    After 9e100a2, random bu
             full batch                                  one-granule retry (bench-02).
 d5bb9b8     The OPEN in the command register is no      The ECO on the layout of c3f1a79 missed setup by 30.4 ps
             longer held by pool batches in flight       at SS on a path through that hold into the issue choice.
+ca6fe72     After any failure of the current group the  Large groups of both ports stopped for good behind a next
+            next queue group waits for its GRANT, and   group that had left the pool and was older than the other
+            a next group older than the current group   port's current group: its squashed lookups kept winning
+            takes the current group's stamp             banks from that group (bench-03).
 ==========  ==========================================  ==========================================================
 
 The clock tree script changed with the macro gates (commit c12c992, see Clock plan). The lane issue change needs a
@@ -714,7 +728,9 @@ The lock table cannot deadlock, for these reasons:
   port's current group, or the group held before it until its last decisions, can hold locks while it is not fully
   granted, and the current group commits nothing while a held group waits.
 - Both current groups lock in ascending address order, and waits between them on lock conflicts form no cycle. The
-  bank arbiter favours the older of the two, which therefore makes progress.
+  bank arbiter favours the older of the two, which therefore makes progress. A next group issues only behind a
+  current group that has not failed, and its stamp is never older than that group's, so the squashed lookups of a
+  next group cannot keep taking banks from the older current group of the other port.
 - Every other wait is on a granted group. The host must commit or abort each granted group without waiting for
   another grant, and each granted group is therefore released in the end. Interface states this rule for the host.
 - A lane-fitting group is held back while it needs the index on which the current group waits. An entry that a
@@ -751,8 +767,9 @@ The sustained rate, with each granule locked and later released, is bounded as f
   most 8 granules a cycle, 4 per port with both ports active.
 - An OPEN and its COMMIT take two command cycles. A port opens at most one group in two cycles, or
   ``LANES`` / 2 granules a cycle.
-- A port starts the release of at most one group every two cycles, so its records also leave the back end at most
-  every other cycle, which again gives ``LANES`` / 2 granules per port per cycle.
+- A port starts the release of at most one group every two cycles, so in the long run its records also leave the
+  back end at most every other cycle, which again gives ``LANES`` / 2 granules per port per cycle. They leave on
+  consecutive cycles only while the port's release queue of four groups has room.
 
 With ``LANES`` = 7 the bound is 3.5 granules per port per cycle, and the testbench gives a ``sustained_rate`` of 2.734.
 The back-end sender holds the figure down, because it loses each cycle in which an OPEN writes the group table of the
@@ -760,5 +777,5 @@ record's port (Integration, section "Back end").
 
 Groups larger than ``LANES`` follow one another in the lanes without an idle cycle between them (see Lane issue). The
 bypass test streams groups of 32 granules (128 KiB) from one port on free banks, committed at their GRANT, and
-requires at least 32 / (ceil(32 / ``LANES``) + 1) granules a cycle, 5.33 at seven lanes. The design locks 5.54.
+requires at least 32 / (ceil(32 / ``LANES``) + 1) granules a cycle, 5.33 at seven lanes. The design locks 5.50.
 

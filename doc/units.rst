@@ -100,7 +100,10 @@ issued again, and leaves by the same path in a cycle in which the queue takes ne
 entry.
 
 The head of the acquisition queue becomes the current group when there is none, or in the cycle in which the current
-group issues its last batch, unless that batch is a one-granule retry. The group before it then waits in the held registers until its batches are decided.
+group issues its last batch, unless the current group has failed since it became current (``cur_rewound``). After a
+failure the next group therefore waits for the current group's GRANT. A head group whose stamp is older than the
+current group's takes the current group's stamp as it becomes current (``next_older``). The group before it then
+waits in the held registers until its batches are decided.
 Batches carry the epoch of the port's queue groups, and the decide stage gives a live batch to the held group while
 there is one, else to the current group. A failure of the held group makes it the current group again and puts the
 current group back into the held registers as the next group, which starts from its first granule once the held

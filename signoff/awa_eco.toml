@@ -22,10 +22,10 @@ rcx = "build/eco/kit_update.rules"
 name = "FF"
 rcx = "build/eco/kit_update.rules"
 
-# cell area at most 4% over the frozen design's 14,370.2 um2 (route 14, with the lane issue of d5bb9b8)
+# cell area at most 4% over the frozen design's 14,282.0 um2 (route 15, with the lane issue of ca6fe72)
 [[goal]]
 figure = "eco_cell_area_ratio"
-value = "cell_area_um2 / 14370.2"
+value = "cell_area_um2 / 14282.0"
 max = 1.04
 
 # Banned cells are swapped or remapped, so logic, placement and the netlist change, while the clock

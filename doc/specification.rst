@@ -169,8 +169,8 @@ commits before the group is granted.
 
 A group's batches carry its acceptance stamp, with one exception. A queue group that becomes the next group while its
 stamp is older than the current group's takes the current group's stamp and keeps it until it is granted. Such a group
-left the pool for the acquisition queue behind younger groups. The stamps of a port's queue groups therefore never
-fall in queue order, and the lookups of a next group, which a failure of the group before it would squash, never win
+left the pool for the acquisition queue behind younger groups. A next group's stamp is therefore never older than
+the current group's, and the lookups of a next group, which a failure of the group before it would squash, never win
 a bank that the group before it would lose.
 
 A pool batch is decided on its own lanes only. It commits when all its lanes are OK, and is dropped as a whole
@@ -775,7 +775,7 @@ With ``LANES`` = 7 the bound is 3.5 granules per port per cycle, and the testben
 The back-end sender holds the figure down, because it loses each cycle in which an OPEN writes the group table of the
 record's port (Integration, section "Back end").
 
-Groups larger than ``LANES`` follow one another in the lanes without an idle cycle between them (see Lane issue). The
+Groups of five batches or more follow one another in the lanes without an idle cycle between them (see Lane issue). The
 bypass test streams groups of 32 granules (128 KiB) from one port on free banks, committed at their GRANT, and
 requires at least 32 / (ceil(32 / ``LANES``) + 1) granules a cycle, 5.33 at seven lanes. The design locks 5.50.
 

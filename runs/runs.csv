@@ -88,3 +88,8 @@ signoff-eco-10,2026-12-27,092a440,signoff,34.1,0.0,5.4,,0,14878.7,101718,awa_eco
 ci-22,2026-12-27,d4acfe8,ci,,,,,,,,local .ci/run on a clean clone with an empty home; 20 passed; 0 failed; 0 listed; 39 minutes; run alone
 eco-trial-14a-1,2026-12-27,c3f1a79,eco,-31.0,,,,,,,ECO on a copy of trial 14a's database with the repair routing another round for any gain; setup not closed; not kept (see route-14)
 eco-trial-14a-2,2026-12-27,c3f1a79,eco,-32.7,,,,,,,as eco-trial-14a-1 with a percent of period priced at ten percent of area; setup not closed; not kept (see route-14)
+bench-03,2026-12-27,ca6fe72,bench,,,,,,,,locked replay test with next_group_case fails on 9fe6d58 and passes on ca6fe72 with the other eleven runs; 128 KiB stream 5.504; queue pace b + max(b 5) cycles for two groups; 7200 mixed bursts of both ports finished (4 of 4200 stopped on 9fe6d58); scratch bench not committed
+route-15,2026-12-27,ca6fe72,route,50.6,0.0,8.3,0,0,14282.0,96428,next group held after a failure and stamp of an older next group; 83409 cells at synthesis; insertion 364.6 ps (371.8 ps with the kit update); skew 52.6 ps at SS; 1083 delay cells; router's extraction
+eco-10,2026-12-27,ca6fe72,eco,27.4,0.0,5.3,,0,14630.9,99242,ECO on route 15; 348.9 um2 added (2.44%); recovery pass gave back 41.7 um2; 1545 delay cells and none under the floor; replacements cost 91 ps at SS; router's extraction
+signoff-13,2026-12-27,5790a57,signoff,59.0,0.0,5.0,,0,14282.0,96428,make all on a clean checkout of ca6fe72 then signoff run --record on the checkout brought to 5790a57; SIGNOFF PASS awa (28 passed); power 144.65 mW; IR 1.37%; mutants 27/30 and 17/20; 52 minutes
+signoff-eco-11,2026-12-27,5790a57,signoff,38.8,0.0,2.5,,0,14630.9,99242,awa_eco of signoff 13 on ECO 10 with --record after the frozen level's run; SIGNOFF PASS (29 passed); power 145.33 mW; IR 1.38%; area 1.0244 of frozen; 51 minutes

@@ -135,8 +135,8 @@ output and the setup and hold of each input, so the chip's clock tree is balance
 figure taken from this page. In release 1.2 the frozen design's latency from the pin to its latest clock pin is
 356.0 ps at SS, 274.8 ps at TT and 226.5 ps at FF, with the 5% late derate, and its earliest clock pin is 43.1, 32.3
 and 27.4 ps earlier (route 12, built by signoff 09 and 10). The kit update's wires add about 7 ps at SS (363.0 ps),
-and the ECO keeps the tree. The frozen design after release 1.2 (route 14, with the macro clock gates and the lane
-issue change, signoff 12) reads 367.2, 285.3 and 234.9 ps, 52.0, 41.0 and 33.3 ps of skew, and 374.4 ps with the kit
+and the ECO keeps the tree. The frozen design after release 1.2 (route 15, with the macro clock gates and the lane
+issue changes, signoff 13) reads 364.6, 283.2 and 233.7 ps, 52.6, 42.3 and 35.6 ps of skew, and 371.8 ps with the kit
 update, so a chip that takes it must balance against its own views. Route 13 read 366.3, 285.1 and 233.5 ps. Release 1.1's figures (route 10) were 355.6, 274.3 and 226.0 ps, 42.5, 31.6 and 27.0 ps
 of skew, and 362.6 ps with the kit update. ``hclk`` has its own small tree and is asynchronous to ``clk``, so it needs no balance with
 it. In shift mode both clocks come from the tester at 10 ns.

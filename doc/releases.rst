@@ -47,12 +47,19 @@ Figures in parentheses are those of release 1.2.
      - no livelock of overlapping pool groups in the locked case or in 18,000 random bursts, uncontended groups
        granted at the seventh edge behind retries (10 to 14 cycles), 128 KiB groups at 5.536 granules a cycle (3.2)
      - bench-02, route-14, eco-09, signoff-12
+   * - The next queue group waits for the current group's GRANT after any failure of it, and a next group older than
+       the current group takes its stamp
+     - ca6fe72
+     - no livelock of large groups of both ports behind an older next group in the locked case or in 7,200 mixed
+       bursts (4 stops in 4,200 before), 128 KiB groups at 5.504 granules a cycle (5.536)
+     - bench-03, route-15, eco-10, signoff-13
 
 Together they take the power at the workload to 142.6 mW on the frozen design (217.8 mW) and 143.6 mW on the ECO
 (218.6 mW), and the static IR drop to 1.07% (1.86%), with every target of the specification still met (signoff
 11). The ECO adds 3.57% of cell area (2.57%). With the lane issue change, the layouts of signoff 12 (route 14 and
 ECO 09) draw 144.8 mW and 145.9 mW, and the ECO adds 3.54% of cell area. Both levels give SIGNOFF PASS in
-signoff 12.
+signoff 12. With the next-group mend, the layouts of signoff 13 (route 15 and ECO 10) draw 144.6 mW and 145.3 mW,
+the ECO adds 2.44% of cell area, and both levels give SIGNOFF PASS.
 
 Status
 ------

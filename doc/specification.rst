@@ -366,14 +366,14 @@ the pin with the most setup, and the flow's log counts such ends. The project's 
 cell of both final layouts in both modes, on the clock checks' extraction.
 
 =============================================  ==================  ==================  ==================
-Figure (sign-off's slack check)                release 1.1         route 13 / ECO 08   route 14 / ECO 09
+Figure (sign-off's slack check)                release 1.1         route 13 / ECO 08   route 15 / ECO 10
 =============================================  ==================  ==================  ==================
-frozen setup SS / hold FF                      +51.9 / +7.0 ps     +59.6 / +7.57 ps    +46.9 / +6.59 ps
-frozen delay cells, under the floor            3,281, 1            1,212, 0            1,050, 0
-frozen cell area                               13,730.2 um2        13,916.6 um2        14,370.2 um2
-ECO setup SS / hold FF, kit update's wires     +31.3 / +5.9 ps     +35.9 / +6.51 ps    +34.1 / +5.41 ps
-ECO delay cells, under the floor               5,575, 332          1,603, 0            1,560, 0
-ECO added area                                 391.3 um2, 2.85%    497.3 um2, 3.57%    508.4 um2, 3.54%
+frozen setup SS / hold FF                      +51.9 / +7.0 ps     +59.6 / +7.57 ps    +59.0 / +5.00 ps
+frozen delay cells, under the floor            3,281, 1            1,212, 0            1,083, 0
+frozen cell area                               13,730.2 um2        13,916.6 um2        14,282.0 um2
+ECO setup SS / hold FF, kit update's wires     +31.3 / +5.9 ps     +35.9 / +6.51 ps    +38.8 / +2.49 ps
+ECO delay cells, under the floor               5,575, 332          1,603, 0            1,545, 0
+ECO added area                                 391.3 um2, 2.85%    497.3 um2, 3.57%    348.9 um2, 2.44%
 =============================================  ==================  ==================  ==================
 
 The delay-cell counts are read on the router's extraction for release 1.1 (hold 01) and on the clock checks'
@@ -452,11 +452,11 @@ latest register (``u_port_a.u_issue.pool_timer[21]``, 366.3 ps), each stage bein
 next. Route 13 runs 1.3 to 2.6 ps over the budgets of five stages from the centre buffers down, and 1.3 ps over the
 total on the kit's wires, because its west regions hold more registers and gates than route 10's. It meets the bound
 with the kit update's wires with 6.7 ps to spare, against 7 ps kept for sign-off's own timing. Route 10 read 355.6 ps
-on the kit's wires and 362.6 ps with the kit update. Route 14, the layout of the lane issue change, reads 367.2 ps
-on the kit's wires and 374.4 ps with the kit update, 5.6 ps inside the bound, and its stages were not read against
+on the kit's wires and 362.6 ps with the kit update. Route 15, the layout of the lane issue changes, reads 364.6 ps
+on the kit's wires and 371.8 ps with the kit update, 8.2 ps inside the bound, and its stages were not read against
 the budgets. Skew over all register and macro clock pins of ``clk`` is held to
-60 ps at each corner (route 14: 52.0, 41.0 and 33.3 ps at SS, TT and FF, 53.0 ps at SS with the kit update), and slew
-to 60 ps at every pin of the tree in both modes (route 14: at most 47.4 ps at SS, at the first trunk buffer's input). The
+60 ps at each corner (route 15: 52.6, 42.3 and 35.6 ps at SS, TT and FF, 54.0 ps at SS with the kit update), and slew
+to 60 ps at every pin of the tree in both modes (route 15: at most 47.8 ps at SS, at the H-tree root buffer's input). The
 latency script reports the routed tree's latency at SS with the derate and with the updated capacitance, and fails
 above 380 ps; the breakdown script charges each region's latest path to the stages above.
 
@@ -481,7 +481,7 @@ to 3% of the 0.7 V supply (21 mV) on each rail at the workload's power, with 3 m
 route 13 the block draws 142.6 mW (143.6 mW on the ECO): 109.0 mW in the macros, of which 72.8 mW is their leakage
 with the 70 mW above and 35.9 mW their gated clock pins, and 33.7 mW in the logic, of which 14.6 mW is the tree's
 buffers, 2.8 mW its gates, 11.5 mW the registers and 4.8 mW the rest (power 02). That is about 204 mA per rail.
-Route 14, with the lane issue change, draws 144.8 mW (145.9 mW on the ECO, signoff 12), and its breakdown was not
+Route 15, with the lane issue changes, draws 144.6 mW (145.3 mW on the ECO, signoff 13), and its breakdown was not
 read.
 Release 1.2, with every macro clock pin on ``clk``, drew 217.8 mW, and the plan had taken the logic as 40 mW.
 
@@ -502,7 +502,8 @@ figures for 160 mA, and are estimates, since the macros' power is given rather t
 net at its M9 pins and measures the drop below them. Release 1.2's workload run gave a bank SRAM about 9 mW, three
 times its estimate, and with M7 and M8 at 21.6 um the drop over bank 13 read 4.3% (signoff-01). At 10.8 um it read
 1.86% (power-01 and release 1.2). With the macro clock gates a bank SRAM takes about 5 mW, and route 13 reads 1.07%
-(7.5 mV) on both rails, at both levels (power 02). Route 14 reads 1.08% (signoff 12).
+(7.5 mV) on both rails, at both levels (power 02). Route 15 reads 1.37% on VDD (1.38% on the ECO), at a clock branch
+buffer, and 1.09% on VSS (signoff 13).
 
 Test
 ----
@@ -596,10 +597,11 @@ rebuilt 13,230 cells by remapping and added 497.3 um2 (3.57% of the frozen cell 
 in remaps and 159.3 um2 in repair), and ended at 30.0 ps of setup at SS and 7.8 ps of hold at FF on the router's
 extraction. Route 12 with ECO 07 added 354.3 um2 (2.57%), and route 10 with ECO 05 391.3 um2 (2.85%).
 
-The lane issue change brought a new frozen database, route 14, which leaves the ECO 38.5 ps of setup at SS and 8.5
-ps of hold at FF, and meets the insertion bound with the kit update's wires at 374.4 ps. ECO 09 on it swapped 25,337
-banned instances, rebuilt 13,713 cells and added 508.4 um2 (3.54%: 168.7 um2 in swaps, 149.1 um2 in remaps and
-190.6 um2 in repair), and ended at 28.8 ps of setup at SS and 7.2 ps of hold at FF on the router's extraction.
+The lane issue changes brought a new frozen database, route 15 of ca6fe72, which leaves the ECO 41.5 ps of setup at
+SS and 8.4 ps of hold at FF, and meets the insertion bound with the kit update's wires at 371.8 ps. ECO 10 on it
+swapped 24,601 banned instances, rebuilt 14,185 cells and added 348.9 um2 (2.44%: 172.4 um2 in swaps, 172.7 um2 in
+remaps and 45.5 um2 in repair, less 41.7 um2 that area recovery gave back), and ended at 27.4 ps of setup at SS and
+5.3 ps of hold at FF on the router's extraction.
 
 Changes after the freeze
 ------------------------
@@ -644,9 +646,9 @@ ca6fe72     After any failure of the current group the  Large groups of both por
             takes the current group's stamp             banks from that group (bench-03).
 ==========  ==========================================  ==========================================================
 
-The clock tree script changed with the macro gates (commit c12c992, see Clock plan). The lane issue change needs a
-new frozen database, route 14, and the ECO runs on it again (ECO 09). The testbench gains the three cases of the lane
-issue faults, and the netlists are proved equal to the RTL as before.
+The clock tree script changed with the macro gates (commit c12c992, see Clock plan). The lane issue changes need a
+new frozen database, route 15 of ca6fe72, and the ECO runs on it again (ECO 10). The testbench gains the four cases of
+the lane issue faults, and the netlists are proved equal to the RTL as before.
 
 Resets
 ------

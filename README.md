@@ -66,7 +66,7 @@ hold-rule and design-figure checks were run by hand on it and passed, and the wh
 `signoff/pending` is empty. Release 1.2's figures, the changes of each release and the open items in full are in
 [Release history](doc/releases.rst). The items still open are:
 
-- Four mutant survivors lie in the lane issue and slot logic: bit 31 of the held group's last granule, port A's hold
+- Four mutant survivors lie in the lane issue: bit 31 of the held group's last granule, port A's hold
   of pool entry 4 behind a batch in flight, port B's count of a PENDING result on one lane, and bit 23 of port B's
   held group's first granule as it starts again (new with ca6fe72). The testbench is locked and reaches none of them,
   and no bench of the project's own answers them yet. The constant of port B's ABORT clear in the slot table and the

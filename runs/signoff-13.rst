@@ -81,5 +81,6 @@ the ECO level's sign-off run), then ``make check-hold-rule eco-hold-rule design-
    PASS clock_gate_vt: 3199 clock gates, 0 not LVT
 
 The frozen layout carries 1,083 delay cells and the ECO layout 1,545, none on a path under 60 ps of setup at SS. The
-whole set of checks runs in CI, on a clean clone (ci-23 in ``runs/runs.csv``). Not run: the release run
-(``--release``).
+whole set of checks ran in CI on a clean clone of 87ffc05 with an empty home folder (ci-23 in ``runs/runs.csv``): 20
+passed, 0 failed, 0 listed, in 36 minutes, and its routed and ECO layouts have the same 96,428 and 99,242 cells and
+the same cell areas. Not run: the release run (``--release``).

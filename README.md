@@ -62,7 +62,7 @@ hold; that of the ECO level (+38.8 ps) lies in port A's release issue, from a re
 worst hold path at FF of both levels is an input of port B's command register (+5.00 ps, and +2.49 ps on the ECO).
 The coverage check's one branch not reached is the choice, in a full pool with no contended entry, of any entry not
 in flight to give its place. The project's checks were not run as a set on the build of signoff 13: its clock,
-hold-rule and design-figure checks were run by hand on it and passed, and the whole set runs in CI (ci-23).
+hold-rule and design-figure checks were run by hand on it and passed, and the whole set passed in CI (ci-23).
 `signoff/pending` is empty. Release 1.2's figures, the changes of each release and the open items in full are in
 [Release history](doc/releases.rst). The items still open are:
 
@@ -111,9 +111,10 @@ from synthesis to the kit-update ECO and the hand-off views of both databases. T
 checks, four-state and the protocol models run beside the build, and the checks of the routed and ECO layouts
 (layout, hold rule, clocks, design figures, scan shift and equivalence) run side by side, each with its self-test.
 Each check prints its time, and the last line counts passed checks, failures and listed misses. A check whose bare
-name keys a row of `signoff/pending` counts as a listed miss and fails if it passes. On a clean clone of d4acfe8,
-with an empty home folder, CI passed 20 checks with none failed or listed in 39 minutes (run ci-22). The later commits
-change the specification's wording, records and one comment in the RTL (e31bd50, f6b5545).
+name keys a row of `signoff/pending` counts as a listed miss and fails if it passes. On a clean clone of 87ffc05,
+with an empty home folder, CI passed 20 checks with none failed or listed in 36 minutes (run ci-23), and its layouts
+have the same cells and cell area as those of signoff 13. The later commits change only records, documents and the
+layout pictures.
 
 | Target | Result |
 |---|---|

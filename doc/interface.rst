@@ -168,7 +168,9 @@ Ordering where requests meet
 
 - Overlapping groups of different ports are serialized: no granule is locked by both ports at once, and a GRANT is
   sent only while all of its group's granules are held by the group. Which of the two is granted first is free. At a
-  bank that both ports ask for in one cycle, the port whose current group was accepted earlier wins.
+  bank that both ports ask for in one cycle, the port whose current group was accepted earlier wins. A group that fits
+  the lanes and left its port's pool for the acquisition queue behind a younger group of its port can count as
+  accepted with that group until it is granted.
 - Groups of one port that fit the lanes (at most ``LANES`` granules) are acquired as one batch each and may be granted
   ahead of the port's larger groups and of each other. Larger groups of one port are acquired in acceptance order.
   The order of grants between two overlapping groups of one port is free, but never both are granted at once.

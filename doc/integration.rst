@@ -66,8 +66,9 @@ end, their free slots.
 
 The back end receives up to one record a cycle while records of both ports wait. A port's records can leave on
 consecutive cycles while its release queue of four groups has room, and leave at most one every two cycles once it is
-full, because the port starts the release of at most one group every two cycles. The sender also loses each cycle in which the group table of the record's port is written by an OPEN or read for the port's acquisition
-queue or for a release, and each cycle in which the log bank of the next record is written.
+full, because the port starts the release of at most one group every two cycles. The sender also loses each cycle in
+which the group table of the record's port is written by an OPEN or read for the port's acquisition queue or for a
+release, and each cycle in which the log bank of the next record is written.
 
 AHB-Lite
 --------
@@ -128,18 +129,19 @@ them adds to it, so the chip's budget for the supply at this block must leave th
 Clocking
 ~~~~~~~~
 
-``clk`` enters at the south-west pin and reaches every register and SRAM clock pin through the block's own tree,
-which the chip does not rebuild. Each SRAM clock pin is behind a clock gate of its own, enabled by the macro's
-access, which the chip sees only as lower power. The Liberty views carry the tree's latency as the delay from the ``clk`` pin to each
-output and the setup and hold of each input, so the chip's clock tree is balanced against the views, not against a
-figure taken from this page. In release 1.2 the frozen design's latency from the pin to its latest clock pin is
+``clk`` enters at the south-west pin and reaches every register and SRAM clock pin through the block's own tree, which
+the chip does not rebuild. Each SRAM clock pin is behind a clock gate of its own, enabled by the macro's access, which
+the chip sees only as lower power. The Liberty views carry the tree's latency as the delay from the ``clk`` pin to
+each output and the setup and hold of each input, so the chip's clock tree is balanced against the views, not against
+a figure taken from this page. In release 1.2 the frozen design's latency from the pin to its latest clock pin is
 356.0 ps at SS, 274.8 ps at TT and 226.5 ps at FF, with the 5% late derate, and its earliest clock pin is 43.1, 32.3
 and 27.4 ps earlier (route 12, built by signoff 09 and 10). The kit update's wires add about 7 ps at SS (363.0 ps),
 and the ECO keeps the tree. The frozen design after release 1.2 (route 15, with the macro clock gates and the lane
 issue changes, signoff 13) reads 364.6, 283.2 and 233.7 ps, 52.6, 42.3 and 35.6 ps of skew, and 371.8 ps with the kit
-update, so a chip that takes it must balance against its own views. Route 13 read 366.3, 285.1 and 233.5 ps. Release 1.1's figures (route 10) were 355.6, 274.3 and 226.0 ps, 42.5, 31.6 and 27.0 ps
-of skew, and 362.6 ps with the kit update. ``hclk`` has its own small tree and is asynchronous to ``clk``, so it needs no balance with
-it. In shift mode both clocks come from the tester at 10 ns.
+update, so a chip that takes it must balance against its own views. Route 13 read 366.3, 285.1 and 233.5 ps. Release
+1.1's figures (route 10) were 355.6, 274.3 and 226.0 ps, 42.5, 31.6 and 27.0 ps of skew, and 362.6 ps with the kit
+update. ``hclk`` has its own small tree and is asynchronous to ``clk``, so it needs no balance with it. In shift mode
+both clocks come from the tester at 10 ns.
 
 Hold at the chip
 ~~~~~~~~~~~~~~~~

@@ -247,13 +247,14 @@ group while an earlier group of each waits for its commit or is being released. 
 group beside its first, or after it, while the other port has one group or none.
 
 The pool's issue rules are not in the pipeline model: it holds one pool group per port, and its large groups are
-acquired one at a time. The model therefore has no hold of a pool entry while a pool batch of its port with a
-meeting index is in flight, no order between new, untried and retried entries, no entry that leaves the pool after a
-second PENDING or to make a place, no next group that starts behind the last batch of the current one, no hold of
-the next group after a failure of the current group, and no stamp that a next group takes from the current group.
-The faults that these rules mend need more groups than the model's limit (the livelock of overlapping pool groups
-needs five groups of one port open at once, and the livelock of large groups behind an older next group needs two
-large groups of each port, a queue group that has left the pool, and the groups that hold them back), and each stands as a case of the testbench instead: ``pool_pending_case``
-and ``next_group_case`` in the replay test, and ``bypass_after_contention`` and ``large_group_stream`` in the bypass
-test. Pool groups of the two ports that meet each other's pending writes are reached only by the random tests of the
-testbench and by the burst runs recorded in bench-02 and bench-03, which are not part of the testbench.
+acquired one at a time. The model therefore has no hold of a pool entry while a pool batch of its port with a meeting
+index is in flight, no order between new, untried and retried entries, no entry that leaves the pool after a second
+PENDING or to make a place, no next group that starts behind the last batch of the current one, no hold of the next
+group after a failure of the current group, and no stamp that a next group takes from the current group. The faults
+that these rules mend need more groups than the model's limit (the livelock of overlapping pool groups needs five
+groups of one port open at once, and the livelock of large groups behind an older next group needs two large groups of
+each port, a queue group that has left the pool, and the groups that hold them back), and each stands as a case of the
+testbench instead: ``pool_pending_case`` and ``next_group_case`` in the replay test, and ``bypass_after_contention``
+and ``large_group_stream`` in the bypass test. Pool groups of the two ports that meet each other's pending writes are
+reached only by the random tests of the testbench and by the burst runs recorded in bench-02 and bench-03, which are
+not part of the testbench.

@@ -448,17 +448,17 @@ bound from the corner pin                                               380     
 ===========================================================  =========  ===========  ========
 
 The last column is route 13, the frozen design with the macro clock gates and the bank's register enables, on its
-latest register (``u_port_a.u_issue.pool_timer[21]``, 366.3 ps), each stage being its cell and the wire into the
-next. Route 13 runs 1.3 to 2.6 ps over the budgets of five stages from the centre buffers down, and 1.3 ps over the
-total on the kit's wires, because its west regions hold more registers and gates than route 10's. It meets the bound
-with the kit update's wires with 6.7 ps to spare, against 7 ps kept for sign-off's own timing. Route 10 read 355.6 ps
-on the kit's wires and 362.6 ps with the kit update. Route 15, the layout of the lane issue changes, reads 364.6 ps
-on the kit's wires and 371.8 ps with the kit update, 8.2 ps inside the bound, and its stages were not read against
-the budgets. Skew over all register and macro clock pins of ``clk`` is held to
-60 ps at each corner (route 15: 52.6, 42.3 and 35.6 ps at SS, TT and FF, 54.0 ps at SS with the kit update), and slew
-to 60 ps at every pin of the tree in both modes (route 15: at most 47.8 ps at SS, at the H-tree root buffer's input). The
-latency script reports the routed tree's latency at SS with the derate and with the updated capacitance, and fails
-above 380 ps; the breakdown script charges each region's latest path to the stages above.
+latest register (``u_port_a.u_issue.pool_timer[21]``, 366.3 ps), each stage being its cell and the wire into the next.
+Route 13 runs 1.3 to 2.6 ps over the budgets of five stages from the centre buffers down, and 1.3 ps over the total on
+the kit's wires, because its west regions hold more registers and gates than route 10's. It meets the bound with the
+kit update's wires with 6.7 ps to spare, against 7 ps kept for sign-off's own timing. Route 10 read 355.6 ps on the
+kit's wires and 362.6 ps with the kit update. Route 15, the layout of the lane issue changes, reads 364.6 ps on the
+kit's wires and 371.8 ps with the kit update, 8.2 ps inside the bound, and its stages were not read against the
+budgets. Skew over all register and macro clock pins of ``clk`` is held to 60 ps at each corner (route 15: 52.6, 42.3
+and 35.6 ps at SS, TT and FF, 54.0 ps at SS with the kit update), and slew to 60 ps at every pin of the tree in both
+modes (route 15: at most 47.8 ps at SS, at the H-tree root buffer's input). The latency script reports the routed
+tree's latency at SS with the derate and with the updated capacitance, and fails above 380 ps; the breakdown script
+charges each region's latest path to the stages above.
 
 Power plan
 ----------

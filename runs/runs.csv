@@ -94,3 +94,4 @@ eco-10,2026-12-27,ca6fe72,eco,27.4,0.0,5.3,,0,14630.9,99242,ECO on route 15; 348
 signoff-13,2026-12-27,5790a57,signoff,59.0,0.0,5.0,,0,14282.0,96428,make all on a clean checkout of ca6fe72 then signoff run --record on the checkout brought to 5790a57; SIGNOFF PASS awa (28 passed); power 144.65 mW; IR 1.37%; mutants 27/30 and 17/20; 52 minutes
 signoff-eco-11,2026-12-27,5790a57,signoff,38.8,0.0,2.5,,0,14630.9,99242,awa_eco of signoff 13 on ECO 10 with --record after the frozen level's run; SIGNOFF PASS (29 passed); power 145.33 mW; IR 1.38%; area 1.0244 of frozen; 51 minutes
 ci-23,2026-12-27,87ffc05,ci,,,,,,,,local .ci/run on a clean clone with an empty home; 20 passed; 0 failed; 0 listed; 36 minutes; run alone; layouts equal to signoff 13's in cells and area
+ci-24,2026-12-27,d5a6690,ci,,,,,,,,local .ci/run on a clean clone with an empty home; 20 passed; 0 failed; 0 listed; 37 minutes; run alone; layouts equal to signoff 13's in cells and area

@@ -111,10 +111,10 @@ from synthesis to the kit-update ECO and the hand-off views of both databases. T
 checks, four-state and the protocol models run beside the build, and the checks of the routed and ECO layouts
 (layout, hold rule, clocks, design figures, scan shift and equivalence) run side by side, each with its self-test.
 Each check prints its time, and the last line counts passed checks, failures and listed misses. A check whose bare
-name keys a row of `signoff/pending` counts as a listed miss and fails if it passes. On a clean clone of 87ffc05,
-with an empty home folder, CI passed 20 checks with none failed or listed in 36 minutes (run ci-23), and its layouts
-have the same cells and cell area as those of signoff 13. The later commits change only records, documents and the
-layout pictures.
+name keys a row of `signoff/pending` counts as a listed miss and fails if it passes. On a clean clone of d5a6690,
+with an empty home folder, CI passed 20 checks with none failed or listed in 37 minutes (run ci-24), and its layouts
+have the same cells and cell area as those of signoff 13 (96,428 cells and 14,282.0 um2; 99,242 and 14,630.9 um2 on
+the ECO). Run ci-23 on 87ffc05 gave the same. The later commits change only records.
 
 | Target | Result |
 |---|---|

@@ -6,7 +6,7 @@ VERIFY_CELLS := $(VERIFY_DIR)/cells.v
 MACRO_MODELS := $(wildcard tb/models/*.sv)
 SCAN_BENCH := tb/scan/awa_scan_tb.sv
 
-.PHONY: scan-shift scan-shift-selftest four-state four-state-selftest coverage
+.PHONY: scan-shift scan-shift-selftest four-state four-state-selftest open-hold open-hold-selftest coverage
 
 # The netlist is written again on every call, because a prerequisite on the layout database would let make
 # rebuild the layout flow here.
@@ -105,6 +105,39 @@ four-state-selftest: verify/drop_reset.py
 	$(call four_state_run,$$log,$(patsubst $(FOUR_STATE_SOURCE),$(FOUR_STATE_COPY),$(DESIGN_FILES)),+four_state_cycles=3000); \
 	if grep -q '^FOUR-STATE FAIL .* unknown' $$log; then echo "PASS four-state-selftest: the copy without the reset of $(FOUR_STATE_REGISTER) failed"; \
 	else echo "FAIL four-state-selftest: the copy without the reset of $(FOUR_STATE_REGISTER) passed"; exit 1; fi
+
+# A directed bench of a lane-fitting OPEN's hold rules against a waiting current group, on the RTL. It must pass
+# on the RTL and fail on a copy with each fault of the list.
+OPEN_HOLD_DIR := $(VERIFY_DIR)/open_hold
+OPEN_HOLD_BENCH := verify/awa_open_hold_tb.sv
+OPEN_HOLD_FAULTS := verify/open_hold_faults.toml
+OPEN_HOLD_NAMES = $(shell python3 -c "import sys, tomllib; print(' '.join(f['name'] for f in tomllib.load(open(sys.argv[1], 'rb'))['fault']))" $(OPEN_HOLD_FAULTS))
+
+# $(1) log, $(2) design files
+define open_hold_run
+$(SIM_RUN) $(2) $(MACRO_MODELS) $(CELL_MODELS) $(OPEN_HOLD_BENCH) --top awa_open_hold_tb +period_ns=0.952 > $(1) 2>&1; \
+status=$$?; grep -E '^(CHECK|BENCH)' $(1)
+endef
+
+open-hold: $(OPEN_HOLD_BENCH)
+	mkdir -p $(OPEN_HOLD_DIR)
+	@log=$(OPEN_HOLD_DIR)/rtl.log; \
+	$(call open_hold_run,$$log,$(DESIGN_FILES)); \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then echo "PASS open-hold"; \
+	else echo "FAIL open-hold"; tail -5 $$log; exit 1; fi
+
+open-hold-selftest: $(OPEN_HOLD_BENCH) $(OPEN_HOLD_FAULTS) verify/apply_fault.py
+	mkdir -p $(OPEN_HOLD_DIR)/selftest
+	@names="$(OPEN_HOLD_NAMES)"; \
+	test -n "$$names" || { echo "FAIL open-hold-selftest: no fault read from $(OPEN_HOLD_FAULTS)"; exit 1; }; \
+	for fault in $$names; do \
+	  files=$$(python3 verify/apply_fault.py $(OPEN_HOLD_FAULTS) $$fault $(OPEN_HOLD_DIR)/selftest/$$fault $(DESIGN_FILES)) \
+	    || { echo "FAIL open-hold-selftest: $$fault not applied"; exit 1; }; \
+	  log=$(OPEN_HOLD_DIR)/selftest/$$fault.log; \
+	  $(call open_hold_run,$$log,$$files) | sed 's/^/  /'; \
+	  if grep -q '^BENCH FAIL' $$log; then echo "selftest $$fault: the bench failed"; \
+	  else echo "FAIL open-hold-selftest: the bench did not fail on $$fault"; tail -5 $$log; exit 1; fi; \
+	done; echo "PASS open-hold-selftest"
 
 # line and branch coverage of the bench, by the sign-off command
 COVERAGE_OUT ?= build/signoff/verif-cov

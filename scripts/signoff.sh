@@ -21,6 +21,7 @@ wait
 check design-figures make design-figures &
 check scan-shift make scan-shift &
 check four-state make four-state &
+check open-hold make open-hold &
 # the ECO layout: banned cells, macros, pins and area, and the routed netlist against the RTL
 check eco make eco-check &
 check eco-hold-rule make eco-hold-rule &
@@ -28,7 +29,7 @@ check eco-equivalence make eco-equiv &
 wait
 
 checks=0
-tally layout-check hold-rule clocks design-figures scan-shift four-state equivalence eco eco-hold-rule eco-equivalence || checks=1
+tally layout-check hold-rule clocks design-figures scan-shift four-state open-hold equivalence eco eco-hold-rule eco-equivalence || checks=1
 
 # the sign-off command, one level at a time
 verdicts=0

@@ -108,13 +108,14 @@ missing. `build/` is a link to a cache folder and is never committed.
 
 The test command is `make ci`, which `.ci/run` calls. It builds every level at full size from an empty build folder,
 from synthesis to the kit-update ECO and the hand-off views of both databases. The sign-off command's functional
-checks, four-state and the protocol models run beside the build, and the checks of the routed and ECO layouts
-(layout, hold rule, clocks, design figures, scan shift and equivalence) run side by side, each with its self-test.
-Each check prints its time, and the last line counts passed checks, failures and listed misses. A check whose bare
-name keys a row of `signoff/pending` counts as a listed miss and fails if it passes. On a clean clone of d5a6690,
-with an empty home folder, CI passed 20 checks with none failed or listed in 37 minutes (run ci-24), and its layouts
-have the same cells and cell area as those of signoff 13 (96,428 cells and 14,282.0 um2; 99,242 and 14,630.9 um2 on
-the ECO). Run ci-23 on 87ffc05 gave the same. The later commits change only records.
+checks, four-state, the protocol models and the directed bench of a lane-fitting OPEN's hold rules (with its self-test
+on two faults of the lane issue) run beside the build, and the checks of the routed and ECO layouts (layout, hold
+rule, clocks, design figures, scan shift and equivalence) run side by side, each with its self-test. Each check prints
+its time, and the last line counts passed checks, failures and listed misses. A check whose bare name keys a row of
+`signoff/pending` counts as a listed miss and fails if it passes. On a clean clone of d5a6690, with an empty home
+folder, CI passed 20 checks with none failed or listed in 37 minutes (run ci-24), and its layouts have the same cells
+and cell area as those of signoff 13 (96,428 cells and 14,282.0 um2; 99,242 and 14,630.9 um2 on the ECO). Run ci-23 on
+87ffc05 gave the same. The later commits change only records.
 
 | Target | Result |
 |---|---|
@@ -126,7 +127,7 @@ the ECO). Run ci-23 on 87ffc05 gave the same. The later commits change only reco
 | `make check-hold-rule`, `check-hold-rule-selftest`, `eco-hold-rule` | the setup-floor rule on every delay cell of both layouts, and the check's failure on a bad copy |
 | `make delay-cell-report`, `eco-delay-cell-report`, `signoff-paths` | reports, not checks, of the delay cells and the worst setup paths at SS |
 | `make power-breakdown`, `eco-power-breakdown`, `sram-gate-report` | reports, not checks: the sign-off power of each level by class, kind and unit (`POWER_DIR` names another sign-off folder), and each SRAM clock gate beside its pin with its enable's slack |
-| `make scan-shift`, `four-state`, `equiv`, `coverage` | each with a self-test but coverage |
+| `make scan-shift`, `four-state`, `open-hold`, `equiv`, `coverage` | each with a self-test but coverage; `open-hold` is the directed bench of [Verification](verify/README.rst), section OPEN hold bench |
 | `make check-floorplan`, `check-floorplan-selftest` | the floorplan and scan check, and its failure on two bad copies |
 | `make eco-trial` | the banned cells of the kit update in the routed design |
 | `make eco`, `eco-check`, `eco-check-selftest`, `eco-equiv`, `eco-views` | the kit-update ECO in `build/eco/`, its checks, its equivalence and its hand-off views |

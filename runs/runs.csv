@@ -95,3 +95,4 @@ signoff-13,2026-12-27,5790a57,signoff,59.0,0.0,5.0,,0,14282.0,96428,make all on 
 signoff-eco-11,2026-12-27,5790a57,signoff,38.8,0.0,2.5,,0,14630.9,99242,awa_eco of signoff 13 on ECO 10 with --record after the frozen level's run; SIGNOFF PASS (29 passed); power 145.33 mW; IR 1.38%; area 1.0244 of frozen; 51 minutes
 ci-23,2026-12-27,87ffc05,ci,,,,,,,,local .ci/run on a clean clone with an empty home; 20 passed; 0 failed; 0 listed; 36 minutes; run alone; layouts equal to signoff 13's in cells and area
 ci-24,2026-12-27,d5a6690,ci,,,,,,,,local .ci/run on a clean clone with an empty home; 20 passed; 0 failed; 0 listed; 37 minutes; run alone; layouts equal to signoff 13's in cells and area
+ci-25,2026-12-27,fe3deda,ci,,,,,,,,local .ci/run on a clean clone with an empty home; 21 passed; 0 failed; 0 listed; 56 minutes; run alone; open-hold passed and its self-test failed the bench on both faults; frozen layout equal to signoff 13's in cells and area; ECO added 348.9 um2 as in signoff 13

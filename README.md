@@ -112,10 +112,11 @@ checks, four-state, the protocol models and the directed bench of a lane-fitting
 on two faults of the lane issue) run beside the build, and the checks of the routed and ECO layouts (layout, hold
 rule, clocks, design figures, scan shift and equivalence) run side by side, each with its self-test. Each check prints
 its time, and the last line counts passed checks, failures and listed misses. A check whose bare name keys a row of
-`signoff/pending` counts as a listed miss and fails if it passes. On a clean clone of d5a6690, with an empty home
-folder, CI passed 20 checks with none failed or listed in 37 minutes (run ci-24), and its layouts have the same cells
-and cell area as those of signoff 13 (96,428 cells and 14,282.0 um2; 99,242 and 14,630.9 um2 on the ECO). Run ci-23 on
-87ffc05 gave the same. The later commits change only records.
+`signoff/pending` counts as a listed miss and fails if it passes. On a clean clone of fe3deda, with an empty home
+folder, CI passed 21 checks with none failed or listed in 56 minutes (run ci-25), and its frozen layout has the cells
+and cell area of signoff 13 (96,428 cells and 14,282.0 um2), with the same area added by the ECO (348.9 um2, 2.44%).
+The OPEN hold bench passed on the RTL, and its self-test saw it fail on each of its two faults. Runs ci-23 and ci-24
+(20 checks, before the open-hold bench) gave the same layouts. The later commits change only records.
 
 | Target | Result |
 |---|---|

@@ -92,14 +92,23 @@ module awa_open_hold_tb;
   always #(period / 2.0) clk = !clk;
   always #(hperiod / 2.0) hclk = !hclk;
 
-  // link monitor: every value is taken at the rising edge of clk, before the design's registers change
+  // link monitor: every value is taken at the rising edge of clk, before the design's registers change. seen holds
+  // the cycle of each OPEN's acceptance, first GRANT and COMPLETE, by port and tag, and -1 before it.
+  localparam int ACCEPTED = 0;
+  localparam int GRANTED = 1;
+  localparam int COMPLETED = 2;
+  localparam string EVENT_NAME [3] = '{"accepted", "granted", "completed"};
   longint cycle = 0;
-  longint accepted [2][256];
-  longint granted [2][256];
-  longint completed [2][256];
+  longint seen [3][2][256];
   int failures = 0;
   int records = 0;
   bit [1:0] taken = 2'b00;
+
+  // commands: each port's driver presents its queue in order; valid rises a drive delay after an edge and falls
+  // after the edge that takes the command. Port A commits each group as soon as its GRANT is on the link, as the
+  // host must; port B's group is committed by the test.
+  bit [127:0] queue [2][$];
+  bit [1:0] auto_commit = 2'b01;
 
   function automatic void fail(string text);
     failures++;
@@ -107,11 +116,8 @@ module awa_open_hold_tb;
   endfunction
 
   initial begin
-    foreach (accepted[p, t]) begin
-      accepted[p][t] = -1;
-      granted[p][t] = -1;
-      completed[p][t] = -1;
-    end
+    foreach (seen[e, p, t])
+      seen[e][p][t] = -1;
   end
 
   always @(posedge clk) begin
@@ -120,12 +126,17 @@ module awa_open_hold_tb;
       if (rst_n && cmd_valid[p] && cmd_ready[p] === 1'b1) begin
         taken[p] = 1'b1;
         if (cmd_data[p][1:0] == OP_OPEN)
-          accepted[p][cmd_data[p][15:8]] = cycle;
+          seen[ACCEPTED][p][cmd_data[p][15:8]] = cycle;
       end
       if (rst_n && gnt_valid[p] === 1'b1 && gnt_ready[p]) begin
         case (gnt_data[p][1:0])
-          GNT_GRANT: if (granted[p][gnt_data[p][15:8]] < 0) granted[p][gnt_data[p][15:8]] = cycle;
-          GNT_COMPLETE: completed[p][gnt_data[p][15:8]] = cycle;
+          GNT_GRANT: begin
+            if (seen[GRANTED][p][gnt_data[p][15:8]] < 0)
+              seen[GRANTED][p][gnt_data[p][15:8]] = cycle;
+            if (auto_commit[p])
+              queue[p].push_back(command(OP_COMMIT, gnt_data[p][15:8]));
+          end
+          GNT_COMPLETE: seen[COMPLETED][p][gnt_data[p][15:8]] = cycle;
           default: fail($sformatf("port %0d: unexpected grant-link message %h", p, gnt_data[p]));
         endcase
       end
@@ -133,12 +144,6 @@ module awa_open_hold_tb;
     if (rst_n && be_valid === 1'b1 && be_ready)
       records++;
   end
-
-  // commands: each port's driver presents its queue in order; valid rises a drive delay after an edge and falls
-  // after the edge that takes the command. Port A commits each group as soon as its GRANT is on the link, as the
-  // host must; port B's group is committed by the test.
-  bit [127:0] queue [2][$];
-  bit [1:0] auto_commit = 2'b01;
 
   function automatic bit [127:0] command(bit [1:0] op, bit [7:0] tag, bit [31:0] first = 0, int count = 0,
                                          int port = 0);
@@ -180,55 +185,32 @@ module awa_open_hold_tb;
     drive(1);
   join_none
 
-  always @(posedge clk) begin
-    for (int p = 0; p < 2; p++)
-      if (auto_commit[p] && rst_n && gnt_valid[p] === 1'b1 && gnt_ready[p] && gnt_data[p][1:0] == GNT_GRANT)
-        queue[p].push_back(command(OP_COMMIT, gnt_data[p][15:8]));
-  end
-
-  // an OPEN, and the wait until it is accepted
-  task automatic open(int port, bit [7:0] tag, bit [31:0] first, int count);
-    int waited = 0;
-    queue[port].push_back(command(OP_OPEN, tag, first, count, port));
-    while (accepted[port][tag] < 0) begin
-      step(1);
-      if (++waited > 1000) begin
-        fail($sformatf("port %0d: OPEN of tag %0d not accepted", port, tag));
-        break;
-      end
-    end
-  endtask
-
   task automatic step(int count);
     repeat (count) @(posedge clk);
     #(drive_delay);
   endtask
 
-  task automatic wait_granted(int port, bit [7:0] tag, int limit);
+  // the wait for an event of the link monitor
+  task automatic wait_seen(int event_kind, int port, bit [7:0] tag, int limit);
     int waited = 0;
-    while (granted[port][tag] < 0) begin
+    while (seen[event_kind][port][tag] < 0) begin
       step(1);
       if (++waited > limit) begin
-        fail($sformatf("port %0d tag %0d not granted within %0d cycles", port, tag, limit));
+        fail($sformatf("port %0d tag %0d not %s within %0d cycles", port, tag, EVENT_NAME[event_kind], limit));
         break;
       end
     end
   endtask
 
-  task automatic wait_completed(int port, bit [7:0] tag, int limit);
-    int waited = 0;
-    while (completed[port][tag] < 0) begin
-      step(1);
-      if (++waited > limit) begin
-        fail($sformatf("port %0d tag %0d not completed within %0d cycles", port, tag, limit));
-        break;
-      end
-    end
+  // an OPEN, and the wait until it is accepted
+  task automatic open(int port, bit [7:0] tag, bit [31:0] first, int count);
+    queue[port].push_back(command(OP_OPEN, tag, first, count, port));
+    wait_seen(ACCEPTED, port, tag, 1000);
   endtask
 
   function automatic void check_latency(int port, bit [7:0] tag, int expected, string why);
-    longint latency = granted[port][tag] - accepted[port][tag];
-    if (accepted[port][tag] < 0 || granted[port][tag] < 0)
+    longint latency = seen[GRANTED][port][tag] - seen[ACCEPTED][port][tag];
+    if (seen[ACCEPTED][port][tag] < 0 || seen[GRANTED][port][tag] < 0)
       fail($sformatf("port %0d tag %0d: no GRANT (%s)", port, tag, why));
     else if (latency != expected)
       fail($sformatf("port %0d tag %0d: GRANT after %0d cycles, expected %0d (%s)", port, tag, latency, expected,
@@ -238,8 +220,8 @@ module awa_open_hold_tb;
   endfunction
 
   function automatic void check_not_granted(int port, bit [7:0] tag, string why);
-    if (granted[port][tag] >= 0)
-      fail($sformatf("port %0d tag %0d: granted at cycle %0d (%s)", port, tag, granted[port][tag], why));
+    if (seen[GRANTED][port][tag] >= 0)
+      fail($sformatf("port %0d tag %0d: granted at cycle %0d (%s)", port, tag, seen[GRANTED][port][tag], why));
     else
       $display("CHECK pass port %0d tag %0d: not granted at cycle %0d (%s)", port, tag, cycle, why);
   endfunction
@@ -247,8 +229,7 @@ module awa_open_hold_tb;
   initial begin
     longint g1_accepted;
     int waited;
-    if ($value$plusargs("period_ns=%f", period)) begin
-    end
+    void'($value$plusargs("period_ns=%f", period));
     $display("F %h, H %h, W %h, tag 2 at %h, tag 3 at %h, tag 4 at %h", FIRST, HELD, WAIT_INDEX, BELOW, MIRROR,
              ALIAS);
 
@@ -267,12 +248,12 @@ module awa_open_hold_tb;
 
     // port B locks H
     open(1, 8'd1, HELD, 1);
-    wait_granted(1, 8'd1, 100);
+    wait_seen(GRANTED, 1, 8'd1, 100);
     check_latency(1, 8'd1, 7, "uncontended group");
 
     // G1 fails at H and waits on W; its first wait lasts RETRY + 4 cycles from its failure, about cycle 12
     open(0, 8'd1, FIRST, G1_COUNT);
-    g1_accepted = accepted[0][1];
+    g1_accepted = seen[ACCEPTED][0][1];
     step(int'(g1_accepted + 24 - cycle));
     check_not_granted(0, 8'd1, "G1 meets port B's lock at H");
     open(0, 8'd2, BELOW, 1);
@@ -286,19 +267,20 @@ module awa_open_hold_tb;
 
     // port B gives H back; G1 takes W before tag 4 of its own port can
     queue[1].push_back(command(OP_COMMIT, 8'd1));
-    wait_granted(0, 8'd1, 2000);
-    if (granted[0][1] < 0)
+    wait_seen(GRANTED, 0, 8'd1, 2000);
+    if (seen[GRANTED][0][1] < 0)
       fail("G1 has no GRANT, so the order of G1 and tag 4 is not known");
-    else if (granted[0][4] >= 0 && granted[0][4] < granted[0][1])
-      fail($sformatf("port 0 tag 4 granted at cycle %0d, before G1 at cycle %0d", granted[0][4], granted[0][1]));
+    else if (seen[GRANTED][0][4] >= 0 && seen[GRANTED][0][4] < seen[GRANTED][0][1])
+      fail($sformatf("port 0 tag 4 granted at cycle %0d, before G1 at cycle %0d", seen[GRANTED][0][4],
+                     seen[GRANTED][0][1]));
     else
-      $display("CHECK pass port 0 tag 1 (G1) granted at cycle %0d, tag 4 not before it", granted[0][1]);
+      $display("CHECK pass port 0 tag 1 (G1) granted at cycle %0d, tag 4 not before it", seen[GRANTED][0][1]);
 
     // everything else finishes
-    wait_granted(0, 8'd4, 2000);
+    wait_seen(GRANTED, 0, 8'd4, 2000);
     for (int t = 1; t <= 4; t++)
-      wait_completed(0, 8'(t), 2000);
-    wait_completed(1, 8'd1, 2000);
+      wait_seen(COMPLETED, 0, 8'(t), 2000);
+    wait_seen(COMPLETED, 1, 8'd1, 2000);
     if (records != 5)
       fail($sformatf("%0d records reached the back end, expected 5", records));
 

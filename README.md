@@ -116,7 +116,9 @@ its time, and the last line counts passed checks, failures and listed misses. A 
 folder, CI passed 21 checks with none failed or listed in 56 minutes (run ci-25), and its frozen layout has the cells
 and cell area of signoff 13 (96,428 cells and 14,282.0 um2), with the same area added by the ECO (348.9 um2, 2.44%).
 The OPEN hold bench passed on the RTL, and its self-test saw it fail on each of its two faults. Runs ci-23 and ci-24
-(20 checks, before the open-hold bench) gave the same layouts. The later commits change only records.
+(20 checks, before the open-hold bench) gave the same layouts. Of the later commits, a0a73fd folds the bench's three
+waits into one with the same checks and limits; `make open-hold open-hold-selftest` passed on it by hand with the same
+cycles, and CI was not run again. The others change only records.
 
 | Target | Result |
 |---|---|

@@ -113,6 +113,7 @@ module awa_port_issue
   logic [15:0] cur_timer;
   logic cur_failed;
   logic cur_single;
+  logic index_held;
   logic cur_rewound;
   logic cur_fresh;
   logic wait_fresh;
@@ -141,6 +142,11 @@ module awa_port_issue
   logic [BANKS-1:0] seen_events_3;
   logic [LANES-1:0][2:0] status;
 
+  // the current group needs the index of its failed granule from a failure on LOCK, CAPACITY or PENDING until that
+  // granule commits, which is while it issues single granules, its retry's due cycles included; every wait of the
+  // current group lies in that time
+  assign index_held = cur_single;
+
   assign current_tag = cur_tag;
   assign current_index = cur_first[10:0];
   assign current_locked = cur_offset;
@@ -159,7 +165,7 @@ module awa_port_issue
   assign new_past = new_first > cur_last;
   assign new_overlap = current_valid && new_reaches && !new_past;
   assign new_wait_distance = cur_wait_index - new_first[10:0];
-  assign new_index_hit = cur_wait != WAIT_NONE && new_wait_distance <= 11'(new_span);
+  assign new_index_hit = index_held && new_wait_distance <= 11'(new_span);
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
@@ -621,6 +627,7 @@ module awa_port_issue
   logic [31:0] dec_first;
   logic [7:0] dec_last_offset;
   logic dec_single;
+  logic fail_single;
   logic [15:0] stamp_gap;
   logic next_older;
 
@@ -636,6 +643,7 @@ module awa_port_issue
   assign dec_first = owner_held ? held_first : cur_first;
   assign dec_last_offset = owner_held ? held_last_offset : cur_last_offset;
   assign dec_single = owner_held ? held_single : cur_single;
+  assign fail_single = dec_single || fail_status != LOOK_LOST;
   assign stamp_gap = head_stamp - cur_stamp;
   assign next_older = stamp_gap[15];
 
@@ -656,7 +664,7 @@ module awa_port_issue
       cur_timer <= '0;
     end else begin
       cur_fresh <= cur_load;
-      wait_fresh <= (chain_fail && fail_wait != WAIT_NONE) || (issue_cur && cur_single);
+      wait_fresh <= (chain_fail && fail_single) || (issue_cur && cur_single);
 
       // a failed finishing group is the current group again, and the group behind it waits
       if (chain_fail) begin
@@ -667,7 +675,7 @@ module awa_port_issue
         cur_timer <= fail_timer;
         cur_failed <= 1'b1;
         cur_rewound <= 1'b1;
-        cur_single <= dec_single || fail_status != LOOK_LOST;
+        cur_single <= fail_single;
         if (held_fail) begin
           held_valid <= current_valid;
           held_finishing <= 1'b0;
@@ -792,7 +800,7 @@ module awa_port_issue
         pool_index_hit[i] <= new_index_hit;
       end else begin
         pool_overlap[i] <= current_valid && pool_first[i] <= cur_last && cur_first <= pool_last[i];
-        pool_index_hit[i] <= cur_wait != WAIT_NONE && wait_distance <= 11'(pool_span[i]);
+        pool_index_hit[i] <= index_held && wait_distance <= 11'(pool_span[i]);
 
         if ((decided && all_ok) || leave) begin
           pool_valid[i] <= 1'b0;

@@ -15,6 +15,7 @@ source scripts/checks.sh
   check four-state make four-state four-state-selftest
   check models make -j 2 model model-old-rules MODEL_THREADS=2
   check open-hold make open-hold open-hold-selftest
+  check retry-hold make retry-hold retry-hold-selftest
 ) &
 
 # synthesis, placement, clock tree and routing
@@ -43,5 +44,5 @@ if [ "$(cat "$log/layout.result")" = pass ]; then
 fi
 wait
 
-expected="function four-state models open-hold synthesis placement early floorplan layout layout-check hold-rule clocks clock-selftests design-figures design-figures-selftest scan-shift equivalence eco eco-hold-rule eco-equivalence views"
+expected="function four-state models open-hold retry-hold synthesis placement early floorplan layout layout-check hold-rule clocks clock-selftests design-figures design-figures-selftest scan-shift equivalence eco eco-hold-rule eco-equivalence views"
 tally $expected

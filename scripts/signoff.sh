@@ -22,6 +22,7 @@ check design-figures make design-figures &
 check scan-shift make scan-shift &
 check four-state make four-state &
 check open-hold make open-hold &
+check retry-hold make retry-hold &
 # the ECO layout: banned cells, macros, pins and area, and the routed netlist against the RTL
 check eco make eco-check &
 check eco-hold-rule make eco-hold-rule &
@@ -29,7 +30,7 @@ check eco-equivalence make eco-equiv &
 wait
 
 checks=0
-tally layout-check hold-rule clocks design-figures scan-shift four-state open-hold equivalence eco eco-hold-rule eco-equivalence || checks=1
+tally layout-check hold-rule clocks design-figures scan-shift four-state open-hold retry-hold equivalence eco eco-hold-rule eco-equivalence || checks=1
 
 # the sign-off command, one level at a time
 verdicts=0

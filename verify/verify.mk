@@ -139,6 +139,39 @@ open-hold-selftest: $(OPEN_HOLD_BENCH) $(OPEN_HOLD_FAULTS) verify/apply_fault.py
 	  else echo "FAIL open-hold-selftest: the bench did not fail on $$fault"; tail -5 $$log; exit 1; fi; \
 	done; echo "PASS open-hold-selftest"
 
+# A directed bench of the hold on the index of the current group's failed granule at the cycles in which its retry
+# falls due, on the RTL. It must pass on the RTL and fail on a copy with each fault of the list.
+RETRY_HOLD_DIR := $(VERIFY_DIR)/retry_hold
+RETRY_HOLD_BENCH := verify/awa_retry_hold_tb.sv
+RETRY_HOLD_FAULTS := verify/retry_hold_faults.toml
+RETRY_HOLD_NAMES = $(shell python3 -c "import sys, tomllib; print(' '.join(f['name'] for f in tomllib.load(open(sys.argv[1], 'rb'))['fault']))" $(RETRY_HOLD_FAULTS))
+
+# $(1) log, $(2) design files
+define retry_hold_run
+$(SIM_RUN) $(2) $(MACRO_MODELS) $(CELL_MODELS) $(RETRY_HOLD_BENCH) --top awa_retry_hold_tb +period_ns=0.952 > $(1) 2>&1; \
+status=$$?; grep -E '^(CHECK|BENCH FAIL [0-9]|BENCH PASS)' $(1)
+endef
+
+retry-hold: $(RETRY_HOLD_BENCH)
+	mkdir -p $(RETRY_HOLD_DIR)
+	@log=$(RETRY_HOLD_DIR)/rtl.log; \
+	$(call retry_hold_run,$$log,$(DESIGN_FILES)); \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then echo "PASS retry-hold"; \
+	else echo "FAIL retry-hold"; grep '^BENCH FAIL' $$log | head -20; tail -5 $$log; exit 1; fi
+
+retry-hold-selftest: $(RETRY_HOLD_BENCH) $(RETRY_HOLD_FAULTS) verify/apply_fault.py
+	mkdir -p $(RETRY_HOLD_DIR)/selftest
+	@names="$(RETRY_HOLD_NAMES)"; \
+	test -n "$$names" || { echo "FAIL retry-hold-selftest: no fault read from $(RETRY_HOLD_FAULTS)"; exit 1; }; \
+	for fault in $$names; do \
+	  files=$$(python3 verify/apply_fault.py $(RETRY_HOLD_FAULTS) $$fault $(RETRY_HOLD_DIR)/selftest/$$fault $(DESIGN_FILES)) \
+	    || { echo "FAIL retry-hold-selftest: $$fault not applied"; exit 1; }; \
+	  log=$(RETRY_HOLD_DIR)/selftest/$$fault.log; \
+	  $(call retry_hold_run,$$log,$$files) | sed 's/^/  /'; \
+	  if grep -q '^BENCH FAIL' $$log; then echo "selftest $$fault: the bench failed"; \
+	  else echo "FAIL retry-hold-selftest: the bench did not fail on $$fault"; tail -5 $$log; exit 1; fi; \
+	done; echo "PASS retry-hold-selftest"
+
 # line and branch coverage of the bench, by the sign-off command
 COVERAGE_OUT ?= build/signoff/verif-cov
 coverage:

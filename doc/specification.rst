@@ -94,15 +94,14 @@ cursor names its next granule. Each cycle the lane issue unit sends the first re
 3. the oldest pool entry that waits to be issued again after a failure,
 4. the current group's next batch from its lock cursor, up to the group's last granule.
 
-An OPEN or a pool entry is issued as one batch that locks all of its granules or none. It is not ready while its
-range overlaps the current group's range, or while the current group waits on an index that it needs (equal
-``g[10:0]``). A pool entry is also not ready while a batch of it is in flight, while its retry is pending, or while a
+An OPEN or a pool entry is issued as one batch that locks all of its granules or none. It is not ready while its range
+overlaps the current group's range, or while it needs the index of the current group's failed granule (see Ordering
+and replay). A pool entry is also not ready while a batch of it is in flight, while its retry is pending, or while a
 pool batch of the same port is in flight whose indexes meet its own. The last rule keeps a retry from meeting the
 pending writes of a batch of its own port that may still be dropped. The OPEN in the command register is not held by
 it, because that compare would lie in series with the choice of the lane registers' source, and it issues from there
-at most once. A pool entry that fails stays in the pool and
-does not block the entries behind it. A lane cycle is left unused only when nothing is ready, or when an entry leaves
-the pool in that cycle.
+at most once. A pool entry that fails stays in the pool and does not block the entries behind it. A lane cycle is left
+unused only when nothing is ready, or when an entry leaves the pool in that cycle.
 
 At most four pool entries are in flight, so a lane-fitting OPEN always finds a place. When the pool is full, an entry
 that is not in flight gives its place to the new group and joins the acquisition queue. An entry that has failed, is
@@ -192,9 +191,11 @@ LOCK or CAPACITY (from the SRAM)   at the next release event of its bank, counte
                                    failed issue (8 for values below 4)
 =================================  ===================================================================
 
-While the current group waits on an index, a pool entry that needs the same index (equal ``g[10:0]``) is held back.
-When the granted group that holds the entry releases it, the current group takes it before any lane-fitting group of
-its port can.
+From a failure of the current group on LOCK, CAPACITY or PENDING until its failed granule commits, an OPEN or a pool
+entry of its port that needs the same index (equal ``g[10:0]``) is held back, in the cycles in which the retry falls
+due as well as while it waits. When the group that holds the entry releases it, the current group takes it before any
+lane-fitting group of its port can. In the cycle after such a failure no pool entry issues, because an entry's hold
+is a register.
 
 Commit, back end and release
 ----------------------------
@@ -644,6 +645,10 @@ ca6fe72     After any failure of the current group the  Large groups of both por
             next queue group waits for its GRANT, and   group that had left the pool and was older than the other
             a next group older than the current group   port's current group: its squashed lookups kept winning
             takes the current group's stamp             banks from that group (bench-03).
+4d782fd     The index of the current group's failed     An OPEN that took the lanes in the cycle in which the
+            granule stays held until that granule       current group's retry fell due, or a pool entry in the
+            commits, through the cycles in which its    cycle after it, could lock that index first and delay the
+            retry falls due                             current group behind a younger group of its port (bench-04).
 ==========  ==========================================  ==========================================================
 
 The clock tree script changed with the macro gates (commit c12c992, see Clock plan). The lane issue changes need a

@@ -88,16 +88,17 @@ Lane issue each cycle, in priority order:
    Batches of the current group issue every cycle until the group is fully issued or waits.
 
 An OPEN or pool entry is one batch that locks all of its granules or none. It is not ready while its range overlaps
-the current group's range or while the current group waits on an index that it needs (equal ``g[10:0]``). A pool
-entry is also not ready while it is in flight, while its retry is pending, or while a pool batch of the port whose
-indexes meet its own is in flight (``pool_meets``, set when an entry is written). The OPEN in the command register is
-not held by batches in flight. The pool has eight entries, at most four in flight. When it is full,
-the lowest entry that is not in flight and has failed, is held back by the current group or waits for a batch in
-flight gives its place to the new group, else the lowest entry not in flight. The leaving entry's tag joins the
-acquisition queue through its overflow FIFO (``evict_valid``, ``evict_tag``), and no pool entry issues in that cycle.
-An entry whose batch meets PENDING for the second time (``pool_pended``) is marked to leave (``pool_leaving``), is not
-issued again, and leaves by the same path in a cycle in which the queue takes neither the OPEN nor a place-giving
-entry.
+the current group's range or while it needs (equal ``g[10:0]``) the index of the current group's failed granule:
+``index_held`` (``cur_single``) holds it from the failure until that granule commits, the retry's due cycles included,
+and ``wait_fresh`` keeps pool entries back in the cycle after the failure. A pool entry is also not ready while it is
+in flight, while its retry is pending, or while a pool batch of the port whose indexes meet its own is in flight
+(``pool_meets``, set when an entry is written). The OPEN in the command register is not held by batches in flight. The
+pool has eight entries, at most four in flight. When it is full, the lowest entry that is not in flight and has
+failed, is held back by the current group or waits for a batch in flight gives its place to the new group, else the
+lowest entry not in flight. The leaving entry's tag joins the acquisition queue through its overflow FIFO
+(``evict_valid``, ``evict_tag``), and no pool entry issues in that cycle. An entry whose batch meets PENDING for the
+second time (``pool_pended``) is marked to leave (``pool_leaving``), is not issued again, and leaves by the same path
+in a cycle in which the queue takes neither the OPEN nor a place-giving entry.
 
 The head of the acquisition queue becomes the current group when there is none, or in the cycle in which the current
 group issues its last batch, unless the current group has failed since it became current (``cur_rewound``). After a

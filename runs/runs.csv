@@ -96,3 +96,4 @@ signoff-eco-11,2026-12-27,5790a57,signoff,38.8,0.0,2.5,,0,14630.9,99242,awa_eco 
 ci-23,2026-12-27,87ffc05,ci,,,,,,,,local .ci/run on a clean clone with an empty home; 20 passed; 0 failed; 0 listed; 36 minutes; run alone; layouts equal to signoff 13's in cells and area
 ci-24,2026-12-27,d5a6690,ci,,,,,,,,local .ci/run on a clean clone with an empty home; 20 passed; 0 failed; 0 listed; 37 minutes; run alone; layouts equal to signoff 13's in cells and area
 ci-25,2026-12-27,fe3deda,ci,,,,,,,,local .ci/run on a clean clone with an empty home; 21 passed; 0 failed; 0 listed; 56 minutes; run alone; open-hold passed and its self-test failed the bench on both faults; frozen layout equal to signoff 13's in cells and area; ECO added 348.9 um2 as in signoff 13
+bench-04,2026-12-27,4d782fd,bench,,,,,,,,retry-hold bench fails on the lane issue of fd821cc at the retry's due cycle (32 failures over both ports) and passes all 972 points on 4d782fd; sign-off bench check 16 of 16; sustained_rate 2.734; lock_rate_both 4.812; 128 KiB stream 5.504

@@ -2,7 +2,7 @@ source [file dirname [info script]]/setup.tcl
 
 # slow and fast libraries
 read_corners $corner_libraries
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_2_clock_slew.odb
 set ::clock_tree_built 1
 read_constraints
 set_layers

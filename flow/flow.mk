@@ -35,7 +35,8 @@ $(eval $(call flow_stage,3_1_stitch,scan_stitch,$(FLOW_DIR)/2_6_scan.odb))
 $(eval $(call flow_stage,3_place,place,$(FLOW_DIR)/3_1_stitch.odb $(FLOW_SDC) $(wildcard constraints/*.sdc)))
 $(eval $(call flow_stage,4_cts,cts,$(FLOW_DIR)/3_place.odb))
 $(eval $(call flow_stage,5_route,route,$(FLOW_DIR)/4_cts.odb))
-$(eval $(call flow_stage,6_final,finish,$(FLOW_DIR)/5_route.odb))
+$(eval $(call flow_stage,5_2_clock_slew,clock_slew_eco,$(FLOW_DIR)/5_route.odb))
+$(eval $(call flow_stage,6_final,finish,$(FLOW_DIR)/5_2_clock_slew.odb))
 
 # stream out from the final DEF, with the kit's cells and layer map read in place
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7

@@ -22,10 +22,10 @@ rcx = "build/eco/kit_update.rules"
 name = "FF"
 rcx = "build/eco/kit_update.rules"
 
-# cell area at most 4% over the frozen design's 14,322.3 um2 (route 16, with the lane issue of 4d782fd)
+# cell area at most 4% over the frozen design's 14,322.7 um2 (route 16: the lane issue of 4d782fd, the clock slew repair)
 [[goal]]
 figure = "eco_cell_area_ratio"
-value = "cell_area_um2 / 14322.3"
+value = "cell_area_um2 / 14322.7"
 max = 1.04
 
 # Banned cells are swapped or remapped, so logic, placement and the netlist change, while the clock

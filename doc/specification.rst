@@ -419,6 +419,13 @@ layers' tables; the extraction reads their resistance at default width, so the f
 ``hclk`` has a small builder-made tree in the control region. No stage balances arrivals: the tree has no delay
 buffers, and the skew that remains comes from the loads and wires of equal-depth paths.
 
+The tree's groups are sized on placement estimates. Once the layout is routed, a clock slew repair stage extracts the
+wires and splits each tree net driven by a buffer whose input pins read over 56 ps at SS: its loads are halved across
+the wider side of their spread, and the half farther from the driver moves to a copy of the driver at that half's
+centre, on the driver's input net, so that every sink keeps its depth. On route 16 it split one branch net, whose 15
+loads spread over 30 um left 64.3 ps at the two bank 1 SRAM gates at its west end (63.6 ps on the stage's own
+extraction, 45.8 ps after the split).
+
 The scan chains are ordered again once the tree exists. Each chain keeps its flops and its two ends and takes the
 flops of one leaf one after another, because chain neighbours under different leaves needed nine in ten of the hold
 buffers of the first routed layouts.
@@ -453,13 +460,13 @@ latest register (``u_port_a.u_issue.pool_timer[21]``, 366.3 ps), each stage bein
 Route 13 runs 1.3 to 2.6 ps over the budgets of five stages from the centre buffers down, and 1.3 ps over the total on
 the kit's wires, because its west regions hold more registers and gates than route 10's. It meets the bound with the
 kit update's wires with 6.7 ps to spare, against 7 ps kept for sign-off's own timing. Route 10 read 355.6 ps on the
-kit's wires and 362.6 ps with the kit update. Route 15, the layout of the lane issue changes, reads 364.6 ps on the
-kit's wires and 371.8 ps with the kit update, 8.2 ps inside the bound, and its stages were not read against the
-budgets. Skew over all register and macro clock pins of ``clk`` is held to 60 ps at each corner (route 15: 52.6, 42.3
-and 35.6 ps at SS, TT and FF, 54.0 ps at SS with the kit update), and slew to 60 ps at every pin of the tree in both
-modes (route 15: at most 47.8 ps at SS, at the H-tree root buffer's input). The latency script reports the routed
-tree's latency at SS with the derate and with the updated capacitance, and fails above 380 ps; the breakdown script
-charges each region's latest path to the stages above.
+kit's wires and 362.6 ps with the kit update. Route 16, the layout of the retry-hold mend, reads 370.1 ps on the kit's
+wires and 376.6 ps with the kit update, 3.4 ps inside the bound, and its stages were not read against the budgets.
+Skew over all register and macro clock pins of ``clk`` is held to 60 ps at each corner (route 16: 56.8, 43.9 and 37.3
+ps at SS, TT and FF, 57.5 ps at SS with the kit update), and slew to 60 ps at every pin of the tree in both modes
+(route 16: at most 46.4 ps at SS, at bank 13's SRAM read gate output). The latency script reports the routed tree's
+latency at SS with the derate and with the updated capacitance, and fails above 380 ps; the breakdown script charges
+each region's latest path to the stages above.
 
 Power plan
 ----------
@@ -651,9 +658,10 @@ ca6fe72     After any failure of the current group the  Large groups of both por
             retry falls due                             current group behind a younger group of its port (bench-04).
 ==========  ==========================================  ==========================================================
 
-The clock tree script changed with the macro gates (commit c12c992, see Clock plan). The lane issue changes need a
-new frozen database, route 15 of ca6fe72, and the ECO runs on it again (ECO 10). The testbench gains the four cases of
-the lane issue faults, and the netlists are proved equal to the RTL as before.
+The clock tree script changed with the macro gates (commit c12c992, see Clock plan). Each lane issue change needs a
+new frozen database and the ECO on it again; the present ones are route 16 of 4d782fd, with the clock slew repair
+stage of fcf0cbd (see Clock plan), and ECO 11. The testbench gains the four cases of the lane issue faults, and the
+netlists are proved equal to the RTL as before.
 
 Resets
 ------

@@ -76,7 +76,7 @@ eco-08,2026-12-26,c12c992,eco,30.0,0.0,7.8,,0,14413.9,97754,ECO on route 13; 497
 power-02b,2026-12-26,b79bd78,power,,,,,,13916.6,93704,signoff run --only power and ir on the cache build of b79bd78 (route 13 and ECO 08 as rebuilt by signoff 11) at both levels; 142.649 and 143.624 mW; IR 1.07%
 signoff-11,2026-12-26,34b11a8,signoff,59.6,0.0,7.6,0,0,13916.6,93704,make signoff from a clean checkout; project checks 10 passed with none listed; the sign-off runs ran out of memory beside a CI run and were run again on the same build; SIGNOFF FAIL awa on record alone (28 passed; power and endpoints moved from release 1.2's record); power 142.65 mW; IR 1.07%; 32 minutes
 signoff-eco-09,2026-12-26,34b11a8,signoff,35.9,0.0,6.5,,0,14413.9,97754,awa_eco of signoff 11 on ECO 08; SIGNOFF FAIL on record alone (29 passed); power 143.62 mW; IR 1.07%; area 1.0357 of frozen; 31 minutes
-ci-20,2026-12-26,b79bd78,ci,,,,,,,,local .ci/run on a clean clone with an empty home; equivalence failed (its self-test found an inverter behind be_valid and stopped: fixed in dae078c); stopped by hand after 14 checks passed, once signoff 11's sign-off runs beside it had been killed for want of memory
+ci-20,2026-12-26,b79bd78,ci,,,,,,,,local .ci/run on a clean clone with an empty home; equivalence failed (its self-test found an inverter behind be_valid and stopped: fixed in dae078c); stopped by hand after 14 checks passed; once signoff 11's sign-off runs beside it had been killed for want of memory
 ci-21,2026-12-26,dae078c,ci,,,,,,,,local .ci/run on a clean clone with an empty home; 20 passed; 0 failed; 0 listed; 33 minutes; run alone
 bench-02,2026-12-27,d5bb9b8,bench,,,,,,,,twelve bench runs pass on c3f1a79 and d5bb9b8 (simulator build outside sign-off); replay and bypass fail on ff88acf; 128 KiB stream 5.536 granules a cycle (3.2); burst runs of a scratch bench: 18000 finished on d5bb9b8 and on c3f1a79
 route-14p,2026-12-27,9e100a2,route,41.6,0.0,8.1,,0,14432.0,99299,trial; its ECO closed at +32.9 ps but added 591.4 um2 (4.10%); not kept after the burst runs found stalls of both ports
@@ -97,3 +97,5 @@ ci-23,2026-12-27,87ffc05,ci,,,,,,,,local .ci/run on a clean clone with an empty 
 ci-24,2026-12-27,d5a6690,ci,,,,,,,,local .ci/run on a clean clone with an empty home; 20 passed; 0 failed; 0 listed; 37 minutes; run alone; layouts equal to signoff 13's in cells and area
 ci-25,2026-12-27,fe3deda,ci,,,,,,,,local .ci/run on a clean clone with an empty home; 21 passed; 0 failed; 0 listed; 56 minutes; run alone; open-hold passed and its self-test failed the bench on both faults; frozen layout equal to signoff 13's in cells and area; ECO added 348.9 um2 as in signoff 13
 bench-04,2026-12-27,4d782fd,bench,,,,,,,,retry-hold bench fails on the lane issue of fd821cc at the retry's due cycle (32 failures over both ports) and passes all 972 points on 4d782fd; sign-off bench check 16 of 16; sustained_rate 2.734; lock_rate_both 4.812; 128 KiB stream 5.504
+route-16,2026-12-28,fcf0cbd,route,58.1,0.0,5.9,0,0,14322.7,96715,retry-hold mend of 4d782fd; 83450 cells at synthesis; clock slew repair stage split one branch net (63.6 to 45.8 ps); insertion 370.1 ps (376.6 ps with the kit update); skew 56.8 ps at SS; router's extraction
+eco-11,2026-12-28,fcf0cbd,eco,29.5,0.0,7.5,,0,14706.9,99838,ECO on route 16; 384.2 um2 added (2.68%); recovery pass gave back 32.4 um2; setup -200.7 ps after the replacements; router's extraction

@@ -53,13 +53,22 @@ Figures in parentheses are those of release 1.2.
      - no livelock of large groups of both ports behind an older next group in the locked case or in 7,200 mixed
        bursts (4 stops in 4,200 before), 128 KiB groups at 5.504 granules a cycle (5.536)
      - bench-03, route-15, eco-10, signoff-13
+   * - The index of the current group's failed granule stays held against lane-fitting groups of its port until that
+       granule commits, through the cycles in which its retry falls due; a clock slew repair stage on the routed
+       layout
+     - 4d782fd, fcf0cbd
+     - the current group granted before the younger group at all 972 points of the retry-hold bench (32 failures
+       before), with the bench figures unchanged; tree slew 46.4 ps at SS (64.3 ps before the repair)
+     - bench-04, route-16, eco-11, signoff-14
 
 Together they take the power at the workload to 142.6 mW on the frozen design (217.8 mW) and 143.6 mW on the ECO
 (218.6 mW), and the static IR drop to 1.07% (1.86%), with every target of the specification still met (signoff
 11). The ECO adds 3.57% of cell area (2.57%). With the lane issue change, the layouts of signoff 12 (route 14 and
 ECO 09) draw 144.8 mW and 145.9 mW, and the ECO adds 3.54% of cell area. Both levels give SIGNOFF PASS in
 signoff 12. With the next-group mend, the layouts of signoff 13 (route 15 and ECO 10) draw 144.6 mW and 145.3 mW,
-the ECO adds 2.44% of cell area, and both levels give SIGNOFF PASS.
+the ECO adds 2.44% of cell area, and both levels give SIGNOFF PASS. With the retry-hold mend and the clock slew
+repair, the layouts of signoff 14 (route 16 and ECO 11) draw 144.7 mW and 145.5 mW, the ECO adds 2.68% of cell area,
+and both levels give SIGNOFF PASS.
 
 Status
 ------

@@ -510,8 +510,8 @@ figures for 160 mA, and are estimates, since the macros' power is given rather t
 net at its M9 pins and measures the drop below them. Release 1.2's workload run gave a bank SRAM about 9 mW, three
 times its estimate, and with M7 and M8 at 21.6 um the drop over bank 13 read 4.3% (signoff-01). At 10.8 um it read
 1.86% (power-01 and release 1.2). With the macro clock gates a bank SRAM takes about 5 mW, and route 13 reads 1.07%
-(7.5 mV) on both rails, at both levels (power 02). Route 15 reads 1.37% on VDD (1.38% on the ECO), at a clock branch
-buffer, and 1.09% on VSS (signoff 13).
+(7.5 mV) on both rails, at both levels (power 02). Route 16 reads 1.08% (7.56 mV) on both rails at both levels, at
+the bank 10 SRAM (signoff 14).
 
 Test
 ----

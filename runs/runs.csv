@@ -99,3 +99,5 @@ ci-25,2026-12-27,fe3deda,ci,,,,,,,,local .ci/run on a clean clone with an empty 
 bench-04,2026-12-27,4d782fd,bench,,,,,,,,retry-hold bench fails on the lane issue of fd821cc at the retry's due cycle (32 failures over both ports) and passes all 972 points on 4d782fd; sign-off bench check 16 of 16; sustained_rate 2.734; lock_rate_both 4.812; 128 KiB stream 5.504
 route-16,2026-12-28,fcf0cbd,route,58.1,0.0,5.9,0,0,14322.7,96715,retry-hold mend of 4d782fd; 83450 cells at synthesis; clock slew repair stage split one branch net (63.6 to 45.8 ps); insertion 370.1 ps (376.6 ps with the kit update); skew 56.8 ps at SS; router's extraction
 eco-11,2026-12-28,fcf0cbd,eco,29.5,0.0,7.5,,0,14706.9,99838,ECO on route 16; 384.2 um2 added (2.68%); recovery pass gave back 32.4 um2; setup -200.7 ps after the replacements; router's extraction
+signoff-14,2026-12-28,6fdce19,signoff,67.9,0.0,4.8,,0,14322.7,96715,make signoff SIGNOFF_ARGS=--record on the build of route 16 (make all at 4d782fd then at fcf0cbd); project's checks passed; SIGNOFF PASS awa (28 passed); power 144.74 mW; IR 1.08%; mutants 27/30 and 17/20; 93 minutes
+signoff-eco-12,2026-12-28,6fdce19,signoff,40.5,0.0,5.0,,0,14706.9,99838,awa_eco of signoff 14 on ECO 11 with --record after the frozen level's run; SIGNOFF PASS (29 passed); power 145.48 mW; IR 1.08%; area 1.0268 of frozen; 91 minutes

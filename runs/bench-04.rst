@@ -30,9 +30,9 @@ sign-off bench check                    not run                             16 o
 ``lock_rate``, ``grant_latency``        7, 7 (signoff 13)                   7, 7
 ======================================  ==================================  ==================================
 
-On the earlier lane issue the ``timer-pool`` failure at the OPEN's acceptance 71 cycles after G1's is the first input
-of the fault report: N, in the pool, issues in the cycle after the retry's due cycle, locks W in its port's way, and
-G1's retry then meets a capacity conflict at W and waits for N's release::
+On the earlier lane issue, ``timer-pool`` fails where the OPEN is accepted 71 cycles after G1, one cycle before the
+retry falls due: N, in the pool, issues in the cycle after the retry's due cycle, locks W in its port's way, and G1's
+retry then meets a capacity conflict at W and waits for N's release::
 
    BENCH FAIL timer-pool port 0 OPEN at 71: N granted at cycle 3252, before G1 at cycle 3320
 

@@ -6,7 +6,9 @@ Route 16 is the frozen layout of 4d782fd and later, built by ``make all`` at the
 pins, macro places, power grid, clock tree script and settings are those of route 15, and no trial came first. The
 routed layout of that build left one branch net of the clock tree over the clock slew bound, so a clock slew repair
 stage on the routed layout (fcf0cbd) was added before the final stage, and the final stage, the kit-update ECO and the
-views were run again from it.
+views were run again from it. A sign-off run of ``awa`` on that first build, begun before the clock checks had read
+it, was stopped after its IR check, once the slew miss was known; it had passed the 23 checks it had finished and
+recorded nothing.
 
 =============================================  ==============  ==============
 Figure                                         route 15        route 16
